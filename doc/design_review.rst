@@ -1,0 +1,177 @@
+==================
+DENC design review
+==================
+
+The plan was reviewed against the requirements before design work, and the
+faults found are listed below. Findings R1 to R11 come from the review of the
+plan, and S1 to S5 from a second review of the corrected plan. Each row gives
+the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Tests are testbench runs, named by their ``test=``
+argument.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Key K takes code 2000 late in a page while ``m_dict_ready`` is low,
+       so its window entry stays. A clear restarts the codes at 0, and a row
+       of the next page with K matches the old entry and takes 2000, which
+       the new dictionary later gives to another key. A new key in the same
+       bucket also merges K's old way back into the swept table.
+     - high
+     - Admission stops after the last row of the page. The sweep starts only
+       when that row's table writes are done and the window has drained to
+       the dictionary stream.
+     - test=clear
+   * - R2
+     - Sixteen partitions each hold one record of page N at its end. While
+       their half lines are flushed, rows of page N+1 land in the same
+       partitions, and the last flush pairs records of both pages. One-row
+       pages back to back also had nowhere to keep their trailers.
+     - high
+     - Each slot carries a page number and records of two pages are never
+       paired. Every line of a page leaves before the next page's lines. The
+       trailer beat is dropped, and the last line of a page carries
+       ``m_line_tlast`` and the flags. A page-end entry is an admission
+       credit for a last row.
+     - test=short_pages
+   * - R3
+     - A run of one key sends all rows to one partition. A slot is held for
+       at least 9 cycles from admission to the read of its line, and 8 fixed
+       slots a partition carry at most 0.89 rows per cycle. A page end with
+       15 half lines ahead of such a run costs about 8 more cycles.
+     - high
+     - The 128 slots form one pool, with a linked list for each partition
+       and a free list.
+     - test=workload
+   * - R4
+     - The kit's SRAM models OR the write data into the array. After power-up
+       0 OR X stays X, and the first lookup is unknown. After a clear the old
+       ways stay valid, and a reissued code's key word becomes the old key OR
+       the new one. A read with an unknown address wipes the whole array.
+     - high
+     - Replace-on-write models of all three macros, named for sign-off. Chip
+       enables only for a valid row, a table write or a sweep.
+     - ``make xcheck``, test=clear
+   * - R5
+     - K1 and K2 differ but share bucket, fingerprint and length. K2 reads
+       the bucket before K1's tag write and finds no candidate, and the
+       window compares whole keys only. K2 becomes a second way with the
+       same fingerprint and length, and later lookups can pick the wrong
+       way.
+     - medium
+     - A window entry of the same bucket, fingerprint and length with
+       another key counts as an alias.
+     - test=alias
+   * - R6
+     - With an entry reserved for each row in flight, a row at depth 4
+       must be sure of a fifth entry. Hits then run at 0.80 rows per cycle
+       and new keys at 4 per 9 cycles.
+     - medium
+     - Entries are reserved only for rows that may insert. The rate at each
+       depth is derived in the DENC specification, section 4.3.
+     - test=workload, ``make bench-depth4``
+   * - R7
+     - ``core_rst_n`` falls between edges while ``s_row_tvalid`` and
+       ``s_row_tready`` are high. With a synchronous reset alone,
+       ``s_row_tready`` stays high until the next edge, and the row is taken
+       and lost. The output valids and the AXI4-Lite handshakes fail in the
+       same way.
+     - medium
+     - The synchronizer asserts at once from the pin, and each handshake
+       output is gated by it.
+     - test=reset_core, test=reset_cfg, test=reset_both
+   * - R8
+     - A window valid bit sits behind its insert clock gate. In reset the
+       enable is 0, the gate passes no edge and the bit keeps its power-up
+       value. Simulation can pass on an unknown edge while the silicon
+       fails.
+     - medium
+     - The clock-gate wrapper opens while its domain is in reset.
+     - ``make xcheck``, test=reset_core and test=reset_both on the netlist
+   * - R9
+     - The macros ask 50 ps of hold on each input, 58 ps with uncertainty.
+       A short path from an LVT flip-flop gives about 32 ps at the fast
+       corner, 26 ps short on some of the 3,256 macro inputs.
+     - medium
+     - The SRAM clocks are scheduled early (S2), and buffers fix any
+       remaining hold.
+     - hold at both corners in the sign-off run's timing check, not yet run
+   * - R10
+     - Two new keys resolve back to back while a later row waits for
+       admission. It meets two table-write cycles and lands in cycle 10,
+       and a longer run of new keys pushes it further.
+     - medium
+     - None needed, because a table-write cycle is contention for the table
+       ports. A row without contention lands in cycle 8, each hold adds one,
+       and the worst case is derived in the DENC specification, section 5.
+     - test=short_pages
+   * - R11
+     - The unit estimates summed to 33,000 cells, and ``WINDOW_DEPTH`` from
+       4 to 8 moves the count by about 4,600. No legal depth reaches 50,000
+       on the estimates. The floorplan widths also rest on the cell
+       area.
+     - low
+     - The size is the synthesized cell count, buffers and ties aside, with
+       a bottom-up count by unit from the first synthesis. The planned size
+       is corrected if no depth reaches it, and nothing is added. Channels
+       and strips are derived again at RTL freeze.
+     - run record 001, first synthesis, not yet run
+   * - S1
+     - Pages A, B and C have one row each, A and C fall in one partition
+       and the line output is stalled. With a page parity bit A and C look
+       like one page, and the partition sends them as one full line, which
+       mixes the pages and ends A out of order.
+     - high
+     - Each slot carries a 4-bit page number. At most 9 pages are in the
+       pool at once.
+     - test=short_pages
+   * - S2
+     - The SRAM clock pins were to be scheduled 40 ps after the flip-flops.
+       A later capture clock at each macro input makes the 26 ps hold
+       shortfall 66 ps.
+     - medium
+     - The SRAM clocks are scheduled about 40 ps before the mean flip-flop
+       arrival, with the clock tree. Setup into the macros keeps 672 ps of
+       slack, and the read paths gain 40 ps.
+     - clock-tree stage, not yet run. Hold at both corners in the sign-off
+       run's timing check, not yet run
+   * - S3
+     - With the synchronizer output resetting internal state directly, a
+       configuration reset alone clears the clear-pulse flip-flop at any
+       phase. The core flip-flop that samples the pulse can then catch it
+       changing and start a spurious clear, or lose a real one, in a running
+       core. The same asynchronous edge reaches clock gates and reset inputs
+       on no timed path.
+     - medium
+     - Internal state, clock gates and logic between the domains use the
+       synchronizer output after two plain flip-flops on the domain's clock,
+       so assertion is synchronous inside. The port gating still acts from
+       the pin at once, and the neighbours on each clock must share its
+       reset (DENC integration notes, section 3).
+     - test=reset_core, test=reset_cfg, test=reset_both, ``make xcheck``
+   * - S4
+     - A clear meets the next page boundary, which depends on when the write
+       reaches the core. A reader of the lines cannot tell whether the codes
+       of a page belong to the old or the new dictionary.
+     - low
+     - CLEAR_PAGES latches PAGES when the clear starts. Pages admitted after
+       that use the new dictionary.
+     - test=clear, test=registers
+   * - S5
+     - The two clocks reach the pins through the parent's tree. A path from
+       ``core_clk`` to ``cfg_clk``, such as a counter read, meets up to
+       10 ps of skew that the block's timing does not see, more than its
+       8 ps hold uncertainty.
+     - medium
+     - A skew of at most 10 ps between the clock pins at any corner is an
+       integration requirement. It is added to the uncertainty of paths
+       between the clocks, 40 ps for setup and 18 ps for hold.
+     - timing check of the paths between the clocks in the sign-off run,
+       not yet run

@@ -1,0 +1,588 @@
+==============
+DENC interface
+==============
+
+1 Ports
+=======
+
+The ports of ``denc`` are listed below. Each port other than the clocks and
+resets is sampled or driven on the rising edge of the clock named. Outputs come
+from flip-flops, apart from the reset gating of the handshake outputs
+(section 6.3).
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 24 8 8 12 8 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0 GHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register clock, 500 MHz, aligned with ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - none
+     - south
+     - core reset, active low, asserted asynchronously
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - none
+     - south
+     - register reset, active low, asserted asynchronously
+   * - ``s_row_tvalid``
+     - in
+     - 1
+     - core
+     - west
+     - row valid
+   * - ``s_row_tready``
+     - out
+     - 1
+     - core
+     - west
+     - row ready
+   * - ``s_row_tdata``
+     - in
+     - 512
+     - core
+     - west
+     - row (section 2)
+   * - ``s_row_tlast``
+     - in
+     - 1
+     - core
+     - west
+     - last row of a page
+   * - ``m_line_tvalid``
+     - out
+     - 1
+     - core
+     - east
+     - line valid
+   * - ``m_line_tready``
+     - in
+     - 1
+     - core
+     - east
+     - line ready
+   * - ``m_line_tdata``
+     - out
+     - 512
+     - core
+     - east
+     - two records (section 4)
+   * - ``m_line_tkeep``
+     - out
+     - 64
+     - core
+     - east
+     - full or half line
+   * - ``m_line_tdest``
+     - out
+     - 4
+     - core
+     - east
+     - partition
+   * - ``m_line_tuser``
+     - out
+     - 3
+     - core
+     - east
+     - page flags on the last line of a page
+   * - ``m_line_tlast``
+     - out
+     - 1
+     - core
+     - east
+     - last line of a page
+   * - ``m_dict_valid``
+     - out
+     - 1
+     - core
+     - east
+     - dictionary entry valid
+   * - ``m_dict_ready``
+     - in
+     - 1
+     - core
+     - east
+     - dictionary entry ready
+   * - ``m_dict_data``
+     - out
+     - 272
+     - core
+     - east
+     - dictionary entry (section 5)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1, 1
+     - cfg
+     - south
+     - write address handshake
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - cfg
+     - south
+     - write byte address
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1, 1
+     - cfg
+     - south
+     - write data handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - cfg
+     - south
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - cfg
+     - south
+     - write strobes
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1, 1
+     - cfg
+     - south
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - cfg
+     - south
+     - write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1, 1
+     - cfg
+     - south
+     - read address handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - cfg
+     - south
+     - read byte address
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1, 1
+     - cfg
+     - south
+     - read data handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - cfg
+     - south
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - cfg
+     - south
+     - read response
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable, low in functional operation
+   * - ``scan_in``
+     - in
+     - 12
+     - both
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - both
+     - south
+     - scan chain outputs, low until the chains are stitched
+
+2 Rows
+======
+
+A row is one beat of ``s_row_tdata``, with the fields below.
+
+.. list-table:: Row
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 255:0
+     - key, byte 0 in bits 7:0
+   * - 447:256
+     - 24 column bytes, byte 0 in bits 263:256
+   * - 453:448
+     - key length, 1 to 32
+   * - 511:454
+     - ignored
+
+Key bytes at and beyond the length are ignored. A length of 0 or above 32
+makes the row invalid. It is still recorded, uncoded and with flag bit 2 in
+its page. ``s_row_tlast`` marks the last row of a page. A page is made of the
+rows after the previous ``s_row_tlast`` row (or after reset) up to and
+including the next one.
+
+3 Records
+=========
+
+Every accepted row produces one 256-bit record with the fields below.
+
+.. list-table:: Record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 10:0
+     - code, 0 when uncoded
+   * - 11
+     - uncoded
+   * - 15:12
+     - zero
+   * - 207:16
+     - the 24 column bytes as received, byte 0 in bits 23:16
+   * - 255:208
+     - row index within the page, 48 bits, 0 for the first row of a page
+
+The decision that sets the code and the uncoded bit is given in the DENC
+specification, section 2.3.
+
+4 Lines
+=======
+
+A line carries the records of one partition and one page, as listed below.
+
+.. list-table:: Line
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Content
+   * - ``m_line_tdata[255:0]``
+     - the older record
+   * - ``m_line_tdata[511:256]``
+     - the younger record, or zero in a half line
+   * - ``m_line_tkeep``
+     - ``64'hFFFF_FFFF_FFFF_FFFF`` for a full line,
+       ``64'h0000_0000_FFFF_FFFF`` for a half line
+   * - ``m_line_tdest``
+     - partition, ``hash[31:28]`` of the rows
+   * - ``m_line_tlast``
+     - 1 on the last line of a page, 0 on other lines
+   * - ``m_line_tuser``
+     - page flags on the last line of a page, 0 on other lines
+
+The page flags are the OR over all rows of the page of the bits below.
+
+.. list-table:: Page flags
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - A row of the page was uncoded because
+   * - 0
+     - the dictionary was full
+   * - 1
+     - its bucket was full, or its fingerprint aliased another key
+   * - 2
+     - its length was invalid
+
+Lines obey these rules:
+
+* The records of one partition are paired in acceptance order, the first with
+  the second, the third with the fourth, and so on within each page.
+* A line never holds records of two pages or two partitions.
+* In the middle of a page a partition sends only full lines. At a page end
+  each partition with one record of that page left sends it as a half line.
+* Every line of a page leaves before any line of the next page.
+* Within a page the lines of one partition leave in order. The order between
+  partitions is free.
+* A complete line may wait until another line of its page is ready or the
+  page ends, so that the last line of the page can be marked.
+
+5 Dictionary entries
+====================
+
+One entry leaves on ``m_dict_data`` for each new key, with the fields below.
+
+.. list-table:: Dictionary entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 255:0
+     - key, zero-padded beyond its length, byte 0 in bits 7:0
+   * - 266:256
+     - code
+   * - 271:267
+     - length minus one
+
+Entries leave in code order, counting from 0 after reset and again after each
+clear. A key that is left uncoded produces no entry.
+
+6 Handshakes
+============
+
+6.1 Streams
+-----------
+
+The row and line ports follow AXI4-Stream, and the dictionary port follows the
+same valid and ready rules. A transfer completes on a rising edge with valid
+and ready both high. Once the block raises ``m_line_tvalid`` or
+``m_dict_valid``, it holds the valid and the data steady until the transfer
+completes, unless its reset pin falls. No valid output of the block waits for
+ready, and ``s_row_tready`` does not depend on ``s_row_tvalid``.
+
+``s_row_tready`` is low during the 256-cycle sweep after a core reset, during
+a clear (DENC specification, section 7), and while admission credits are held.
+
+6.2 AXI4-Lite
+-------------
+
+The register port is an AXI4-Lite slave on ``cfg_clk`` with 8-bit byte
+addresses and 32-bit data, without PROT signals. Address bits 1:0 are
+ignored. The slave takes the write address and the write data independently
+or together and holds one write and one read. After it accepts a write
+address, it accepts no further write address until the write response has
+been accepted, and the same holds for write data. ``s_axil_arready`` stays low
+from an accepted read address until the read response has been accepted.
+BVALID and RVALID stay high until they are accepted.
+
+The responses are given below.
+
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Response
+   * - read of a mapped register
+     - register value, OKAY (``2'b00``)
+   * - write of CTRL
+     - OKAY
+   * - write of a read-only register
+     - ignored, OKAY
+   * - read of an unmapped address
+     - data 0, SLVERR (``2'b10``)
+   * - write of an unmapped address
+     - ignored, SLVERR
+
+WSTRB is ignored, except that a write of CTRL.CLEAR needs ``wstrb[0]`` high.
+
+6.3 Reset at the ports
+----------------------
+
+While a reset pin is low, and until its domain is out of reset, all
+handshake outputs of that domain are low and the matching inputs are ignored. A
+valid or ready output falls as soon as the pin falls, between clock edges if
+need be, and no transfer completes. The minimum length of a reset and its
+effect on the other domain are given in the DENC specification, section 8.
+
+7 Registers
+===========
+
+The register map is listed below. Counters are 32 bits wide, wrap, count in
+the core domain and are reset by the core reset only.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 16 8 16 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Content
+   * - 0x00
+     - ID
+     - RO
+     - 0x44454E43
+     - "DENC" in ASCII
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x00000000
+     - bit 0 CLEAR, other bits read 0
+   * - 0x08
+     - STATUS
+     - RO
+     - 0x00000001
+     - state of the core (fields below)
+   * - 0x0C
+     - ROWS
+     - RO
+     - 0
+     - rows accepted on ``s_row``
+   * - 0x10
+     - NEW_KEYS
+     - RO
+     - 0
+     - codes issued since reset, not reset by a clear
+   * - 0x14
+     - UNCODED
+     - RO
+     - 0
+     - rows left uncoded, invalid lengths included
+   * - 0x18
+     - PAGES
+     - RO
+     - 0
+     - pages whose last row has been admitted
+   * - 0x1C
+     - FLAGGED
+     - RO
+     - 0
+     - pages whose last line left with a nonzero ``m_line_tuser``
+   * - 0x20
+     - LINES
+     - RO
+     - 0
+     - lines sent on ``m_line``, full and half
+   * - 0x24
+     - CLEAR_PAGES
+     - RO
+     - 0
+     - PAGES as it was when the last clear started
+   * - 0x28
+     - PARAMS
+     - RO
+     - ``WINDOW_DEPTH``
+     - bits 3:0 ``WINDOW_DEPTH``, other bits 0
+
+Addresses 0x2C to 0xFF are unmapped. PAGES counts a page when its last row is
+admitted, which can be a few cycles after the row is accepted and is later
+while a clear or the reset sweep holds admission.
+
+Writing 1 to CTRL bit 0 with ``wstrb[0]`` high requests a clear. Writing 0
+has no effect. The bit reads 1 from the request until the clear sweep has
+ended, that is while CLEAR_PENDING or CLEAR_BUSY is set.
+
+The STATUS fields are listed below. STATUS reads 0x00000001 after a core reset
+until the reset sweep ends.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - INIT_BUSY
+     - the core is in reset or its reset sweep is running
+   * - 1
+     - CLEAR_PENDING
+     - a clear has been requested and its sweep has not started
+   * - 2
+     - CLEAR_BUSY
+     - the sweep of a clear is running
+   * - 3
+     - DICT_FULL
+     - 2,048 codes have been issued
+   * - 27:16
+     - CODES
+     - codes issued since reset or the last clear, 0 to 2,048
+   * - 31:28, 15:4
+     - zero
+     -
+
+8 Meeting requests
+==================
+
+The outcome is defined below for each case in which requests can meet on one
+address or resource.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - CLEAR against row traffic
+     - Admission stops after the next row with ``s_row_tlast`` to be
+       admitted, or at once if no page is open. Later rows wait, and
+       ``s_row_tready`` falls when the ingest is full. Pages admitted before
+       the clear keep their codes and their lines leave as usual. Pages
+       admitted after it use the new dictionary. Which page boundary a clear
+       meets depends on when the request reaches the core, and CLEAR_PAGES
+       reports it.
+   * - CLEAR against ``m_dict_ready`` low
+     - The sweep waits until all dictionary entries have been accepted, and
+       rows wait with it.
+   * - CLEAR written while a clear is pending or running
+     - The write joins that clear. One sweep runs and CLEAR_PAGES is
+       latched once.
+   * - CLEAR written during the reset sweep
+     - The clear stays pending and runs after the reset sweep.
+   * - CLEAR written while the core is in reset
+     - The request is lost, or runs once after the reset sweep if its pulse
+       reaches the core as the core leaves reset. Both leave an empty
+       dictionary.
+   * - Write and read of CTRL in the same cycle
+     - The order is free, and the read returns the value from before or after
+       the write. A read of CTRL accepted after the response to a CLEAR write
+       has been accepted returns 1 until the clear sweep has ended.
+   * - Write and read of different registers in the same cycle
+     - Independent.
+   * - Write address and write data in different cycles
+     - The write takes effect once both have been accepted, with one
+       response.
+   * - New key against a row of the same key one to four cycles behind
+     - The later row finds the key in the window and gets the same code. One
+       dictionary entry leaves. Rows further behind find the key in the
+       tables.
+   * - Two new keys of one bucket back to back
+     - Both are inserted in different ways and get consecutive codes.
+   * - Two different keys of one bucket, fingerprint and length in flight
+       together
+     - The key that resolves first is inserted. The other is an alias, left
+       uncoded, with flag bit 1.
+   * - Known key after the dictionary is full
+     - Hit, with its code.
+   * - Page end against a stalled line output
+     - The lines of the page wait, and later pages are admitted until the
+       slots or the 8 page-end entries run out. No line of a later page
+       leaves first, and a line once offered stays on the port until
+       accepted.
+   * - New keys against a stalled dictionary stream
+     - Up to ``WINDOW_DEPTH`` new keys wait in the window. Rows with a valid
+       length then stop until entries are accepted.
+   * - Counter read while the counter increments
+     - The order is free. The read returns the count before or after that
+       increment, with all 32 bits from one edge.
+   * - Read during a core reset
+     - The read completes with OKAY. From the fourth rising ``core_clk``
+       edge after ``core_rst_n`` falls until the reset sweep ends, counters,
+       CODES and CLEAR_PAGES read 0, INIT_BUSY reads 1, and CLEAR_PENDING
+       and CLEAR_BUSY read 0. Before that edge the values from before the
+       reset can be read.
+   * - Access during a configuration reset
+     - No transfer completes. An access in progress is dropped without a
+       response.
+   * - Access in the first cycle after a reset ends
+     - Served normally. After a core reset the first row is accepted when
+       the reset sweep ends.

@@ -1,0 +1,1004 @@
+==================
+DENC specification
+==================
+
+1 Design
+========
+
+DENC is the dictionary-encoding partitioner of the Dipolog analytics
+accelerator, which carries eight copies of it, one for each DDR5-8000 channel.
+Each copy takes one 64-byte row per cycle of the 1.0 GHz core clock, the
+quarter-rate controller clock of its channel. It gives each distinct string
+key a dense 11-bit code and writes a 32-byte record for each row into one of
+16 partitions. Records leave in pairs as 64-byte lines, and each new key
+leaves once on a dictionary stream. The block is flat and is built in ASAP7
+with 16 SRAM macros.
+
+A row is hashed with CRC32C as it enters. The hash selects a bucket in the tag
+table, which holds a fingerprint, the key length and the code of up to four
+keys in each bucket. A fingerprint match is confirmed against the full key in
+the key store. A key that is not found receives the next code, both tables are
+written, and the key joins an in-flight window that serves the rows which read
+the tables before the write. The repacker keeps the records in one pool of
+partition buffer slots and sends them as lines, one page after another.
+
+Throughput is one row per cycle when the key is known, and one extra cycle for
+each new key. The formats seen at the ports and the register map are given in
+the DENC interface document.
+
+2 Function
+==========
+
+2.1 Hashing
+-----------
+
+Ingest zero-pads the key beyond its length and computes CRC32C over all 32
+bytes, byte 0 first. The CRC uses the Castagnoli polynomial (0x82F63B78 in
+reflected form) with an initial value and a final XOR of all ones. A length
+above 32 pads nothing and a length of 0 pads all of them. Rows with such
+lengths are hashed in the same way, because the hash also chooses their
+partition. The reference model checks its CRC against the check values of
+Internet Small Computer Systems Interface (iSCSI), appendix B.4.
+
+The hash is divided into the fields below.
+
+.. list-table:: Hash fields
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Hash bits
+     - Use
+   * - Bucket
+     - 9:0
+     - one of 1,024 tag buckets
+   * - Tag bank
+     - 1:0
+     - one of the four tag SRAMs
+   * - Tag word
+     - 9:2
+     - word within the tag bank
+   * - Fingerprint
+     - 23:10
+     - 14 bits kept in the way
+   * - Partition
+     - 31:28
+     - one of 16 partitions, for all rows
+
+Bits 27:24 are not used.
+
+2.2 Tag table and key store
+---------------------------
+
+The memories are ASAP7 kit macros behind one wrapper each, organized as
+follows.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 16 20 7 15 42
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (µm)
+     - Organization
+   * - Tag table
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 × 84.0
+     - one bucket of four 32-bit ways a word, bank ``hash[1:0]``, word
+       ``hash[9:2]``
+   * - Key store
+     - ``fakeram7_256x256``
+     - 8
+     - 33.25 × 84.0
+     - one zero-padded key a word, bank ``code[2:0]``, word ``code[10:3]``
+   * - Partition buffers
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 × 33.6
+     - side by side as 128 slots of 256 bits, shared by the 16 partitions
+
+Way w of a tag word occupies bits 32w+31 to 32w, with the fields below.
+
+.. list-table:: Tag way
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 14:1
+     - fingerprint, ``hash[23:10]``
+   * - 20:15
+     - key length, 1 to 32
+   * - 31:21
+     - code
+
+Two keys are equal when their padded 32 bytes and their lengths are equal.
+Keys that differ only in length, such as ``ab`` with lengths 2 and 3, have the
+same hash and take separate ways. Ways fill from way 0 and are freed only by a
+clear or a reset, and the valid ways of a bucket are therefore always the
+lowest ones. The alias rule below keeps two ways of one bucket from sharing a
+fingerprint and length. A lookup thus finds at most one candidate way.
+
+An SRAM output is valid for one cycle only. Chip enables are asserted only for
+a valid row, a table write or a sweep, and never with an unknown address. The
+kit's simulation models OR the write data into the array, and its two-port
+model has the wrong ports. Simulation therefore uses replace-on-write models
+of all three macros.
+
+2.3 Decision order
+------------------
+
+A row is decided at RESOLVE by the first rule in the table that applies. An
+uncoded row carries code 0 and the uncoded bit in its record, and its flag is
+ORed into the flags of its page, which leave on the page's last line.
+
+.. list-table:: Decision order
+   :header-rows: 1
+   :widths: 6 16 48 14 16
+
+   * - Order
+     - Decision
+     - Condition
+     - Code
+     - Page flag
+   * - 1
+     - Invalid length
+     - length 0 or above 32
+     - uncoded
+     - bit 2
+   * - 2
+     - Hit
+     - a way or a window entry holds the same key and length
+     - its code
+     - none
+   * - 3
+     - Alias
+     - a valid way or a window entry of the bucket has the same fingerprint
+       and length but another key
+     - uncoded
+     - bit 1
+   * - 4
+     - Dictionary full
+     - 2,048 codes issued since reset or the last clear
+     - uncoded
+     - bit 0
+   * - 5
+     - Bucket full
+     - four valid ways in the merged bucket word
+     - uncoded
+     - bit 1
+   * - 6
+     - New key
+     - none of the above
+     - next code
+     - none
+
+A new key takes the next code, counting from 0, the lowest free way of its
+bucket and a window entry. Its dictionary entry leaves on the dictionary
+stream, and entries leave in code order. An uncoded row writes no table and
+costs no cycle.
+
+The alias rule covers window entries as well as ways. Without it, a key that
+reads its bucket before another key of the same bucket, fingerprint and length
+has been written would become a second way with that fingerprint and length,
+and later lookups of either key could pick the wrong way.
+
+3 Pipeline
+==========
+
+Rows pass through eight stages of one cycle each. Cycle 1 is the cycle after
+the rising edge on which the row was accepted.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - IN
+     - padding and CRC32C
+   * - 2
+     - TAG_RD
+     - admission, tag bank ``hash[1:0]`` reads word ``hash[9:2]``
+   * - 3
+     - TAG_CMP
+     - four ways compared on valid, fingerprint and length, the candidate's
+       code addresses the key store
+   * - 4
+     - KEY_RD
+     - key bank ``code[2:0]`` reads word ``code[10:3]``
+   * - 5
+     - KEY_CMP
+     - bank mux and 256-bit compare with the row's key
+   * - 6
+     - RESOLVE
+     - window compare, bucket merge, decision, code, window insert
+   * - 7
+     - RECORD
+     - record formed, partition slot chosen
+   * - 8
+     - PB_WR
+     - record written into its slot
+
+Admission in cycle 2 is the only point at which a row can wait. From TAG_RD on
+the pipeline never stalls, which keeps the SRAM outputs out of any stall path.
+A row waits in the TAG_RD register, and the ingest holds two more rows in the
+IN register and one skid entry, so that ``s_row_tready`` can be driven from a
+flip-flop.
+
+3.1 Table writes
+----------------
+
+A new key that resolves in cycle 6 writes its merged bucket word into its tag
+bank in cycle 7. No row is admitted in that cycle, which is called a
+table-write cycle. The empty pipeline slot that it leaves reaches KEY_RD in
+cycle 9, where the new key is written into the key store. One empty slot thus
+serves both writes, and it is the extra cycle that each new key costs.
+
+The merged word is the word read at TAG_RD, overlaid with the ways of each
+window entry of the same bucket, plus the new way. Two new keys of one bucket
+admitted back to back therefore both keep their ways.
+
+A row admitted in cycle 8 of the new key reads the new tag word and reaches
+KEY_RD in cycle 10, after the key write. The rows admitted in cycles 3 to 6 of
+the new key read the tag word before the write and resolve in cycles 7 to 10.
+They find the key in the window.
+
+4 Window and admission
+======================
+
+4.1 Admission credits
+---------------------
+
+A row is admitted in cycle 2 only when it can finish without waiting. It is
+held while any condition in the table is true. Every credit is counted from
+registered state, and none depends combinationally on ``m_line_tready`` or
+``m_dict_ready``.
+
+.. list-table:: Admission holds
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Hold
+     - Condition
+   * - Table write
+     - the cycle is a table-write cycle
+   * - Sweep
+     - the reset sweep or a clear sweep is running, or a clear is pending and
+       no page is open
+   * - Window
+     - the row has a valid length, and the reserved entries plus one exceed
+       ``WINDOW_DEPTH``
+   * - Slot
+     - all 128 slots are reserved
+   * - Page end
+     - the row ends its page and all 8 page-end entries are reserved
+
+The reserved window entries are the valid entries, the rows past TAG_CMP whose
+lookup found no candidate way, and the looked-up row at TAG_CMP. A row with a
+candidate way is a hit or an alias and cannot insert. Its reservation ends
+after TAG_CMP. A row without a candidate that does not insert releases its
+reservation at RESOLVE. Rows with an invalid length are not looked up and
+reserve no entry.
+
+4.2 Window
+----------
+
+Each window entry holds valid, key, length, code, bucket, way and
+fingerprint. In one cycle RESOLVE compares the row's key and length with all
+valid entries, picks the youngest match and forwards its code. The same compare
+reports an alias and the ways taken in the row's bucket.
+
+An entry inserted at the end of cycle 6 is needed by the rows that resolve in
+cycles 7 to 10 (section 3.1). It therefore stays until it is four cycles old,
+in cycle 10. The entries also form the dictionary output queue. An entry
+retires, in insertion order, at the end of the cycle in which it is four
+cycles old and its dictionary entry has been accepted. Its place can be
+reserved again in the next cycle. With ``m_dict_ready`` high an entry is
+accepted by cycle 9, and its age sets the retirement.
+
+4.3 Throughput
+--------------
+
+An inserting row holds its window entry from admission in cycle 2 until
+retirement at the end of cycle 10, which is 9 cycles. Each new key also takes
+one table-write cycle. Back-to-back new keys therefore run at the lower of one
+per two cycles and ``WINDOW_DEPTH`` per 9 cycles. A hit needs two entries at
+most, one for itself in cycle 2 and one for the row at TAG_CMP. Hits therefore
+run at one row per cycle at any legal depth.
+
+With ``m_dict_ready`` high, no row meets a window hold at a depth of 5 or
+more. Take an admission in cycle t and the eight cycles before it. A new key
+admitted in cycle t-8, t-7 or t-6 makes cycle t-3, t-2 or t-1 a table-write
+cycle, in which no row is admitted, so each of these three pairs of cycles
+holds at most one entry in cycle t. A row admitted in cycle t-5 cannot be a
+new key, because cycle t would then be a table-write cycle, and as a
+non-inserting row it has released its entry by the end of cycle t-1. Cycle t-4
+adds at most one. Earlier rows hold at most four entries, and the row being
+admitted needs the fifth. If the credit returned one cycle later than stated,
+the same count over nine cycles would give six entries, which the planned
+depth still covers.
+
+The rates that follow for each legal depth are given below. They are derived
+from the credit rules above and are not measurements. The rates of the RTL are
+measured by the testbench, in test=workload at the planned depth and in
+``make bench-depth4`` at depth 4.
+
+.. list-table:: Derived throughput with m_dict_ready high
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - ``WINDOW_DEPTH``
+     - Back-to-back new keys
+     - Hits
+     - Window holds
+   * - 4
+     - 4 per 9 cycles (one per 2.25)
+     - one per cycle
+     - after four new keys within 9 cycles
+   * - 5
+     - one per 2 cycles
+     - one per cycle
+     - none
+   * - 6 (planned)
+     - one per 2 cycles
+     - one per cycle
+     - none, one entry spare
+   * - 7
+     - one per 2 cycles
+     - one per cycle
+     - none
+   * - 8
+     - one per 2 cycles
+     - one per cycle
+     - none
+
+At depth 4 the required rate of one new key per three cycles would still be
+met with an entry held for 12 cycles, which leaves a margin of 3 cycles.
+
+While ``m_dict_ready`` is low, entries cannot retire. Rows slow down as the
+free entries run out, and rows with a valid length stop once all
+``WINDOW_DEPTH`` entries hold new keys that wait for the dictionary stream.
+The depth above five therefore sets how many new keys can wait on a stalled
+dictionary stream before rows stop.
+
+5 Latency
+=========
+
+5.1 Record latency
+------------------
+
+A row admitted in cycle 2 has its record written into its slot at the end of
+cycle 8, one cycle inside the 9 allowed. Each cycle that the row waits for
+admission adds one cycle. A row waits when its cycle 2 is a table-write cycle,
+when a credit is held, or while a row accepted before it is admitted after a
+wait of its own.
+
+The holds that a row can meet with both output streams ready are bounded as
+listed below.
+
+.. list-table:: Holds with m_line_tready and m_dict_ready high
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Hold
+     - Longest run
+     - Bounded by
+   * - Table write
+     - 5 cycles
+     - the five rows admitted before the wait
+   * - Window
+     - none at depth 5 to 8
+     - section 4.3
+   * - Slot
+     - none
+     - the 128-slot pool, section 6.1
+   * - Page end
+     - until the oldest queued page's last line leaves
+     - the page-end queue, section 6.3, and only when one-row pages follow
+       each other
+   * - Clear
+     - drain and 256 cycles
+     - section 7
+
+5.2 Worst case
+--------------
+
+A table-write cycle t comes from a new key admitted in cycle t-5. No row is
+admitted while a row waits, so only the rows admitted in the five cycles
+before the wait can still cause table-write cycles, and the wait ends within
+five cycles. A row accepted behind a waiting row meets the same table-write
+cycles, because the ingest holds no more than three rows. With both output
+streams ready, at the planned depth and without page-end holds, the worst
+record latency is therefore 13 cycles, after five consecutive holds. This
+figure is derived and is not a measurement. Page-end holds (section 6.3) add
+to it for the last rows of pages that end closer together than the page-end
+queue allows.
+
+Holds caused by a stalled output stream last as long as the stall, and a clear
+or the reset sweep holds rows for 256 cycles and the drain before it. These
+are contention, and the 9-cycle limit does not apply to them.
+
+5.3 Line latency at the port
+----------------------------
+
+With the line output idle and ready and no contention, the last line of a
+one-row page, a half line, shows ``m_line_tvalid`` no later than cycle 14
+after the accepting edge of its row. The record lands at the end of cycle 8,
+which leaves cycles 9 to 13 for the flush choice, the slot read and the line
+output register. The testbench checks this bound in test=short_pages.
+
+6 Repacker
+==========
+
+6.1 Slot pool
+-------------
+
+The four partition buffer macros, side by side, form 128 slots of 256 bits
+that serve the 16 partitions as one pool. Each partition keeps its records in
+order as a linked list of slots, with a next-slot table and a head and a tail
+for each partition, and free slots come from a free list. A slot is reserved
+at admission and released when its record has been read for a line. The
+single read port reads one record a cycle, which matches the row rate.
+
+A fixed share of 8 slots for each partition would slow a run of one key,
+which sends all rows to one partition. The older record of a line cannot be
+read before its partner has been written, at the end of cycle 9 of the older
+row, and the two reads take cycles 10 and 11 at the earliest. Each slot is
+therefore held for at least 9 cycles, and for 11 when the line is held back
+for the next one. Eight slots would carry such a run at no more than 8/9 of a
+row per cycle, or 8/11 with the hold-back.
+
+In normal operation the pool is far from full. The estimate below is for one
+row per cycle with the line output ready.
+
+.. list-table:: Slot use at one row per cycle
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Held by
+     - Slots
+   * - rows between admission and write (cycles 2 to 8)
+     - 7
+   * - one unpaired record in each partition
+     - 16
+   * - the held-back line and the line being read
+     - 4
+   * - half lines of a page end waiting for the read port
+     - 16
+   * - left for a stalled line output
+     - 85
+   * - Total
+     - 128
+
+Rows therefore keep flowing for about 85 cycles after ``m_line_tready``
+falls, before the slot credit holds them.
+
+6.2 Page numbers
+----------------
+
+Each slot carries the page number of its record, 4 bits counted modulo 16, and
+records with different page numbers are never paired. A page stays in the
+pool from its first record until its last line leaves. The pool therefore
+holds at most the 8 pages of the page-end queue and the open page, 9 pages in
+all. Four bits tell them apart, and three would not.
+
+A single parity bit fails with three one-row pages A, B and C when A and C
+fall in one partition and the line output is stalled. A has not left when C
+lands in the same partition, and A and C have the same parity. The partition
+then appears to hold two records of one page and sends them as a full line,
+which mixes pages A and C and ends page A out of order. With 4-bit numbers, A
+and C differ by two.
+
+6.3 Page-end queue
+------------------
+
+The page-end queue keeps the flags of each ended page whose last line has not
+yet left, up to 8 pages. An entry is reserved when the last row of a page is
+admitted and freed when the last line of the page is accepted. For a one-row
+page with an idle line output that line leaves by cycle 14, and the entry is
+held for at most 13 cycles (cycles 2 to 14). Eight entries carry one page end
+per 13/8 = 1.6 cycles. The page rates that follow are listed below.
+
+.. list-table:: Page rates with a 13-cycle entry hold
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - Rows a page
+     - Page ends within 13 cycles at one row per cycle
+     - Entries needed
+     - With 8 entries
+   * - 1
+     - 13
+     - 13
+     - 8 pages per 13 cycles (0.62 rows a cycle)
+   * - 2
+     - 7
+     - 7
+     - full rate, one entry spare
+   * - 3 or more
+     - 5 or fewer
+     - 5 or fewer
+     - full rate
+
+Lines that wait for the read port delay the last lines of the pages behind
+them by one cycle each. A page end can leave up to 16 half lines waiting.
+Pages of n rows keep full rate while this delay stays within 8n - 13 cycles,
+which is 3 cycles for pages of two rows. Beyond that, page-end holds slow
+admission until the backlog has cleared.
+
+6.4 Lines
+---------
+
+A partition sends a full line when it holds two records of the open page.
+Every line of a page leaves before any line of the next page, and at a page
+end each partition with one record of that page left sends it as a half line.
+The repacker holds back the most recent complete line of the open page until
+another line of that page is ready or the page ends, so that the last line of
+the page can be marked with ``m_line_tlast`` and the page flags. The line
+rules at the port are given in the DENC interface document, section 4.
+
+7 Clear
+=======
+
+CTRL.CLEAR empties the dictionary between pages. The request crosses from
+``cfg_clk`` to the core as a pulse one ``cfg_clk`` cycle long, which the core
+turns into a pending request. The clear then runs in these steps:
+
+1. Admission stops after the next row with ``s_row_tlast`` is admitted, or at
+   once if no page is open.
+2. The pipeline drains. The sweep waits until the last admitted row has
+   resolved, its table writes are done and the window is empty. An empty
+   window needs all entries accepted on the dictionary stream, and a clear can
+   therefore wait on ``m_dict_ready``.
+3. The sweep starts. CLEAR_PAGES takes the value of PAGES, the pending request
+   ends and CLEAR_BUSY is set.
+4. For 256 cycles the sweep writes zeros to one word of all four tag banks in
+   each cycle, and the code counter returns to 0.
+5. CLEAR_BUSY falls and admission resumes.
+
+Draining first keeps an old window entry from giving a row of the next page a
+code that the new dictionary will give to another key. It also keeps an old
+bucket word from being merged back into the swept table. The key store is not
+swept, because a key word is read only through a valid way.
+
+Records of rows admitted before the clear keep leaving as lines during the
+sweep. Pages admitted after the clear starts use the new dictionary. PAGES
+counts a page when its last row is admitted, and CLEAR_PAGES is the number of
+pages since reset that used a dictionary from before the last clear. The
+dictionary stream shows the restart as an entry with code 0. NEW_KEYS is not
+reset by a clear.
+
+A clear requested while a clear is pending or running joins it. A clear
+requested during the reset sweep stays pending and runs after it.
+
+8 Resets
+========
+
+8.1 Structure
+-------------
+
+Each clock domain has a separate reset pin, ``core_rst_n`` or ``cfg_rst_n``.
+The pin drives a synchronizer wrapper of two non-scan ``DFFASRHQNx1``
+flip-flops, whose output asserts as soon as the pin falls and releases on the
+second rising edge after the pin rises. Two plain flip-flops on the domain's
+clock follow the wrapper. Their output (``core_reset`` or ``cfg_reset``) is
+the only reset used by internal state, by the clock gates and by the logic
+between the domains. Reset assertion is therefore synchronous inside the
+block. Flip-flops reset synchronously or have no reset, because no ASAP7 scan
+flip-flop has an asynchronous one. Clock gates open while their domain is in
+reset, so that flip-flops behind a gate see the reset edges.
+
+The ports are gated from the pin at once. Each handshake output of a domain
+(``s_row_tready``, ``m_line_tvalid``, ``m_dict_valid``, and the AXI4-Lite
+``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid``) is forced low
+while the wrapper output or the synchronous reset is high. The matching inputs
+are masked in the same way before use. No transfer completes from the moment
+the pin falls until the domain is fully out of reset. A handshake output can
+therefore fall between clock edges, which is safe because the neighbours on
+that clock are reset by the same pin (DENC integration notes, section 3).
+
+8.2 Minimum length
+------------------
+
+A reset pin must stay low for at least 4 rising edges of its domain's clock.
+A low time longer than four clock periods, 4 ns for ``core_clk`` and 8 ns for
+``cfg_clk``, always covers them. The edges are needed as follows.
+
+.. list-table:: Reset edges after the pin falls
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Effect
+   * - 1
+     - can be lost, because the wrapper output rises between edges and may
+       change inside the setup window of the first plain flip-flop
+   * - 2
+     - the first plain flip-flop is set
+   * - 3
+     - the second plain flip-flop is set, and the domain's internal reset is
+       high
+   * - 4
+     - each flip-flop with a reset takes its reset value, through open clock
+       gates
+
+An SRAM access that starts on one of these edges from the state before the
+reset is harmless, because the reset sweep rewrites all tag words and the
+slot pool is reset. After the pin rises, the wrapper releases on the second
+rising edge and the plain flip-flops two edges later. The core then sweeps the
+tag table for 256 cycles with STATUS.INIT_BUSY set and ``s_row_tready`` low.
+
+8.3 Each domain alone and together
+----------------------------------
+
+A reset of one domain leaves the other domain working. The effects are listed
+below.
+
+.. list-table:: Reset effects
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core domain
+     - Configuration domain
+   * - Core alone
+     - Pipeline, window, repacker, counters, code counter and any pending
+       clear are reset, rows and lines in flight are lost, and the tag sweep
+       runs for 256 cycles.
+     - Keeps running. AXI4-Lite reads return the reset values of the core
+       registers.
+   * - Configuration alone
+     - Keeps running. Rows, lines, counters and any pending or running clear
+       go on.
+     - The AXI4-Lite slave is reset, and an access in progress gets no
+       response.
+   * - Both
+     - As for the core alone.
+     - As for the configuration domain alone. The pins may rise in either
+       order.
+
+Only the clear request crosses between the domains. A core reset drops a clear
+that has not started, since the reset empties the dictionary anyway. A clear
+whose pulse reaches the core as the core leaves reset may instead run once
+after the reset sweep, with the same result. A configuration reset can neither
+create nor cancel a clear request, because the request is held in the core and
+the pulse flip-flop changes only on a ``cfg_clk`` edge.
+
+9 Clocks and modes
+==================
+
+``core_clk`` runs at 1.0 GHz and ``cfg_clk`` at 500 MHz. ``cfg_clk`` is
+divided outside the block from the same source and rises on every other
+rising edge of ``core_clk``. Both clocks are defined on their pins with
+aligned waveforms, and all paths between them are timed synchronous paths
+with 1.0 ns between launch and capture, without synchronizers. The clear
+pulse and the reads of core registers are such paths.
+
+A skew of at most 10 ps between the two clock pins, at any corner, is an
+integration requirement. It is added to the uncertainty of the paths between
+the clocks, as shown below.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 30 16 16 19 19
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - 2.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - between the two
+     -
+     -
+     - 40 ps
+     - 18 ps
+
+The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz with ``scan_en`` high through 12 chains. Clock gates are instantiated
+in the RTL through one wrapper around the ASAP7 integrated clock gate, whose
+test enable is ``scan_en``. The clock trunks, from the root near the south
+edge to the last buffer stage, use M6 and M7 only. Clock transitions are
+limited to 50 ps and data transitions to 75 ps at the slow corner.
+
+9.1 SRAM clocks
+---------------
+
+The SRAM clock pins hang on the register tree. The clock tree stage schedules
+them 40 ps before the mean clock arrival at the flip-flops, within 10 ps.
+
+The macros have a single typical timing view that asks 50 ps of hold on each
+input, 58 ps with the hold uncertainty. A short path from an LVT flip-flop
+gives about 32 ps at the fast corner with the early derate, 26 ps short, and
+the macros have 3,256 inputs. A capture clock that arrives 40 ps early adds
+40 ps to each of these hold checks and turns the shortfall into 14 ps of
+margin. Buffers fix any path that is still short. A macro clock scheduled
+after the flip-flops would instead have made the shortfall 66 ps.
+
+The same 40 ps comes off the setup of the macro inputs and is added to the
+read paths, which start at the macro clock. The budgets of section 10 leave
+room for this, as the table shows.
+
+.. list-table:: Slack with the SRAM clocks 40 ps early
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Path
+     - Budget (ps)
+     - Slack, aligned (ps)
+     - Slack, 40 ps early (ps)
+   * - KEY_RD address to eight macros
+     - 258
+     - 712
+     - 672
+   * - TAG_CMP
+     - 454
+     - 516
+     - 556
+   * - KEY_CMP
+     - 544
+     - 426
+     - 466
+
+The flip-flops that capture macro outputs lose 40 ps of hold, which the macro
+clock-to-output delay of 218 ps in the typical view covers.
+
+10 Timing budgets
+=================
+
+Every figure in this section is at the slow corner (SS, 0.63 V, 100 C). Setup
+uses the end-of-life derate with OCV, with cells at 1.05 × 1.06 late, macros
+at 1.10 × 1.06 late, nets at 1.05 and the capture clock at 0.95 early. With
+30 ps of uncertainty a ``core_clk`` path has 970 ps. The budgets are listed
+below.
+
+.. list-table:: Setup budgets
+   :header-rows: 1
+   :widths: 62 19 19
+
+   * - Path
+     - Budget (ps)
+     - Available (ps)
+   * - KEY_CMP: macro clock to output 254, bank mux 40, compare 220, setup 30
+     - 544
+     - 970
+   * - RESOLVE: six 256-bit compares 230, pick 60, code mux 40, merge and
+       decision 120, insert enable 80
+     - 530
+     - 970
+   * - TAG_CMP: macro clock to output 254, way compare 90, code select 50,
+       wire 60
+     - 454
+     - 970
+   * - KEY_RD address: register 50, wire and buffers 150, macro setup 58
+     - 258
+     - 970
+   * - Row input: 400 outside, 570 inside
+     - 970
+     - 970
+   * - Line output: 450 outside, 520 inside
+     - 970
+     - 970
+   * - Dictionary output: 550 outside, 420 inside, so driven from a register
+       at the east edge
+     - 970
+     - 970
+   * - AXI4-Lite: 1,000 outside each way
+     - 1,970
+     - 1,970
+
+Port delays count from the mean clock arrival at the registers, and the
+insertion delay therefore does not come out of the inside budgets. Port
+registers must lie within 30 ps of that mean.
+
+For hold the capture clock is derated 1.05 × 1.06 late and the launch clock
+and data 0.95 early, with 8 ps of uncertainty, at both corners. One derate set
+serves both checks. In setup the capture clock therefore takes 0.95 early
+rather than 1.06 × 0.95, which costs about 6% of the capture insertion delay.
+At most 35% of the cells are SLVT, and LVT is the main flavor.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The macros fix most of the area, as the table shows.
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - Macro
+     - Count
+     - Size (µm)
+     - Each (µm²)
+     - Total (µm²)
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 × 84.0
+     - 1,404.5
+     - 5,617.9
+   * - ``fakeram7_256x256``
+     - 8
+     - 33.25 × 84.0
+     - 2,793.0
+     - 22,344.0
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 × 33.6
+     - 280.9
+     - 1,123.6
+   * - Total
+     - 16
+     -
+     -
+     - 29,085.5
+
+The plan estimates 8,400 µm² of standard cells after scan, clock tree and
+repair for the planned 50,000 cells. At 56% utilization the core area is
+(29,086 + 8,400) / 0.56 = 66,940 µm². A width to height ratio of 1.3 then
+gives a width of √(1.3 × 66,940) = 295 µm and a height of 227 µm. This is the
+initial outline. At RTL freeze it is derived again in the same way from the
+cell area measured after synthesis, scan and repair.
+
+11.2 Macro rows and strips
+--------------------------
+
+The macros sit in a north row and a south row, each 84 µm tall, with a band of
+227 - 2 × 84 = 59 µm between them that carries the data from west to east.
+Each macro has its pins on one vertical edge. The macros are therefore placed
+in facing pairs, one mirrored (MY) beside one unmirrored (R0), around a
+vertical channel, and back edges abut. The north row reads from west to east
+T0 | channel | T1, KS0 | channel | KS1, KS2 | channel | KS3, and the south row
+holds T2, T3 and KS4 to KS7 in the same pattern.
+
+The widths across the block are derived below.
+
+.. list-table:: Widths from west to east
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Strip
+     - Width (µm)
+     - Contents
+   * - West strip
+     - 35
+     - row pins, ingest and CRC
+   * - Tag pair
+     - 16.72 + 17.85 + 16.72
+     - T0 and T1 (T2 and T3 below), way compare in the channel
+   * - Key pair
+     - 33.25 + 17.85 + 33.25
+     - KS0 and KS1 (KS4 and KS5 below), bank mux and compare
+   * - Key pair
+     - 33.25 + 17.85 + 33.25
+     - KS2 and KS3 (KS6 and KS7 below), bank mux and compare
+   * - East strip
+     - 40
+     - partition buffers, repacker, line and dictionary output registers
+   * - Total
+     - 295
+     -
+
+The macros of one row take 166.44 µm, which leaves 53.56 µm for the three
+channels, 17.85 µm each against a minimum of 12 µm. Each key-store channel
+holds the bank mux and a 256-bit compare for the two macros facing it. Only
+single-bit results leave the channels, and no 256-bit read bus crosses the
+block. The row's key is carried to the four channels instead. The partition
+buffers are placed in the east strip with their pin edges facing west towards
+the repacker. Stacked in one column they take 134.4 µm of the height and
+8.36 µm of the 40 µm width. The register file lies in the band
+near the south pins, which reach it over the south macros on M5 and M7.
+
+The channels keep their 12 µm minimum while the width is at least
+166.44 + 3 × 12 + 35 + 40 = 277.4 µm. At 1.3:1 and 56% utilization this needs
+a cell area of at least 4,070 µm². A larger measured cell area widens the
+channels and the band.
+
+12 Power
+========
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 and M6 straps that also meet the M4 supply pins of the macros, and
+an M8 and M9 mesh whose M9 straps are the supply pins of the block.
+
+Static IR drop is at most 2% on each rail, VDD and VSS, which is 14 mV at the
+0.7 V typical supply of the analysis. The analysis feeds each net at the feed
+points given in the DENC integration notes, section 4. Standard-cell power
+comes from the activity of test=workload on the final netlist, and the macros
+are counted at the powers below.
+
+.. list-table:: Macro power for IR analysis
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - ``fakeram7_256x256``
+     - 8
+     - 4.0
+     - 32.0
+   * - ``fakeram_256x128``
+     - 4
+     - 2.5
+     - 10.0
+   * - ``fakeregfile_128x64``
+     - 4
+     - 1.5
+     - 6.0
+   * - Total
+     - 16
+     -
+     - 48.0
+
+13 Size
+=======
+
+The planned size is 50,000 cells, buffers and ties aside, plus the 16 macros.
+The table gives the plan's estimate for each unit. These figures are
+estimates from the plan and not synthesis results.
+
+.. list-table:: Planned cell estimates by unit
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Module
+     - Contents
+     - Planned cells
+   * - ``denc``
+     - top, pipeline registers for columns and row number
+     - 4,000
+   * - ``denc_ingest``
+     - skid buffer, padding, CRC32C
+     - 4,500
+   * - ``denc_tag_table``
+     - four tag banks, way compare, write port
+     - 2,500
+   * - ``denc_key_store``
+     - eight key banks, four channel compares, write port
+     - 3,500
+   * - ``denc_window``
+     - entries, compare, priority pick, bucket match, dictionary head
+     - 7,000
+   * - ``denc_resolve``
+     - admission credits, decision, code counter, bucket merge, sweep
+     - 3,000
+   * - ``denc_repacker``
+     - slot pool and partition lists, flush arbitration, line assembly,
+       page-end queue
+     - 8,500
+   * - ``denc_regs``
+     - AXI4-Lite register file and core counters
+     - 3,500
+   * - wrappers
+     - SRAMs, clock gates, reset synchronizers
+     - 500
+   * - Total
+     -
+     - 37,000
+
+The estimates sum to about 37,000 cells before mapping overhead. A window
+entry costs about 1,150 cells, and ``WINDOW_DEPTH`` from 4 to 8 moves the
+total by about 4,600. The bottom-up count by unit is taken from the first
+synthesis, and ``WINDOW_DEPTH`` is then set within 4 to 8 to bring the
+synthesized count nearest 50,000. If no legal depth comes near it, the planned
+size is corrected. No logic is added to reach a size.
