@@ -1,0 +1,42 @@
+# =============================================================================
+# denc_func.sdc  Functional mode constraints of the DENC block
+# =============================================================================
+
+source build/grade/grade.tcl
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# cfg_clk is divided outside from the core_clk source and rises on every
+# other core_clk rising edge, so paths between them are timed synchronously.
+create_clock -name core_clk -period 1000 -waveform {0 500}  [get_ports core_clk]
+create_clock -name cfg_clk  -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable held low: the scan muxes pass functional data and the clock
+# gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Interfaces
+# -----------------------------------------------------------------------------
+
+source constraints/denc_common.sdc
+
+# Scan
+# scan_in reaches only the scan inputs of the flops, which the case analysis
+# leaves untimed here. The zero delay completes the port constraints.
+set_input_delay {*}$core_outside 0 [get_ports {scan_in[*]}]
+
+# scan_out carries the tail of each scan chain, which the tester reads only
+# in shift mode, so it has no functional budget.
+set_false_path -to [get_ports {scan_out[*]}]

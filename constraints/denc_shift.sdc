@@ -1,0 +1,40 @@
+# =============================================================================
+# denc_shift.sdc  Scan shift mode constraints of the DENC block
+# =============================================================================
+
+source build/grade/grade.tcl
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# Both clocks shift at 100 MHz from one tester edge
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name cfg_clk  -period 10000 -waveform {0 5000} [get_ports cfg_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable held high: every scan flop takes its scan input and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Interfaces
+# -----------------------------------------------------------------------------
+
+source constraints/denc_common.sdc
+
+# Scan (core_clk, whose edge cfg_clk shares in this mode)
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_outside -max 2000 $scan_inputs
+set_input_delay  {*}$core_outside -min 0    $scan_inputs
+set_output_delay {*}$core_outside -max 2000 $scan_outputs
+set_output_delay {*}$core_outside -min 0    $scan_outputs

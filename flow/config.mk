@@ -1,0 +1,128 @@
+# =============================================================================
+# config.mk  ORFS settings of the DENC block
+# =============================================================================
+
+DENC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME        = denc
+export DESIGN_NICKNAME    = denc
+export PLATFORM           = asap7
+
+export VERILOG_FILES     ?= $(sort $(wildcard $(DENC_ROOT)/rtl/*.v))
+export SDC_FILE           = $(DENC_ROOT)/constraints/denc_func.sdc
+
+# SDC_FILE is erased before clock tree synthesis, so the hooks read this one.
+export DENC_SDC_FILE      = $(DENC_ROOT)/constraints/denc_func.sdc
+export DENC_FLOW_LIB      = $(DENC_ROOT)/flow/lib
+
+# -----------------------------------------------------------------------------
+# Kit and libraries
+# -----------------------------------------------------------------------------
+
+export DENC_MACROS        = fakeram_256x128 fakeram7_256x256 fakeregfile_128x64
+export ADDITIONAL_LEFS    = $(foreach macro,$(DENC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS    = $(foreach macro,$(DENC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The first flavour gives the flops, ties and clock buffers. DONT_USE_CELLS
+# stands on make's command line, because the platform overwrites it.
+export ASAP7_USE_VT       = LVT SLVT
+export DENC_SLVT_MAX_PCT  = 35
+
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The fakeregfile has no layout, so the merge must accept empty cells.
+export GDS_ALLOW_EMPTY    = fake.*
+
+export LAYER_PARASITICS_FILE = $(DENC_FLOW_LIB)/setup.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export CORNER                 = WC
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The stock adder map (FAx1, HAxp5) and Yosys's generic ABC pass leave wide
+# compares and sums slow at this size, so only the library mapping runs.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The core is sized from the macro area and the standard-cell area at the
+# planned utilization, then snapped to the site and row grid. The cell area
+# is the plan's estimate until RTL freeze, when the measured figure replaces it.
+export DENC_UTILIZATION    = 0.56
+export DENC_ASPECT         = 1.3
+export DENC_CELL_AREA_UM2  = 8400
+export DENC_MACRO_AREA_UM2 := $(shell awk 'BEGIN { print 4 * 16.72 * 84.0 + 8 * 33.25 * 84.0 + 4 * 8.36 * 33.6 }')
+export DENC_CORE_MARGIN_UM = 1.08
+
+DENC_CORE_AREA_UM2 := $(shell awk 'BEGIN { print ($(DENC_MACRO_AREA_UM2) + $(DENC_CELL_AREA_UM2)) / $(DENC_UTILIZATION) }')
+DENC_CORE_WIDTH    := $(shell awk 'BEGIN { printf "%.3f", int(sqrt($(DENC_CORE_AREA_UM2) * $(DENC_ASPECT)) / 0.054 + 0.5) * 0.054 }')
+DENC_CORE_HEIGHT   := $(shell awk 'BEGIN { printf "%.3f", int(sqrt($(DENC_CORE_AREA_UM2) / $(DENC_ASPECT)) / 0.270 + 0.5) * 0.270 }')
+DENC_DIE_WIDTH     := $(shell awk 'BEGIN { printf "%.3f", $(DENC_CORE_WIDTH) + 2 * $(DENC_CORE_MARGIN_UM) }')
+DENC_DIE_HEIGHT    := $(shell awk 'BEGIN { printf "%.3f", $(DENC_CORE_HEIGHT) + 2 * $(DENC_CORE_MARGIN_UM) }')
+
+export DIE_AREA  = 0 0 $(DENC_DIE_WIDTH) $(DENC_DIE_HEIGHT)
+export CORE_AREA = $(DENC_CORE_MARGIN_UM) $(DENC_CORE_MARGIN_UM) \
+                   $(shell awk 'BEGIN { print $(DENC_CORE_MARGIN_UM) + $(DENC_CORE_WIDTH), $(DENC_CORE_MARGIN_UM) + $(DENC_CORE_HEIGHT) }')
+
+# Strips and channels (um)
+export DENC_WEST_STRIP_UM  = 35
+export DENC_EAST_STRIP_UM  = 40
+export DENC_CHANNEL_MIN_UM = 12
+
+# Row keep-out beside every macro (um)
+export MACRO_ROWS_HALO_X   = 1.5
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export MACRO_PLACEMENT_TCL = $(DENC_FLOW_LIB)/floorplan.tcl
+export IO_CONSTRAINTS      = $(DENC_FLOW_LIB)/pins.tcl
+export PDN_TCL             = $(DENC_FLOW_LIB)/pdn.tcl
+
+# Pins
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# Layers
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+export DENC_SCAN_CHAINS    = 12
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.55
+export TNS_END_PERCENT        = 100
+
+export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so timing repair waits for the hook that
+# reads the constraints again with propagated clocks.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DENC_FLOW_LIB)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,203 @@
+# =============================================================================
+# scan.tcl  Scan flop swap and chain stitching by location
+# =============================================================================
+
+# Swap every DFFHQN flop for its SDFH twin. Both have CLK, D and QN, so the
+# functional connections carry over; SE goes to scan_en and SI is left for
+# the stitching step after global placement.
+proc denc_scan_swap {} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set enable [$block findNet scan_en]
+  if {$enable == "NULL"} {
+    error "scan: no scan_en net"
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive flavor]} {
+      continue
+    }
+    set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_${flavor}"]
+    if {$twin == "NULL"} {
+      error "scan: no scan twin for $name"
+    }
+
+    set inst_name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    foreach {pin net} $nets {
+      if {$net != "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $enable
+    incr swapped
+  }
+
+  set plain [llength [denc_scan_plain_flops]]
+  if {$plain != 0} {
+    error "scan: $plain flops without a scan twin remain"
+  }
+  utl::report "scan: $swapped flops swapped to SDFH"
+}
+
+# Flops that stay out of the chains are the reset synchronizer stages only
+proc denc_scan_plain_flops {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFF} $master] && ![regexp {^DFFASRHQN} $master]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+# Root clock port of a clock pin, traced back through clock gates and buffers
+proc denc_scan_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input == "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input == "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Order flops in a serpentine over rows of the given height, so each chain
+# stays local and the scan wires stay short.
+proc denc_scan_serpentine {flops row_height} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $row_height)}]
+    set key [expr {($row % 2) ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Stitch the scan flops into equal chains. The cfg_clk flops come first, so
+# at most one chain crosses into core_clk, through a lockup latch clocked by
+# the launching flop's clock to keep the shift free of hold races.
+proc denc_scan_stitch {chain_count} {
+  set block      [ord::get_db_block]
+  set db         [ord::get_db]
+  set row_height [expr {[[lindex [$block getRows] 0] getSite] getHeight} * 8]
+  set latch      [$db findMaster DLLx1_ASAP7_75t_L]
+
+  set by_clock [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [denc_scan_clock_root [[$inst findITerm CLK] getNet]]
+    if {$root == ""} {
+      error "scan: no clock root for [$inst getName]"
+    }
+    dict lappend by_clock $root $inst
+  }
+
+  set sequence {}
+  foreach root {cfg_clk core_clk} {
+    if {[dict exists $by_clock $root]} {
+      lappend sequence {*}[denc_scan_serpentine [dict get $by_clock $root] $row_height]
+      dict unset by_clock $root
+    }
+  }
+  if {[dict size $by_clock] != 0} {
+    error "scan: flops on unexpected clocks [dict keys $by_clock]"
+  }
+
+  set total [llength $sequence]
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set stop [expr {(($chain + 1) * $total) / $chain_count}]
+    set members [lrange $sequence $start [expr {$stop - 1}]]
+    set start $stop
+
+    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_clock ""
+    set previous_inst ""
+    set lockups 0
+    foreach inst $members {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set clock [denc_scan_clock_root $clock_net]
+      if {$previous_clock != "" && $clock != $previous_clock} {
+        set lockup [odb::dbInst_create $block $latch "scan_lockup_$chain"]
+        [$lockup findITerm D] connect $previous_net
+        [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        set previous_net [odb::dbNet_create $block "scan_lockup_net_$chain"]
+        [$lockup findITerm Q] connect $previous_net
+        lassign [$previous_inst getLocation] x y
+        $lockup setLocation $x $y
+        $lockup setPlacementStatus PLACED
+        incr lockups
+      }
+      [$inst findITerm SI] connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+      if {$previous_net == "NULL"} {
+        set previous_net [odb::dbNet_create $block "scan_net_[$inst getName]"]
+        [$inst findITerm QN] connect $previous_net
+      }
+      set previous_clock $clock
+      set previous_inst $inst
+    }
+
+    # The RTL ties each scan output low until the chain reaches it
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$port getNet]
+    $port disconnect
+    denc_scan_drop_tie $old_net
+    $port connect $previous_net
+    utl::report "scan: chain $chain has [llength $members] flops and $lockups lockup latches"
+  }
+}
+
+# Remove a tie cell and its net once no port or pin reads the net
+proc denc_scan_drop_tie {net} {
+  if {$net == "NULL" || [llength [$net getBTerms]] != 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
