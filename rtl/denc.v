@@ -3,7 +3,7 @@
 // ============================================================================
 
 module denc #(
-  parameter WINDOW_DEPTH = 6
+  parameter WINDOW_DEPTH = 8
 ) (
   input  wire         core_clk,
   input  wire         cfg_clk,

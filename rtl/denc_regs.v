@@ -3,7 +3,7 @@
 // ============================================================================
 
 module denc_regs #(
-  parameter WINDOW_DEPTH = 6
+  parameter WINDOW_DEPTH = 8
 ) (
   input  wire        cfg_clk,
   input  wire        cfg_reset,

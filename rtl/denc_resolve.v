@@ -3,7 +3,7 @@
 // ============================================================================
 
 module denc_resolve #(
-  parameter WINDOW_DEPTH = 6
+  parameter WINDOW_DEPTH = 8
 ) (
   input  wire         clk,
   input  wire         reset,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module denc_window #(
-  parameter DEPTH = 6
+  parameter DEPTH = 8
 ) (
   input  wire         clk,
   input  wire         reset,

@@ -1,0 +1,1165 @@
+// ============================================================================
+// denc_tb_tests.svh  Test sequences of the DENC testbench
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Register map
+// ----------------------------------------------------------------------------
+
+localparam logic [7:0]  REG_ID          = 8'h00;
+localparam logic [7:0]  REG_CTRL        = 8'h04;
+localparam logic [7:0]  REG_STATUS      = 8'h08;
+localparam logic [7:0]  REG_ROWS        = 8'h0C;
+localparam logic [7:0]  REG_NEW_KEYS    = 8'h10;
+localparam logic [7:0]  REG_UNCODED     = 8'h14;
+localparam logic [7:0]  REG_PAGES       = 8'h18;
+localparam logic [7:0]  REG_FLAGGED     = 8'h1C;
+localparam logic [7:0]  REG_LINES       = 8'h20;
+localparam logic [7:0]  REG_CLEAR_PAGES = 8'h24;
+localparam logic [7:0]  REG_PARAMS      = 8'h28;
+
+localparam logic [31:0] ID_VALUE        = 32'h4445_4E43;
+localparam int          LATENCY_LIMIT   = 14;
+
+int  design_depth = 6;
+
+// ----------------------------------------------------------------------------
+// Model queries
+// ----------------------------------------------------------------------------
+
+// Model state at the time of the call, with no side effect
+function automatic bit key_is_coded(key_t key);
+  logic [255:0] padded = hasher.pad(key.key, key.length);
+  logic [31:0]  hash   = hasher.hash(padded);
+  for (int way = 0; way < WAYS; way++)
+    if (tag_valid[hash[9:0]][way] && tag_length[hash[9:0]][way] == key.length &&
+        dict_key[tag_code[hash[9:0]][way]] == padded)
+      return 1;
+  return 0;
+endfunction
+
+function automatic int bucket_ways_used(logic [9:0] bucket);
+  int used = 0;
+  for (int way = 0; way < WAYS; way++)
+    used += int'(tag_valid[bucket][way]);
+  return used;
+endfunction
+
+// ----------------------------------------------------------------------------
+// Waiting and end checks
+// ----------------------------------------------------------------------------
+
+task automatic wait_cycles(int cycles);
+  repeat (cycles)
+    @(posedge core_clk);
+endtask
+
+task automatic wait_rows_taken(int timeout = 40000);
+  int waited = 0;
+  while (traffic.rows.size() != 0) begin
+    @(posedge core_clk);
+    waited++;
+    if (waited > timeout) begin
+      fail($sformatf("%0d rows still not taken after %0d cycles", traffic.rows.size(), timeout));
+      return;
+    end
+  end
+endtask
+
+task automatic wait_drained(int timeout = 40000);
+  int waited = 0;
+  wait_rows_taken(timeout);
+  while (outputs_outstanding()) begin
+    @(posedge core_clk);
+    waited++;
+    if (waited > timeout) begin
+      if (expected_records.size() != 0)
+        fail($sformatf("%0d records outstanding, oldest page %0d partition %0d %s",
+                       expected_records.size(), expected_records[0].page,
+                       expected_records[0].partition, describe_record(expected_records[0].record)));
+      else if (expected_pages.size() != 0)
+        fail($sformatf("page %0d never ended with a tlast line", expected_pages[0].page));
+      if (expected_dict.size() != 0)
+        fail($sformatf("%0d dictionary entries outstanding, next code %0d",
+                       expected_dict.size(), expected_dict[0][266:256]));
+      return;
+    end
+  end
+  wait_cycles(8);
+endtask
+
+function automatic logic [31:0] expected_status();
+  return {4'b0, 12'(codes_issued), 12'b0, codes_issued == CODES, 3'b000};
+endfunction
+
+task automatic expect_register(logic [7:0] address, logic [31:0] expected, string name);
+  logic [31:0] value;
+  read_register(address, value);
+  if (value !== expected)
+    fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+endtask
+
+// Waits for any sweep to end first, since STATUS shows it.
+task automatic check_counters();
+  logic [31:0]  status;
+  int           polls = 0;
+  logic [7:0]   address  [9] = '{REG_ROWS, REG_NEW_KEYS, REG_UNCODED, REG_PAGES, REG_FLAGGED,
+                                 REG_LINES, REG_CLEAR_PAGES, REG_STATUS, REG_CTRL};
+  string        name     [9] = '{"ROWS", "NEW_KEYS", "UNCODED", "PAGES", "FLAGGED",
+                                 "LINES", "CLEAR_PAGES", "STATUS", "CTRL"};
+  logic [31:0]  expected [9];
+  do begin
+    read_register(REG_STATUS, status);
+    polls++;
+  end while (status[2:0] !== 3'b000 && polls < 200);
+  expected = '{count_rows, count_new_keys, count_uncoded, count_pages, count_flagged,
+               count_lines, count_clear_pages, 32'h0, 32'h0};
+  expected[7] = expected_status();
+  foreach (address[i])
+    expect_register(address[i], expected[i], name[i]);
+endtask
+
+// A counter read while rows flow lies between its value a few cycles
+// before the request and its value once the data is back.
+task automatic check_rows_live();
+  logic [31:0] low;
+  logic [31:0] value;
+  low = count_rows;
+  wait_cycles(8);
+  read_register(REG_ROWS, value);
+  if (value < low || value > count_rows)
+    fail($sformatf("ROWS read %0d while rows flowed, expected %0d to %0d", value, low, count_rows));
+endtask
+
+// The model takes the request only once the write has completed, so a
+// write cut by a reset leaves it alone.
+task automatic write_clear();
+  logic [1:0] response;
+  bit         accepted;
+  bit         completed;
+  axil_write(REG_CTRL, 32'h1, 4'hF, random_range(0, response_delay_max),
+             random_range(0, response_delay_max), response, accepted, completed);
+  if (completed && response !== RESP_OKAY)
+    fail($sformatf("CLEAR write: BRESP %b", response));
+  if (completed)
+    request_clear();
+endtask
+
+task automatic wait_dict_drained(int timeout = 4000);
+  int waited = 0;
+  while (expected_dict.size() != 0) begin
+    @(posedge core_clk);
+    waited++;
+    if (waited > timeout) begin
+      fail($sformatf("%0d dictionary entries outstanding after %0d cycles", expected_dict.size(), timeout));
+      return;
+    end
+  end
+  wait_cycles(8);
+endtask
+
+// ----------------------------------------------------------------------------
+// Throughput accounting
+// ----------------------------------------------------------------------------
+
+// Rows first..last of the measurement, counted from 0
+function automatic void check_segment(string name, longint first, longint last, int extra_per_new_key);
+  longint cycles = measure_accept_cycle[last] - measure_accept_cycle[first] + 1;
+  longint rows   = last - first + 1;
+  longint fresh  = measure_new_keys[last] - (first == 0 ? 0 : measure_new_keys[first - 1]);
+  note($sformatf("%s: %0d rows, %0d new keys in %0d cycles", name, rows, fresh, cycles));
+  if (cycles > rows + extra_per_new_key * fresh)
+    fail($sformatf("%s took %0d cycles for %0d rows and %0d new keys, limit %0d",
+                   name, cycles, rows, fresh, rows + extra_per_new_key * fresh));
+endfunction
+
+// ----------------------------------------------------------------------------
+// workload
+// ----------------------------------------------------------------------------
+
+task automatic test_workload();
+  longint  run_first;
+  longint  burst_first;
+  longint  partition_first;
+  longint  cycles;
+  int      extra = design_depth >= 6 ? 1 : 2;
+  key_t    run_key;
+
+  cycle_limit = core_cycle + 40000;
+  measure_accept_cycle.delete();
+  measure_new_keys.delete();
+  measured_rows     = 0;
+  measured_new_keys = 0;
+  traffic.pushed       = 0;
+  first_accept_cycle = -1;
+  measuring         = 1;
+
+  // Warm-up
+  traffic.learn_partitions(3);
+  traffic.mixed_page(320, 50, 2, 4);
+
+  // Ordinary pages
+  for (int page = 0; page < 6; page++)
+    traffic.mixed_page(random_range(200, 2000), 6, 3, 2);
+
+  // Back-to-back new keys after a run of hits
+  for (int row = 0; row < 16; row++)
+    traffic.push(traffic.by_partition[row][0], 0);
+  burst_first = traffic.pushed;
+  for (int row = 0; row < 64; row++)
+    traffic.push(traffic.fresh(4), row == 63);
+
+  // One-key run
+  traffic.mixed_page(100, 10, 0, 0);
+  run_key = traffic.known[random_range(0, 47)];
+  run_first = traffic.pushed;
+  for (int row = 0; row < 1000; row++)
+    traffic.push(run_key, 0);
+  traffic.mixed_page(100, 10, 0, 0);
+
+  // Page end, then one partition
+  traffic.odd_page();
+  partition_first = traffic.pushed;
+  traffic.partition_run(random_range(0, 15), 500, 0);
+  traffic.mixed_page(200, 10, 0, 0);
+
+  // Closing pages
+  for (int page = 0; page < 3; page++)
+    traffic.mixed_page(random_range(200, 2000), 4, 3, 1);
+
+  wait_rows_taken();
+  wait_cycles(2);
+  measuring = 0;
+
+  cycles = last_accept_cycle - first_accept_cycle + 1;
+  $display("FIGURE cycles %0d", cycles);
+  $display("FIGURE rows %0d", measured_rows);
+  $display("FIGURE new_keys %0d", measured_new_keys);
+  note($sformatf("window depth %0d, %0d cycles over rows plus new keys",
+                 design_depth, cycles - measured_rows - measured_new_keys));
+
+  if (cycles > measured_rows + extra * measured_new_keys)
+    fail($sformatf("%0d cycles for %0d rows and %0d new keys, limit %0d at depth %0d",
+                   cycles, measured_rows, measured_new_keys,
+                   measured_rows + extra * measured_new_keys, design_depth));
+  check_segment("new-key burst",       burst_first,         burst_first + 63,       extra);
+  check_segment("one-key run",         run_first + 8,       run_first + 999,        extra);
+  check_segment("one-partition run",   partition_first + 8, partition_first + 499,  extra);
+
+  wait_drained();
+endtask
+
+// ----------------------------------------------------------------------------
+// dict_full
+// ----------------------------------------------------------------------------
+
+task automatic test_dict_full();
+  key_t         coded;
+  logic [31:0]  hash;
+
+  cycle_limit = core_cycle + 30000;
+
+  // Fill past 2048 codes within one page
+  for (int row = 0; row < 2900; row++) begin
+    if (row % 6 == 5)
+      traffic.push(traffic.known_key(), 0);
+    else
+      traffic.push(traffic.fresh(4), row == 2899);
+  end
+  wait_rows_taken();
+  if (codes_issued != CODES)
+    fail($sformatf("only %0d codes issued, the dictionary never filled", codes_issued));
+
+  // Hits, misses and invalid rows once full
+  traffic.mixed_page(300, 20, 10, 0);
+
+  // Precedence: alias over full
+  wait_rows_taken();
+  do
+    coded = traffic.known[random_range(0, traffic.known.size() - 1)];
+  while (!key_is_coded(coded));
+  for (int row = 0; row < 4; row++)
+    traffic.push(coded, 0);
+  traffic.push(traffic.colliding(coded, 32'h00FF_FFFF, coded.length), 0);
+  traffic.push(coded, 1);
+
+  // Full over bucket full
+  foreach (traffic.known[i]) begin
+    if (bucket_ways_used(hasher.key_hash(traffic.known[i])) == WAYS) begin
+      hash = hasher.key_hash(traffic.known[i]);
+      traffic.push(traffic.with_hash(hash, 32'h0000_03FF, traffic.pick_length(4)), 1);
+      break;
+    end
+  end
+
+  // Single rows
+  traffic.push(traffic.fresh(4), 1);
+  traffic.push(coded, 1);
+  traffic.push(traffic.invalid(), 1);
+
+  wait_drained();
+  if (outcome_count[OUTCOME_DICT_FULL] < 100)
+    fail($sformatf("only %0d rows met a full dictionary", outcome_count[OUTCOME_DICT_FULL]));
+endtask
+
+// ----------------------------------------------------------------------------
+// bucket_full
+// ----------------------------------------------------------------------------
+
+// Keys of one bucket with distinct fingerprint and length pairs, in a
+// bucket that holds nothing yet.
+function automatic void bucket_keys(int count, ref key_t keys[$]);
+  key_t         base;
+  key_t         key;
+  bit           clash;
+  keys.delete();
+  do
+    base = hasher.random_key(traffic.pick_length(4));
+  while (bucket_ways_used(hasher.key_hash(base)) != 0);
+  keys.push_back(base);
+  while (keys.size() < count) begin
+    key   = traffic.colliding(base, 32'h0000_03FF, traffic.pick_length(4));
+    clash = 0;
+    foreach (keys[i])
+      if (((hasher.key_hash(keys[i]) ^ hasher.key_hash(key)) & 32'h00FF_FC00) == 0 && keys[i].length == key.length)
+        clash = 1;
+    if (!clash)
+      keys.push_back(key);
+  end
+endfunction
+
+task automatic test_bucket_full();
+  key_t  keys[$];
+  key_t  twin;
+
+  cycle_limit = core_cycle + 30000;
+  traffic.mixed_page(200, 30, 0, 0);
+  wait_rows_taken();
+
+  // Back to back
+  for (int group = 0; group < 3; group++) begin
+    bucket_keys(group == 2 ? 8 : 5, keys);
+    foreach (keys[i])
+      traffic.push(keys[i], 0);
+    for (int pass = 0; pass < 3; pass++)
+      for (int i = 0; i < keys.size(); i++)
+        traffic.push(keys[random_range(0, keys.size() - 1)], 0);
+    traffic.mixed_page(20, 10, 0, 0);
+    wait_rows_taken();
+  end
+
+  // Spaced out
+  bucket_keys(6, keys);
+  foreach (keys[i]) begin
+    traffic.push(keys[i], 0);
+    for (int gap = random_range(1, 9); gap > 0; gap--)
+      traffic.push(traffic.known_key(), 0);
+  end
+  foreach (keys[i])
+    traffic.push(keys[i], i == keys.size() - 1);
+  wait_rows_taken();
+
+  // Same fingerprint, other length: both take a way
+  bucket_keys(3, keys);
+  twin = traffic.colliding(keys[0], 32'h00FF_FFFF, keys[0].length == 32 ? 31 : keys[0].length + 1);
+  keys.push_back(twin);
+  keys.push_back(traffic.colliding(keys[0], 32'h0000_03FF, traffic.pick_length(4)));
+  foreach (keys[i])
+    traffic.push(keys[i], 0);
+  foreach (keys[i])
+    traffic.push(keys[i], i == keys.size() - 1);
+  wait_rows_taken();
+
+  // With the dictionary stream stalled
+  set_dict_ready(0);
+  bucket_keys(5, keys);
+  foreach (keys[i])
+    traffic.push(keys[i], 0);
+  traffic.push(keys[0], 1);
+  wait_cycles(200);
+  set_dict_ready(1);
+  wait_rows_taken();
+
+  traffic.mixed_page(200, 20, 0, 0);
+  wait_drained();
+  if (outcome_count[OUTCOME_BUCKET_FULL] < 12)
+    fail($sformatf("only %0d rows met a full bucket", outcome_count[OUTCOME_BUCKET_FULL]));
+endtask
+
+// ----------------------------------------------------------------------------
+// alias
+// ----------------------------------------------------------------------------
+
+task automatic test_alias();
+  key_t  first;
+  key_t  second;
+  key_t  third;
+  key_t  pairs[$];
+
+  cycle_limit = core_cycle + 30000;
+  traffic.mixed_page(200, 30, 0, 0);
+
+  // Second key at every distance from the first
+  for (int distance = 0; distance <= 9; distance++) begin
+    first  = traffic.fresh(4);
+    second = traffic.colliding(first, 32'h00FF_FFFF, first.length);
+    pairs.push_back(first);
+    pairs.push_back(second);
+    traffic.push(first, 0);
+    for (int gap = 0; gap < distance; gap++)
+      traffic.push(traffic.known_key(), 0);
+    traffic.push(second, distance % 3 == 2);
+  end
+  traffic.mixed_page(30, 10, 0, 0);
+
+  // Both again, from the tables
+  for (int i = 0; i < pairs.size(); i++)
+    traffic.push(pairs[random_range(0, pairs.size() - 1)], 0);
+  traffic.push(pairs[0], 1);
+
+  // Three keys, one fingerprint
+  first  = traffic.fresh(4);
+  second = traffic.colliding(first, 32'h00FF_FFFF, first.length);
+  third  = traffic.colliding(first, 32'h00FF_FFFF, first.length);
+  traffic.push(first, 0);
+  traffic.push(second, 0);
+  traffic.push(third, 0);
+  traffic.push(first, 1);
+
+  // Same fingerprint, other length
+  first  = traffic.fresh(4);
+  second = traffic.colliding(first, 32'h00FF_FFFF, first.length == 32 ? 4 : first.length + 1);
+  traffic.push(first, 0);
+  traffic.push(second, 0);
+  traffic.push(second, 0);
+  traffic.push(first, 1);
+  wait_rows_taken();
+
+  // Alias against entries held by a stalled dictionary stream
+  set_dict_ready(0);
+  first  = traffic.fresh(4);
+  second = traffic.colliding(first, 32'h00FF_FFFF, first.length);
+  traffic.push(first, 0);
+  traffic.push(traffic.known_key(), 0);
+  traffic.push(second, 0);
+  traffic.push(first, 1);
+  wait_cycles(150);
+  set_dict_ready(1);
+
+  traffic.mixed_page(200, 20, 0, 2);
+  wait_drained();
+  if (outcome_count[OUTCOME_ALIAS] < 15)
+    fail($sformatf("only %0d rows aliased", outcome_count[OUTCOME_ALIAS]));
+endtask
+
+// ----------------------------------------------------------------------------
+// invalid_length
+// ----------------------------------------------------------------------------
+
+task automatic test_invalid_length();
+  key_t  key;
+  key_t  base;
+
+  cycle_limit = core_cycle + 30000;
+  traffic.mixed_page(200, 40, 0, 0);
+
+  // Every length value
+  for (int length = 0; length < 64; length++) begin
+    key = hasher.random_key(length);
+    if (length >= 1 && length <= 32)
+      traffic.known.push_back(key);
+    traffic.push(key, 0);
+    traffic.push(traffic.known_key(), 0);
+    traffic.push(key, length % 8 == 7);
+  end
+
+  // Known keys under a bad length
+  for (int row = 0; row < 40; row++) begin
+    base = traffic.known_key();
+    key  = base;
+    key.length = chance(50) ? 6'd0 : 6'(random_range(33, 63));
+    traffic.push(base, 0);
+    traffic.push(key, row == 39);
+  end
+
+  // Only invalid rows, one row pages and a flag mix
+  for (int row = 0; row < 20; row++)
+    traffic.push(traffic.invalid(), row == 19);
+  for (int row = 0; row < 8; row++)
+    traffic.push(traffic.invalid(), 1);
+  base = traffic.fresh(4);
+  traffic.push(base, 0);
+  traffic.push(traffic.colliding(base, 32'h00FF_FFFF, base.length), 0);
+  traffic.push(traffic.invalid(), 1);
+
+  traffic.mixed_page(300, 20, 100, 0);
+  wait_drained();
+  if (outcome_count[OUTCOME_INVALID] < 150)
+    fail($sformatf("only %0d invalid rows", outcome_count[OUTCOME_INVALID]));
+endtask
+
+// ----------------------------------------------------------------------------
+// stalls
+// ----------------------------------------------------------------------------
+
+task automatic test_stalls();
+  cycle_limit = core_cycle + 40000;
+  response_delay_max = 3;
+  row_gap_percent    = 15;
+  set_line_ready(-1, 70, 4, 60);
+  set_dict_ready(-1, 60, 4, 120);
+
+  traffic.learn_partitions(1);
+  for (int page = 0; page < 16; page++) begin
+    traffic.mixed_page(random_range(10, 300), 30, 10, 4);
+    if (page % 4 == 3)
+      check_rows_live();
+  end
+  wait_rows_taken();
+
+  // Partition buffers full
+  set_line_ready(0);
+  traffic.mixed_page(400, 5, 0, 0);
+  wait_cycles(400);
+  set_line_ready(-1, 50, 0, 0);
+  wait_rows_taken();
+
+  // Window full
+  set_dict_ready(0);
+  traffic.mixed_page(100, 60, 0, 0);
+  wait_cycles(300);
+  set_dict_ready(-1, 30, 0, 0);
+  wait_rows_taken();
+
+  set_line_ready(-1, 70, 4, 60);
+  set_dict_ready(-1, 60, 4, 120);
+  for (int page = 0; page < 8; page++)
+    traffic.mixed_page(random_range(1, 200), 30, 10, 4);
+  check_rows_live();
+  wait_drained();
+  set_line_ready(1);
+  set_dict_ready(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// short_pages
+// ----------------------------------------------------------------------------
+
+task automatic probe_latency(key_t key, ref int worst);
+  wait_drained();
+  wait_cycles(4);
+  latency_accept = -1;
+  latency_result = -1;
+  latency_armed  = 1;
+  traffic.push(key, 1);
+  wait_drained();
+  latency_armed = 0;
+  if (latency_result < 0 || latency_result > LATENCY_LIMIT)
+    fail($sformatf("one-row page: m_line_tvalid in cycle %0d after acceptance, limit %0d",
+                   latency_result, LATENCY_LIMIT));
+  if (latency_result > worst)
+    worst = latency_result;
+endtask
+
+task automatic test_short_pages();
+  int          worst = 0;
+  int          first;
+  int          second;
+  logic [31:0] lines_before;
+
+  cycle_limit = core_cycle + 30000;
+  traffic.learn_partitions(2);
+
+  // Record latency, hits and one new key
+  for (int partition = 0; partition < 16; partition++)
+    probe_latency(traffic.of_partition(partition), worst);
+  probe_latency(traffic.fresh(4), worst);
+  note($sformatf("one-row page latency at most %0d cycles", worst));
+
+  // One-row pages back to back
+  for (int page = 0; page < 120; page++)
+    traffic.push(traffic.of_partition(random_range(0, 15)), 1);
+  wait_rows_taken();
+  set_line_ready(-1, 50, 5, 30);
+  for (int page = 0; page < 120; page++) begin
+    case (random_range(0, 9))
+      0:       traffic.push(traffic.fresh(4), 1);
+      1:       traffic.push(traffic.invalid(), 1);
+      default: traffic.push(traffic.of_partition(random_range(0, 15)), 1);
+    endcase
+  end
+  wait_rows_taken();
+
+  // Odd page ends, back to back
+  for (int page = 0; page < 6; page++)
+    traffic.odd_page();
+  wait_drained();
+  set_line_ready(1);
+  for (int page = 0; page < 6; page++)
+    traffic.odd_page();
+  wait_drained();
+
+  // A, B and C behind a stalled output
+  first  = random_range(0, 15);
+  second = (first + random_range(1, 15)) % 16;
+  lines_before = count_lines;
+  set_line_ready(0);
+  traffic.push(traffic.of_partition(first), 1);
+  traffic.push(traffic.of_partition(second), 1);
+  traffic.push(traffic.of_partition(first), 1);
+  wait_rows_taken();
+  wait_cycles(40);
+  if (m_line_tvalid !== 1'b1)
+    fail("no line offered 40 cycles after three one-row pages");
+  set_line_ready(1);
+  wait_drained();
+  if (count_lines - lines_before != 3)
+    fail($sformatf("three one-row pages left as %0d lines", count_lines - lines_before));
+
+  // More one-row pages than page-end entries, behind a stalled output
+  set_line_ready(0);
+  for (int page = 0; page < 20; page++)
+    traffic.push(traffic.of_partition(random_range(0, 15)), 1);
+  wait_cycles(200);
+  set_line_ready(1);
+  wait_drained();
+endtask
+
+// ----------------------------------------------------------------------------
+// clear
+// ----------------------------------------------------------------------------
+
+task automatic test_clear();
+  key_t         page_keys[$];
+  key_t         last_key;
+  logic [31:0]  value;
+  logic [31:0]  rows_before;
+  bit           busy_seen = 0;
+  int           polls = 0;
+
+  cycle_limit = core_cycle + 40000;
+
+  // First dictionary
+  traffic.mixed_page(300, 40, 0, 4);
+  wait_drained();
+
+  // Clear requested mid-page with the dictionary stream stalled
+  for (int row = 0; row < 40; row++)
+    traffic.push_fresh_or_known(30, 0);
+  foreach (traffic.rows[i])
+    page_keys.push_back(traffic.rows[i].key);
+  wait_rows_taken();
+  wait_dict_drained();
+  set_dict_ready(0);
+  for (int row = 0; row < 3; row++) begin
+    page_keys.push_back(traffic.fresh(4));
+    traffic.push(page_keys[$], 0);
+  end
+  wait_rows_taken();
+  write_clear();
+  expect_register(REG_CTRL, 32'h1, "CTRL with a clear pending");
+  read_register(REG_STATUS, value);
+  if (value[1] !== 1'b1 || value[2] !== 1'b0)
+    fail($sformatf("STATUS %08h with a clear pending in an open page", value));
+  write_register(REG_CTRL, 32'h1);
+
+  // Page end, then the same keys again
+  last_key = traffic.fresh(4);
+  page_keys.push_back(last_key);
+  traffic.push(last_key, 1);
+  wait_rows_taken();
+  rows_before = count_rows;
+  foreach (page_keys[i])
+    traffic.push(page_keys[i], i == page_keys.size() - 1);
+  wait_cycles(300);
+  note($sformatf("%0d rows of the next page taken while the clear waited", count_rows - rows_before));
+  if (count_rows - rows_before > 4)
+    fail($sformatf("%0d rows taken while the clear waited on m_dict_ready", count_rows - rows_before));
+  expect_register(REG_CTRL, 32'h1, "CTRL while the clear waits on the dictionary stream");
+  set_dict_ready(1);
+  while (polls < 200) begin
+    read_register(REG_STATUS, value);
+    polls++;
+    if (value[2])
+      busy_seen = 1;
+    if (value[2:1] == 2'b00)
+      break;
+  end
+  if (!busy_seen)
+    fail("STATUS never showed CLEAR_BUSY during a clear");
+  wait_drained();
+  check_counters();
+
+  // Clear between pages
+  write_clear();
+  wait_cycles(300);
+  foreach (page_keys[i])
+    traffic.push(page_keys[i], i == page_keys.size() - 1);
+  wait_drained();
+
+  // Clear ignored without byte 0
+  write_register(REG_CTRL, 32'h1, RESP_OKAY, 4'b1110);
+  write_register(REG_CTRL, 32'hFFFF_FFFE);
+  wait_cycles(300);
+  check_counters();
+
+  // Clear on a page boundary with the next page queued behind
+  traffic.mixed_page(60, 30, 0, 0);
+  for (int row = 0; row < 30; row++)
+    traffic.push(traffic.known_key(), 0);
+  wait_rows_taken();
+  write_clear();
+  expect_register(REG_CTRL, 32'h1, "CTRL with a clear pending");
+  traffic.push(traffic.known_key(), 1);
+  traffic.mixed_page(100, 30, 0, 0);
+  wait_drained();
+
+  // Refill, then hit the reissued codes
+  for (int page = 0; page < 3; page++)
+    traffic.mixed_page(600, 70, 0, 10);
+  traffic.mixed_page(600, 0, 0, 0);
+  wait_drained();
+endtask
+
+// ----------------------------------------------------------------------------
+// registers
+// ----------------------------------------------------------------------------
+
+task automatic test_registers();
+  logic [31:0]  value;
+  logic [1:0]   write_response;
+  logic [1:0]   read_response;
+  bit           accepted;
+  bit           completed;
+  bit           read_done;
+  logic [7:0]   unmapped [6] = '{8'h2C, 8'h30, 8'h40, 8'h7C, 8'h80, 8'hFC};
+  logic [7:0]   read_only [9] = '{REG_ID, REG_STATUS, REG_ROWS, REG_NEW_KEYS, REG_UNCODED,
+                                  REG_PAGES, REG_FLAGGED, REG_LINES, REG_CLEAR_PAGES};
+
+  cycle_limit = core_cycle + 30000;
+
+  // Values after reset
+  expect_register(REG_ID, ID_VALUE, "ID");
+  check_counters();
+
+  // Traffic for the counters
+  traffic.mixed_page(150, 40, 20, 0);
+  traffic.mixed_page(80, 10, 0, 0);
+  wait_drained();
+  check_counters();
+
+  // Read-only registers ignore writes
+  response_delay_max = 3;
+  foreach (read_only[i])
+    write_register(read_only[i], random32());
+  write_register(REG_PARAMS, 32'hFFFF_FFFF);
+  expect_register(REG_ID, ID_VALUE, "ID after a write");
+  expect_register(REG_PARAMS, 32'(design_depth), "PARAMS after a write");
+  check_counters();
+
+  // Unmapped addresses
+  foreach (unmapped[i]) begin
+    read_register(unmapped[i], value, RESP_SLVERR);
+    if (value !== 32'h0)
+      fail($sformatf("unmapped 0x%02h reads %08h", unmapped[i], value));
+    write_register(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+  end
+  wait_cycles(300);
+  check_counters();
+
+  // Address and data apart, in either order
+  for (int delay = 1; delay <= 4; delay++) begin
+    axil_write(REG_ROWS, 32'h0, 4'hF, delay, 0, write_response, accepted, completed);
+    if (!completed || write_response !== RESP_OKAY)
+      fail($sformatf("write with data %0d cycles ahead of its address: %b", delay, write_response));
+    axil_write(REG_ROWS, 32'h0, 4'hF, 0, delay, write_response, accepted, completed);
+    if (!completed || write_response !== RESP_OKAY)
+      fail($sformatf("write with address %0d cycles ahead of its data: %b", delay, write_response));
+  end
+
+  // A read and a write of one register at once
+  fork
+    axil_read(REG_ROWS, value, read_response, read_done);
+    axil_write(REG_ROWS, 32'h0, 4'hF, 0, 0, write_response, accepted, completed);
+  join
+  if (value !== count_rows || read_response !== RESP_OKAY || write_response !== RESP_OKAY)
+    fail($sformatf("ROWS read %08h %b beside a write %b", value, read_response, write_response));
+
+  fork
+    axil_read(REG_CTRL, value, read_response, read_done);
+    axil_write(REG_CTRL, 32'h1, 4'hF, 0, 0, write_response, accepted, completed);
+  join
+  request_clear();
+  if (read_response !== RESP_OKAY || write_response !== RESP_OKAY || value[31:1] !== 31'b0)
+    fail($sformatf("CTRL read %08h %b beside a write of CLEAR %b", value, read_response, write_response));
+  note($sformatf("CTRL read beside a write of CLEAR returned %0d", value[0]));
+  wait_cycles(300);
+  check_counters();
+
+  // Unmapped read beside a write
+  fork
+    axil_read(8'h3C, value, read_response, read_done);
+    axil_write(REG_CTRL, 32'h0, 4'hF, 0, 0, write_response, accepted, completed);
+  join
+  if (value !== 32'h0 || read_response !== RESP_SLVERR || write_response !== RESP_OKAY)
+    fail($sformatf("unmapped read %08h %b beside a CTRL write %b", value, read_response, write_response));
+
+  // Back-to-back reads while rows flow
+  response_delay_max = 0;
+  traffic.mixed_page(400, 30, 5, 0);
+  for (int i = 0; i < 6; i++)
+    check_rows_live();
+  for (int i = 0; i < 8; i++)
+    expect_register(REG_ID, ID_VALUE, "ID");
+  wait_drained();
+
+  // Every register
+  expect_register(REG_ID, ID_VALUE, "ID");
+  if (BENCH_DEPTH != 0)
+    expect_register(REG_PARAMS, 32'(BENCH_DEPTH), "PARAMS");
+  check_counters();
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_core
+// ----------------------------------------------------------------------------
+
+task automatic check_init_busy();
+  logic [31:0] value;
+  wait_cycles(20);
+  read_register(REG_STATUS, value);
+  if (value[0] !== 1'b1)
+    fail($sformatf("STATUS %08h 20 cycles after core_rst_n rose, INIT_BUSY expected", value));
+endtask
+
+task automatic test_reset_core();
+  logic [31:0] value;
+
+  cycle_limit = core_cycle + 40000;
+  set_line_ready(-1, 80, 2, 30);
+  set_dict_ready(-1, 80, 2, 30);
+
+  // Minimum pulse mid-traffic, register read during it
+  traffic.mixed_page(200, 30, 5, 2);
+  traffic.mixed_page(600, 30, 5, 2);
+  wait_cycles(random_range(250, 500));
+  fork
+    pulse_core_reset(MIN_RESET_EDGES);
+    begin
+      wait_cycles(1);
+      expect_register(REG_ID, ID_VALUE, "ID during the core reset");
+    end
+  join
+  check_init_busy();
+  wait_drained();
+  check_counters();
+
+  // Longer pulse with a clear pending and the dictionary stream stalled
+  traffic.mixed_page(100, 30, 0, 0);
+  for (int row = 0; row < 30; row++)
+    traffic.push(traffic.known_key(), 0);
+  wait_rows_taken();
+  wait_dict_drained();
+  set_dict_ready(0);
+  for (int row = 0; row < 3; row++)
+    traffic.push(traffic.fresh(4), 0);
+  wait_rows_taken();
+  write_clear();
+  traffic.push(traffic.known_key(), 1);
+  traffic.mixed_page(100, 30, 0, 0);
+  wait_cycles(random_range(20, 60));
+  pulse_core_reset(10);
+  set_dict_ready(-1, 80, 2, 30);
+  wait_drained();
+  check_counters();
+
+  // Again during the reset sweep, rows offered from the first cycle after
+  traffic.mixed_page(300, 30, 5, 2);
+  wait_cycles(random_range(100, 300));
+  pulse_core_reset(MIN_RESET_EDGES);
+  wait_cycles(random_range(10, 200));
+  pulse_core_reset(MIN_RESET_EDGES);
+  wait_drained();
+
+  // Rows offered only after the pin rises
+  row_pause = 1;
+  traffic.mixed_page(100, 30, 0, 0);
+  pulse_core_reset(MIN_RESET_EDGES);
+  row_pause = 0;
+  wait_drained();
+  check_counters();
+  read_register(REG_CLEAR_PAGES, value);
+  if (value !== 32'h0)
+    fail($sformatf("CLEAR_PAGES %0d after a core reset", value));
+  set_line_ready(1);
+  set_dict_ready(1);
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_cfg
+// ----------------------------------------------------------------------------
+
+// Reads run back to back, and after one cut by the reset the next starts
+// in the first cycle after the pin rises.
+bit  pulse_done;
+
+task automatic read_through_reset(bit check_rows);
+  logic [31:0]  value;
+  logic [31:0]  rows_low;
+  logic [1:0]   response;
+  bit           completed;
+  while (!pulse_done) begin
+    rows_low = count_rows;
+    axil_read(REG_ROWS, value, response, completed);
+    if (!completed) begin
+      read_register(REG_ID, value, RESP_OKAY, 1);
+      if (value !== ID_VALUE)
+        fail($sformatf("ID reads %08h in the first cycle after cfg_rst_n rose", value));
+    end else if (check_rows && (value + 8 < rows_low || value > count_rows)) begin
+      fail($sformatf("ROWS read %0d, expected %0d to %0d", value, rows_low, count_rows));
+    end
+  end
+endtask
+
+task automatic test_reset_cfg();
+  logic [31:0]  value;
+  logic [31:0]  rows_low;
+  logic [1:0]   response;
+  bit           accepted;
+  bit           completed;
+  bit           cleared;
+  int           outcomes [2];
+
+  cycle_limit = core_cycle + 40000;
+  set_line_ready(-1, 80, 2, 30);
+  set_dict_ready(-1, 80, 2, 30);
+  outcomes = '{0, 0};
+
+  // Mid-traffic, reads in flight
+  traffic.mixed_page(400, 30, 5, 2);
+  traffic.mixed_page(400, 30, 5, 2);
+  for (int pulse = 0; pulse < 3; pulse++) begin
+    pulse_done = 0;
+    fork
+      begin
+        wait_cycles(random_range(5, 60));
+        pulse_cfg_reset(MIN_RESET_EDGES + 4 * pulse);
+        pulse_done = 1;
+      end
+      read_through_reset(1);
+    join
+  end
+  wait_drained();
+  check_counters();
+
+  // A CLEAR write cut at every cycle of its transfer
+  set_line_ready(1);
+  set_dict_ready(1);
+  for (int position = 0; position < 10; position++) begin
+    traffic.mixed_page(20, 50, 0, 0);
+    traffic.push(traffic.fresh(4), 1);
+    wait_drained();
+    if (codes_issued == 0)
+      fail("no code issued before a cut CLEAR write, so its outcome cannot be seen");
+    fork
+      axil_write(REG_CTRL, 32'h1, 4'hF, 0, 0, response, accepted, completed);
+      begin
+        @(posedge cfg_clk);
+        wait_cycles(position);
+        #(period_ns * random_phase());
+        cfg_rst_n = 1'b0;
+        cfg_abort = 1;
+        repeat (MIN_RESET_EDGES)
+          @(posedge cfg_clk);
+        #(period_ns * random_phase());
+        cfg_rst_n = 1'b1;
+      end
+    join
+    read_register(REG_ID, value, RESP_OKAY, 1);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads %08h in the first cycle after cfg_rst_n rose", value));
+    wait_cycles(400);
+    read_register(REG_STATUS, value);
+    cleared = value[27:16] == 0;
+    if (accepted && !cleared)
+      fail($sformatf("CLEAR write taken before cfg_rst_n fell in cycle %0d, but no clear followed", position));
+    if (!accepted && cleared)
+      fail($sformatf("CLEAR write not taken before cfg_rst_n fell in cycle %0d, yet a clear followed", position));
+    if (accepted)
+      request_clear();
+    outcomes[accepted]++;
+    check_counters();
+  end
+  note($sformatf("CLEAR writes cut by cfg_rst_n: %0d taken, %0d not taken", outcomes[1], outcomes[0]));
+  if (outcomes[0] == 0 || outcomes[1] == 0)
+    fail("the cut CLEAR writes did not cover both outcomes");
+
+  // A counter read cut at every cycle, rows flowing
+  traffic.mixed_page(600, 20, 0, 0);
+  for (int position = 0; position < 10; position++) begin
+    rows_low = count_rows;
+    fork
+      axil_read(REG_ROWS, value, response, completed);
+      begin
+        @(posedge cfg_clk);
+        wait_cycles(position);
+        pulse_cfg_reset(MIN_RESET_EDGES);
+      end
+    join
+    if (completed && (value + 8 < rows_low || value > count_rows))
+      fail($sformatf("ROWS read %0d across a cfg reset, expected %0d to %0d", value, rows_low, count_rows));
+    read_register(REG_ID, value, RESP_OKAY, 1);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads %08h in the first cycle after cfg_rst_n rose", value));
+  end
+  wait_drained();
+  check_counters();
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_both
+// ----------------------------------------------------------------------------
+
+task automatic test_reset_both();
+  cycle_limit = core_cycle + 40000;
+  for (int round = 0; round < 3; round++) begin
+    set_line_ready(-1, random_range(30, 100), 3, 40);
+    set_dict_ready(-1, random_range(30, 100), 3, 40);
+    row_gap_percent    = random_range(0, 30);
+    response_delay_max = random_range(0, 3);
+
+    // Random state, in one round with a clear pending
+    if (round == 1) begin
+      for (int row = 0; row < 20; row++)
+        traffic.push(traffic.known_key(), 0);
+      wait_rows_taken();
+      write_clear();
+    end
+    for (int page = random_range(1, 4); page > 0; page--)
+      traffic.mixed_page(random_range(1, 300), random_range(10, 60), 10, 5);
+
+    pulse_done = 0;
+    fork
+      begin
+        wait_cycles(random_range(50, 700));
+        pulse_both_resets();
+        pulse_done = 1;
+      end
+      read_through_reset(0);
+    join
+    check_init_busy();
+    row_gap_percent = 0;
+    set_line_ready(1);
+    set_dict_ready(1);
+    wait_drained();
+    check_counters();
+  end
+  traffic.mixed_page(300, 30, 10, 4);
+  wait_drained();
+endtask
+
+// ----------------------------------------------------------------------------
+// Run
+// ----------------------------------------------------------------------------
+
+localparam int TEST_COUNT = 12;
+
+string  test_names [TEST_COUNT] = '{"workload", "dict_full", "bucket_full", "alias", "invalid_length",
+                                   "stalls", "short_pages", "clear", "registers", "reset_core",
+                                   "reset_cfg", "reset_both"};
+bit     test_running = 0;
+
+// Each test runs in a process of its own, which keeps the generated
+// functions small enough to compile quickly.
+initial begin wait (test_running); if (test_name == "workload")       begin test_workload();       test_running = 0; end end
+initial begin wait (test_running); if (test_name == "dict_full")      begin test_dict_full();      test_running = 0; end end
+initial begin wait (test_running); if (test_name == "bucket_full")    begin test_bucket_full();    test_running = 0; end end
+initial begin wait (test_running); if (test_name == "alias")          begin test_alias();          test_running = 0; end end
+initial begin wait (test_running); if (test_name == "invalid_length") begin test_invalid_length(); test_running = 0; end end
+initial begin wait (test_running); if (test_name == "stalls")         begin test_stalls();         test_running = 0; end end
+initial begin wait (test_running); if (test_name == "short_pages")    begin test_short_pages();    test_running = 0; end end
+initial begin wait (test_running); if (test_name == "clear")          begin test_clear();          test_running = 0; end end
+initial begin wait (test_running); if (test_name == "registers")      begin test_registers();      test_running = 0; end end
+initial begin wait (test_running); if (test_name == "reset_core")     begin test_reset_core();     test_running = 0; end end
+initial begin wait (test_running); if (test_name == "reset_cfg")      begin test_reset_cfg();      test_running = 0; end end
+initial begin wait (test_running); if (test_name == "reset_both")     begin test_reset_both();     test_running = 0; end end
+
+initial begin
+  bit           known_test;
+  logic [31:0]  value;
+
+  core_rst_n     = 1'b1;
+  cfg_rst_n      = 1'b1;
+  s_row_tvalid   = 1'b0;
+  s_row_tdata    = '0;
+  s_row_tlast    = 1'b0;
+  m_line_tready  = 1'b0;
+  m_dict_ready   = 1'b0;
+  s_axil_awvalid = 1'b0;
+  s_axil_awaddr  = '0;
+  s_axil_wvalid  = 1'b0;
+  s_axil_wdata   = '0;
+  s_axil_wstrb   = '0;
+  s_axil_bready  = 1'b0;
+  s_axil_arvalid = 1'b0;
+  s_axil_araddr  = '0;
+  s_axil_rready  = 1'b0;
+  scan_en        = 1'b0;
+  scan_in        = '0;
+  measuring      = 0;
+  foreach (outcome_count[i])
+    outcome_count[i] = 0;
+
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "workload";
+  if (!$value$plusargs("seed=%d", seed))
+    seed = 1;
+  known_test = 0;
+  foreach (test_names[i])
+    if (test_names[i] == test_name)
+      known_test = 1;
+  if (!known_test) begin
+    fail($sformatf("unknown test %s", test_name));
+    bench_finish();
+  end
+  random_seed(seed);
+  hasher_setup();
+  model_reset();
+
+  // Power-on reset
+  #(period_ns * 0.3);
+  cfg_rst_n = 1'b0;
+  assert_core_reset();
+  repeat (2 * MIN_RESET_EDGES + 2)
+    @(posedge core_clk);
+  #(period_ns * 0.4);
+  cfg_rst_n = 1'b1;
+  release_core_reset();
+
+  read_register(REG_PARAMS, value);
+  design_depth = int'(value[3:0]);
+  if (value[31:4] !== 28'b0 || design_depth < 4 || design_depth > 8 ||
+      (BENCH_DEPTH != 0 && design_depth != BENCH_DEPTH))
+    fail($sformatf("PARAMS reads %08h", value));
+  check_init_busy();
+
+  // Test
+  test_running = 1;
+  wait (!test_running);
+
+  // Closing checks
+  wait_drained();
+  check_counters();
+  if (traffic.misses != 0)
+    fail($sformatf("%0d keys could not be built with the hash asked for", traffic.misses));
+  wait_cycles(20);
+  if (outputs_outstanding())
+    fail("outputs outstanding at the end");
+  note($sformatf("%0d rows, %0d new keys, %0d lines, %0d pages since the last core reset",
+                 count_rows, count_new_keys, count_lines, count_pages));
+  note($sformatf("outcomes: %0d hit, %0d new, %0d invalid, %0d alias, %0d dictionary full, %0d bucket full",
+                 outcome_count[OUTCOME_HIT], outcome_count[OUTCOME_NEW], outcome_count[OUTCOME_INVALID],
+                 outcome_count[OUTCOME_ALIAS], outcome_count[OUTCOME_DICT_FULL],
+                 outcome_count[OUTCOME_BUCKET_FULL]));
+  bench_finish();
+end
