@@ -327,7 +327,7 @@ depth still covers.
 
 The rates that follow for each legal depth are given below. They are derived
 from the credit rules above and are not measurements. The rates of the RTL are
-measured by the testbench, in test=workload at the planned depth and in
+measured by the testbench, in test=workload at the design's depth of 8 and in
 ``make bench-depth4`` at depth 4.
 
 .. list-table:: Derived throughput with m_dict_ready high
@@ -346,7 +346,7 @@ measured by the testbench, in test=workload at the planned depth and in
      - one per 2 cycles
      - one per cycle
      - none
-   * - 6 (planned)
+   * - 6 (the plan's depth)
      - one per 2 cycles
      - one per cycle
      - none, one entry spare
@@ -354,10 +354,10 @@ measured by the testbench, in test=workload at the planned depth and in
      - one per 2 cycles
      - one per cycle
      - none
-   * - 8
+   * - 8 (the design's depth)
      - one per 2 cycles
      - one per cycle
-     - none
+     - none, three entries spare
 
 At depth 4 the required rate of one new key per three cycles would still be
 met with an entry held for 12 cycles, which leaves a margin of 3 cycles.
@@ -415,7 +415,7 @@ admitted while a row waits, so only the rows admitted in the five cycles
 before the wait can still cause table-write cycles, and the wait ends within
 five cycles. A row accepted behind a waiting row meets the same table-write
 cycles, because the ingest holds no more than three rows. With both output
-streams ready, at the planned depth and without page-end holds, the worst
+streams ready, at any depth of 5 or more and without page-end holds, the worst
 record latency is therefore 13 cycles, after five consecutive holds. This
 figure is derived and is not a measurement. Page-end holds (section 6.3) add
 to it for the last rows of pages that end closer together than the page-end
@@ -953,52 +953,69 @@ are counted at the powers below.
 13 Size
 =======
 
-The planned size is 50,000 cells, buffers and ties aside, plus the 16 macros.
-The table gives the plan's estimate for each unit. These figures are
-estimates from the plan and not synthesis results.
+The planned size was 50,000 cells, buffers and ties aside, plus the 16
+macros. The first synthesis (run record 001) set ``WINDOW_DEPTH`` and
+corrected that figure. The table below compares the plan's estimate for each
+unit with the count of a hierarchical synthesis at ``WINDOW_DEPTH`` = 8, in
+ASAP7 cells with buffers and ties left out.
 
-.. list-table:: Planned cell estimates by unit
+.. list-table:: Cells by unit, planned and synthesized
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 50 14 14
 
    * - Module
      - Contents
-     - Planned cells
+     - Planned
+     - Synthesized
    * - ``denc``
      - top, pipeline registers for columns and row number
      - 4,000
+     - 6,258
    * - ``denc_ingest``
      - skid buffer, padding, CRC32C
      - 4,500
+     - 5,777
    * - ``denc_tag_table``
      - four tag banks, way compare, write port
      - 2,500
+     - 1,293
    * - ``denc_key_store``
      - eight key banks, four channel compares, write port
      - 3,500
+     - 3,671
    * - ``denc_window``
      - entries, compare, priority pick, bucket match, dictionary head
      - 7,000
+     - 12,214
    * - ``denc_resolve``
      - admission credits, decision, code counter, bucket merge, sweep
      - 3,000
+     - 1,002
    * - ``denc_repacker``
-     - slot pool and partition lists, flush arbitration, line assembly,
-       page-end queue
+     - slot pool and partition lists, flush arbitration, page-end queue
      - 8,500
+     - 11,069
+   * - ``denc_line_buffer``
+     - read data queue and line output registers (part of the repacker)
+     - (in repacker)
+     - 4,260
    * - ``denc_regs``
      - AXI4-Lite register file and core counters
      - 3,500
+     - 1,540
    * - wrappers
      - SRAMs, clock gates, reset synchronizers
      - 500
+     - 30
    * - Total
      -
      - 37,000
+     - 47,114
 
-The estimates sum to about 37,000 cells before mapping overhead. A window
-entry costs about 1,150 cells, and ``WINDOW_DEPTH`` from 4 to 8 moves the
-total by about 4,600. The bottom-up count by unit is taken from the first
-synthesis, and ``WINDOW_DEPTH`` is then set within 4 to 8 to bring the
-synthesized count nearest 50,000. If no legal depth comes near it, the planned
-size is corrected. No logic is added to reach a size.
+The hierarchical count is about 1,200 cells above the flat synthesis that the
+flow uses, because logic is not merged across module boundaries there. The
+flat synthesis gave 43,040 logic cells at ``WINDOW_DEPTH`` = 6 and 45,914 at
+8, so a window entry costs about 1,440 cells. Depth 8 comes nearest 50,000
+and is the design's depth. No legal depth reaches 50,000, so the planned size
+is corrected to 46,000 cells, buffers and ties aside. The sign-off ceiling of
+twice the planned 50,000 is unchanged. No logic was added to reach a size.
