@@ -1,0 +1,40 @@
+=============
+DENC run log
+=============
+
+Every run that decided something has a row in the table below and a short
+record of its own. Slacks are at the slow corner (SS, 0.63 V, 100 C) with the
+end-of-life derates and 5% OCV, in the ``func`` mode. Hold is at the fast
+corner. A dash marks a figure that the stage does not give.
+
+.. list-table:: Runs of the DENC flow
+   :header-rows: 1
+   :widths: 8 18 14 10 10 10 10 8 12
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001
+     - synthesis
+     - d975b52
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,267
+   * - 002
+     - detailed placement
+     - d975b52
+     - +10.7
+     - 0.0
+     - -
+     - 0 (estimate)
+     - -
+     - 8,486
