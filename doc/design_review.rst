@@ -122,7 +122,8 @@ argument.
        a bottom-up count by unit from the first synthesis. The planned size
        is corrected if no depth reaches it, and nothing is added. Channels
        and strips are derived again at RTL freeze.
-     - run record 001, first synthesis, not yet run
+     - run record 001, first synthesis: 45,914 logic cells at depth 8, so
+       the planned size is corrected to 46,000 (specification, section 13)
    * - S1
      - Pages A, B and C have one row each, A and C fall in one partition
        and the line output is stalled. With a page parity bit A and C look
