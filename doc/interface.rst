@@ -359,18 +359,25 @@ ready, and ``s_row_tready`` does not depend on ``s_row_tvalid``.
 
 ``s_row_tready`` is low during the 256-cycle sweep after a core reset, during
 a clear (DENC specification, section 7), and while admission credits are held.
+After ``core_rst_n`` rises, ``s_row_tready`` rises on the 261st rising edge of
+``core_clk``, so the first row can be accepted on the 262nd. The count is four
+edges to leave reset, 256 sweep cycles and one for the ready flip-flop.
+
+While admission is held, the block accepts three more rows, one waiting in the
+TAG_RD register and two in the ingest, and then holds ``s_row_tready`` low.
 
 6.2 AXI4-Lite
 -------------
 
 The register port is an AXI4-Lite slave on ``cfg_clk`` with 8-bit byte
-addresses and 32-bit data, without PROT signals. Address bits 1:0 are
-ignored. The slave takes the write address and the write data independently
-or together and holds one write and one read. After it accepts a write
-address, it accepts no further write address until the write response has
-been accepted, and the same holds for write data. ``s_axil_arready`` stays low
-from an accepted read address until the read response has been accepted.
-BVALID and RVALID stay high until they are accepted.
+addresses and 32-bit data, without PROT signals. Only address bits 7:2 are
+decoded, so a read or write of address 0x07 reaches CTRL. The slave takes the
+write address and the write data independently or together and holds one write
+and one read. After it accepts a write address, it accepts no further write
+address until the write response has been accepted, and the same holds for
+write data. ``s_axil_arready`` stays low from an accepted read address until
+the read response has been accepted. BVALID and RVALID stay high until they
+are accepted.
 
 The responses are given below.
 
@@ -473,16 +480,26 @@ the core domain and are reset by the core reset only.
      - ``WINDOW_DEPTH``
      - bits 3:0 ``WINDOW_DEPTH``, other bits 0
 
-Addresses 0x2C to 0xFF are unmapped. PAGES counts a page when its last row is
+Addresses 0x2C to 0xFF are unmapped. Bits that the tables do not list read
+as 0, and writing them has no effect. PAGES counts a page when its last row is
 admitted, which can be a few cycles after the row is accepted and is later
-while a clear or the reset sweep holds admission.
+while a clear or the reset sweep holds admission. A page whose last row waits
+in the ingest behind a clear is therefore not yet counted. CLEAR_PAGES includes
+the page whose end let the clear start.
+
+A counter read counts the events that took place on or before the second
+rising ``core_clk`` edge ahead of the edge that accepts the read address, and
+all 32 bits come from one edge. For ROWS an event is a row accepted on
+``s_row``.
 
 Writing 1 to CTRL bit 0 with ``wstrb[0]`` high requests a clear. Writing 0
 has no effect. The bit reads 1 from the request until the clear sweep has
 ended, that is while CLEAR_PENDING or CLEAR_BUSY is set.
 
-The STATUS fields are listed below. STATUS reads 0x00000001 after a core reset
-until the reset sweep ends.
+The STATUS fields are listed below. After ``core_rst_n`` rises, STATUS reads
+0x00000001 when the read address is accepted on or before the 260th rising
+edge of ``core_clk``, which ends the reset sweep, unless a clear was requested
+in the meantime. INIT_BUSY reads 0 from the 261st edge on.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -525,11 +542,11 @@ address or resource.
    * - CLEAR against row traffic
      - Admission stops after the next row with ``s_row_tlast`` to be
        admitted, or at once if no page is open. Later rows wait, and
-       ``s_row_tready`` falls when the ingest is full. Pages admitted before
-       the clear keep their codes and their lines leave as usual. Pages
-       admitted after it use the new dictionary. Which page boundary a clear
-       meets depends on when the request reaches the core, and CLEAR_PAGES
-       reports it.
+       ``s_row_tready`` falls after three of them (section 6.1). Pages
+       admitted before the clear keep their codes and their lines leave as
+       usual. Pages admitted after it use the new dictionary. Which page
+       boundary a clear meets depends on when the request reaches the core,
+       and CLEAR_PAGES reports it.
    * - CLEAR against ``m_dict_ready`` low
      - The sweep waits until all dictionary entries have been accepted, and
        rows wait with it.
@@ -543,9 +560,13 @@ address or resource.
        reaches the core as the core leaves reset. Both leave an empty
        dictionary.
    * - Write and read of CTRL in the same cycle
-     - The order is free, and the read returns the value from before or after
-       the write. A read of CTRL accepted after the response to a CLEAR write
-       has been accepted returns 1 until the clear sweep has ended.
+     - A read of CTRL whose address is accepted on or before the edge that
+       raises BVALID for a CLEAR write returns the value from before the
+       write, 0 if no clear was pending. A read accepted on a later edge
+       returns 1 until the clear sweep has ended.
+   * - CLEAR write cut by ``cfg_rst_n``
+     - A clear follows exactly when both the write address and the write data
+       were accepted before the pin fell, with or without a write response.
    * - Write and read of different registers in the same cycle
      - Independent.
    * - Write address and write data in different cycles
@@ -569,11 +590,12 @@ address or resource.
        leaves first, and a line once offered stays on the port until
        accepted.
    * - New keys against a stalled dictionary stream
-     - Up to ``WINDOW_DEPTH`` new keys wait in the window. Rows with a valid
-       length then stop until entries are accepted.
+     - Exactly ``WINDOW_DEPTH`` new keys are admitted and wait in the window,
+       the oldest on ``m_dict_data``. The next row with a valid length waits
+       for admission until an entry has been accepted and retires.
    * - Counter read while the counter increments
-     - The order is free. The read returns the count before or after that
-       increment, with all 32 bits from one edge.
+     - The read returns the count at a fixed point before the read address is
+       accepted (section 7).
    * - Read during a core reset
      - The read completes with OKAY. From the fourth rising ``core_clk``
        edge after ``core_rst_n`` falls until the reset sweep ends, counters,

@@ -153,10 +153,15 @@ end
 // ----------------------------------------------------------------------------
 
 localparam int MIN_RESET_EDGES = 4;
-localparam int SWEEP_CYCLES    = 256;
+
+// Counted in core_clk rising edges after core_rst_n rises: four to leave
+// reset, 256 of sweep, then the ready flip-flop
+localparam int INIT_LAST_EDGE  = 260;
+localparam int READY_EDGE      = 261;
 
 bit      outputs_judged      = 0;
 longint  core_release_cycle  = -100000;
+bit      ready_seen          = 1;
 bit      cfg_abort           = 0;
 
 task automatic assert_core_reset();
@@ -168,6 +173,7 @@ endtask
 task automatic release_core_reset();
   core_rst_n = 1'b1;
   core_release_cycle = core_cycle;
+  ready_seen = 0;
 endtask
 
 // Pin falls at a random point of a core cycle and is held for the given
@@ -285,6 +291,10 @@ int            latency_result    = -1;
 longint        first_accept_cycle = -1;
 longint        last_accept_cycle  = -1;
 
+longint        read_accept_cycle  = -1;
+logic [31:0]   read_accept_rows;
+logic [31:0]   rows_edge_before;
+
 always @(posedge core_clk) begin
   bit row_handshake;
   bit line_handshake;
@@ -319,9 +329,22 @@ always @(posedge core_clk) begin
   end
 
   // Reset sweep
-  if (core_rst_n && s_row_tready === 1'b1 && core_cycle - core_release_cycle <= SWEEP_CYCLES)
-    fail($sformatf("s_row_tready high %0d cycles after core_rst_n rose, before a %0d-cycle sweep could end",
-                   core_cycle - core_release_cycle, SWEEP_CYCLES));
+  // The sample at edge n is the value that edge n-1 set.
+  if (core_rst_n && !ready_seen && s_row_tready === 1'b1) begin
+    ready_seen = 1;
+    if (core_cycle - core_release_cycle != READY_EDGE + 1)
+      fail($sformatf("s_row_tready rose on edge %0d after core_rst_n rose, expected edge %0d",
+                     core_cycle - core_release_cycle - 1, READY_EDGE));
+  end
+
+  // Register reads
+  // cfg_clk rises on the odd core edges. A counter read returns the count
+  // from two core edges before its address is taken.
+  if (core_cycle % 2 == 1 && cfg_rst_n && s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+    read_accept_cycle = core_cycle;
+    read_accept_rows  = rows_edge_before;
+  end
+  rows_edge_before = count_rows;
 
   // Transfers
   if (row_handshake) begin

@@ -20,6 +20,7 @@ localparam logic [7:0]  REG_PARAMS      = 8'h28;
 
 localparam logic [31:0] ID_VALUE        = 32'h4445_4E43;
 localparam int          LATENCY_LIMIT   = 14;
+localparam int          INGEST_ROWS     = 3;
 
 int  design_depth = 6;
 
@@ -119,16 +120,13 @@ task automatic check_counters();
     expect_register(address[i], expected[i], name[i]);
 endtask
 
-// A counter read while rows flow lies between its value a few cycles
-// before the request and its value once the data is back.
 task automatic check_rows_live();
-  logic [31:0] low;
   logic [31:0] value;
-  low = count_rows;
-  wait_cycles(8);
+  wait_cycles(random_range(1, 8));
   read_register(REG_ROWS, value);
-  if (value < low || value > count_rows)
-    fail($sformatf("ROWS read %0d while rows flowed, expected %0d to %0d", value, low, count_rows));
+  if (value !== read_accept_rows)
+    fail($sformatf("ROWS read %0d while rows flowed, expected %0d from two edges before the address",
+                   value, read_accept_rows));
 endtask
 
 // The model takes the request only once the write has completed, so a
@@ -503,6 +501,13 @@ endtask
 // ----------------------------------------------------------------------------
 
 task automatic test_stalls();
+  key_t         batch[$];
+  key_t         key;
+  logic [9:0]   bucket;
+  bit           clash;
+  logic [31:0]  rows_before;
+  logic [31:0]  keys_before;
+
   cycle_limit = core_cycle + 40000;
   response_delay_max = 3;
   row_gap_percent    = 15;
@@ -522,6 +527,36 @@ task automatic test_stalls();
   traffic.mixed_page(400, 5, 0, 0);
   wait_cycles(400);
   set_line_ready(-1, 50, 0, 0);
+  wait_rows_taken();
+
+  // Window full of new keys, each in a bucket of its own
+  wait_drained();
+  set_dict_ready(0);
+  rows_before = count_rows;
+  read_register(REG_NEW_KEYS, keys_before);
+  batch.delete();
+  while (batch.size() < design_depth + 6) begin
+    key    = traffic.fresh(4);
+    bucket = 10'(hasher.key_hash(key));
+    clash  = bucket_ways_used(bucket) != 0;
+    foreach (batch[i])
+      if (10'(hasher.key_hash(batch[i])) == bucket)
+        clash = 1;
+    if (!clash)
+      batch.push_back(key);
+  end
+  foreach (batch[i])
+    traffic.push(batch[i], 0);
+  foreach (batch[i])
+    traffic.push(batch[i], i == batch.size() - 1);
+  wait_cycles(200);
+  if (count_rows - rows_before != design_depth + INGEST_ROWS)
+    fail($sformatf("%0d rows taken with m_dict_ready low, expected %0d new keys and %0d more",
+                   count_rows - rows_before, design_depth, INGEST_ROWS));
+  expect_register(REG_NEW_KEYS, keys_before + design_depth, "NEW_KEYS with the window full");
+  if (m_dict_valid !== 1'b1)
+    fail("m_dict_valid low with the window full");
+  set_dict_ready(-1, 30, 0, 0);
   wait_rows_taken();
 
   // Window full
@@ -634,6 +669,8 @@ task automatic test_clear();
   key_t         last_key;
   logic [31:0]  value;
   logic [31:0]  rows_before;
+  logic [31:0]  pages_before;
+  logic [31:0]  status;
   bit           busy_seen = 0;
   int           polls = 0;
 
@@ -672,9 +709,9 @@ task automatic test_clear();
   foreach (page_keys[i])
     traffic.push(page_keys[i], i == page_keys.size() - 1);
   wait_cycles(300);
-  note($sformatf("%0d rows of the next page taken while the clear waited", count_rows - rows_before));
-  if (count_rows - rows_before > 4)
-    fail($sformatf("%0d rows taken while the clear waited on m_dict_ready", count_rows - rows_before));
+  if (count_rows - rows_before != INGEST_ROWS)
+    fail($sformatf("%0d rows of the next page taken while the clear waited on m_dict_ready, expected %0d",
+                   count_rows - rows_before, INGEST_ROWS));
   expect_register(REG_CTRL, 32'h1, "CTRL while the clear waits on the dictionary stream");
   set_dict_ready(1);
   while (polls < 200) begin
@@ -696,6 +733,34 @@ task automatic test_clear();
   foreach (page_keys[i])
     traffic.push(page_keys[i], i == page_keys.size() - 1);
   wait_drained();
+
+  // Clear waiting on one dictionary entry, one-row pages behind it
+  for (int row = 0; row < 20; row++)
+    traffic.push(traffic.known_key(), 0);
+  wait_rows_taken();
+  wait_dict_drained();
+  set_dict_ready(0);
+  write_clear();
+  do
+    last_key = traffic.fresh(4);
+  while (bucket_ways_used(hasher.key_hash(last_key)) != 0);
+  status = {4'b0, 12'(codes_issued + 1), 16'h0002};
+  traffic.push(last_key, 1);
+  wait_rows_taken();
+  pages_before = count_pages;
+  rows_before  = count_rows;
+  for (int page = 0; page < 5; page++)
+    traffic.push(traffic.known_key(), 1);
+  wait_cycles(300);
+  if (count_rows - rows_before != INGEST_ROWS)
+    fail($sformatf("%0d one-row pages taken while the clear waited on one entry, expected %0d",
+                   count_rows - rows_before, INGEST_ROWS));
+  expect_register(REG_CTRL, 32'h1, "CTRL while the clear waits on one dictionary entry");
+  expect_register(REG_STATUS, status, "STATUS while the clear waits on one entry");
+  expect_register(REG_PAGES, pages_before, "PAGES with one-row pages waiting for admission");
+  set_dict_ready(1);
+  wait_drained();
+  check_counters();
 
   // Clear ignored without byte 0
   write_register(REG_CTRL, 32'h1, RESP_OKAY, 4'b1110);
@@ -767,6 +832,23 @@ task automatic test_registers();
   wait_cycles(300);
   check_counters();
 
+  // Address bits 1:0 not decoded
+  for (int offset = 1; offset < 4; offset++) begin
+    expect_register(REG_ID | 8'(offset), ID_VALUE, "ID at an unaligned address");
+    expect_register(REG_PARAMS | 8'(offset), 32'(design_depth), "PARAMS at an unaligned address");
+    read_register(8'h2C | 8'(offset), value, RESP_SLVERR);
+    if (value !== 32'h0)
+      fail($sformatf("unmapped 0x%02h reads %08h", 8'h2C | 8'(offset), value));
+    write_register(REG_ROWS | 8'(offset), 32'hFFFF_FFFF);
+    write_register(8'hFC | 8'(offset), 32'hFFFF_FFFF, RESP_SLVERR);
+  end
+  if (codes_issued == 0)
+    fail("no code issued before a CLEAR write at 0x07, so its effect cannot be seen");
+  write_register(REG_CTRL | 8'h3, 32'h1);
+  request_clear();
+  wait_cycles(300);
+  check_counters();
+
   // Address and data apart, in either order
   for (int delay = 1; delay <= 4; delay++) begin
     axil_write(REG_ROWS, 32'h0, 4'hF, delay, 0, write_response, accepted, completed);
@@ -785,16 +867,26 @@ task automatic test_registers();
   if (value !== count_rows || read_response !== RESP_OKAY || write_response !== RESP_OKAY)
     fail($sformatf("ROWS read %08h %b beside a write %b", value, read_response, write_response));
 
-  fork
-    axil_read(REG_CTRL, value, read_response, read_done);
-    axil_write(REG_CTRL, 32'h1, 4'hF, 0, 0, write_response, accepted, completed);
-  join
-  request_clear();
-  if (read_response !== RESP_OKAY || write_response !== RESP_OKAY || value[31:1] !== 31'b0)
-    fail($sformatf("CTRL read %08h %b beside a write of CLEAR %b", value, read_response, write_response));
-  note($sformatf("CTRL read beside a write of CLEAR returned %0d", value[0]));
-  wait_cycles(300);
-  check_counters();
+  // A CTRL read is taken on the edge that accepts a CLEAR write, on the next
+  // edge, which raises BVALID, or on the one after. Only the last sees 1.
+  for (int lag = 0; lag < 3; lag++) begin
+    traffic.mixed_page(20, 50, 0, 0);
+    wait_drained();
+    fork
+      axil_write(REG_CTRL, 32'h1, 4'hF, 0, 0, write_response, accepted, completed);
+      begin
+        repeat (lag + 1)
+          @(posedge cfg_clk);
+        axil_read(REG_CTRL, value, read_response, read_done, 1);
+      end
+    join
+    request_clear();
+    if (read_response !== RESP_OKAY || write_response !== RESP_OKAY || value !== 32'(lag == 2))
+      fail($sformatf("CTRL read %0d cycles behind a write of CLEAR: %08h %b, write %b, expected %08h",
+                     lag, value, read_response, write_response, 32'(lag == 2)));
+    wait_cycles(300);
+    check_counters();
+  end
 
   // Unmapped read beside a write
   fork
@@ -824,12 +916,23 @@ endtask
 // reset_core
 // ----------------------------------------------------------------------------
 
+// STATUS is polled until the sweep ends. A read taken up to the edge that
+// ends the sweep sees INIT_BUSY, and STATUS is exactly 1 then.
 task automatic check_init_busy();
   logic [31:0] value;
-  wait_cycles(20);
-  read_register(REG_STATUS, value);
-  if (value[0] !== 1'b1)
-    fail($sformatf("STATUS %08h 20 cycles after core_rst_n rose, INIT_BUSY expected", value));
+  longint      edge_number;
+  int          polls = 0;
+  do begin
+    read_register(REG_STATUS, value);
+    polls++;
+    edge_number = read_accept_cycle - core_release_cycle;
+    if (edge_number <= INIT_LAST_EDGE && value !== 32'h1)
+      fail($sformatf("STATUS %08h read on edge %0d after core_rst_n rose, expected 00000001",
+                     value, edge_number));
+    if (edge_number > INIT_LAST_EDGE && value[0] !== 1'b0)
+      fail($sformatf("STATUS %08h read on edge %0d after core_rst_n rose, INIT_BUSY still set",
+                     value, edge_number));
+  end while (value[0] === 1'b1 && polls < 200);
 endtask
 
 task automatic test_reset_core();

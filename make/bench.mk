@@ -1,0 +1,59 @@
+# =============================================================================
+# bench.mk  Testbench builds and runs outside sign-off
+# =============================================================================
+
+# The kit's cell models are user-defined primitives, which Verilator does not
+# simulate in order (the reset synchronizer releases one edge early), so the
+# two kit cells of the RTL come from behavioural models in tb/.
+BENCH_SOURCES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard sim/*.v)) tb/denc_tb_cells.v
+BENCH_BUILD   = verilator --binary --timing --quiet-build --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                -Itb -j $(NUM_CORES)
+BENCH_PERIOD  = +period_ns=1.0
+BENCH_TIMEOUT = 120
+
+# A run passes when it exits cleanly and its last line, Verilator's own
+# report aside, is BENCH PASS. Arguments: binary, log, plusargs.
+BENCH_RUN     = status=0; \
+                timeout $(BENCH_TIMEOUT) $(1) $(3) $(BENCH_PERIOD) > $(2) 2>&1 || status=$$?; \
+                verdict=$$(grep -v '^- ' $(2) | tail -1); \
+                [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
+
+.PHONY: bench bench-depth4
+
+# -----------------------------------------------------------------------------
+# Sign-off bench, every run of design.json
+# -----------------------------------------------------------------------------
+
+BENCH_MAIN    = build/tb/denc
+
+bench:
+	$(BENCH_BUILD) --Mdir $(BENCH_MAIN) --top-module denc_tb -o bench tb/denc_tb.sv $(BENCH_SOURCES)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_MAIN)/runs.txt
+	failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d + | tr ' ' ,); \
+	  if $(call BENCH_RUN,$(BENCH_MAIN)/bench,$(BENCH_MAIN)/$$name.log,$$plusargs); then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL, see $(BENCH_MAIN)/$$name.log"; \
+	    failed=1; \
+	  fi; \
+	done < $(BENCH_MAIN)/runs.txt; \
+	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Throughput at WINDOW_DEPTH 4
+# -----------------------------------------------------------------------------
+
+BENCH_DEPTH4  = build/tb/depth4
+
+bench-depth4:
+	$(BENCH_BUILD) --Mdir $(BENCH_DEPTH4) --top-module denc_depth4_tb -o bench tb/denc_depth4_tb.sv $(BENCH_SOURCES)
+	if $(call BENCH_RUN,$(BENCH_DEPTH4)/bench,$(BENCH_DEPTH4)/workload.log,+test=workload +seed=1); then \
+	  grep '^FIGURE' $(BENCH_DEPTH4)/workload.log; \
+	else \
+	  tail -20 $(BENCH_DEPTH4)/workload.log; \
+	  echo "bench-depth4: FAIL, see $(BENCH_DEPTH4)/workload.log"; \
+	  exit 1; \
+	fi
