@@ -9,6 +9,9 @@ module denc_window #(
   input  wire         reset,
   input  wire         scan_enable,
 
+  input  wire [255:0] next_key,
+  input  wire [5:0]   next_length,
+  input  wire [23:0]  next_tag,
   input  wire [255:0] row_key,
   input  wire [5:0]   row_length,
   input  wire [23:0]  row_tag,
@@ -100,7 +103,57 @@ module denc_window #(
   endgenerate
 
   // --------------------------------------------------------------------------
-  // Row compare
+  // Early compare
+  // --------------------------------------------------------------------------
+
+  // The next row, at KEY_CMP, is compared with the entries a cycle before it
+  // resolves, to keep the 256-bit compares out of the decision. Until then an
+  // entry can only move up on an insert or retire, and the one new entry is
+  // the row now resolving, so that row is compared with the next row too.
+  reg  [DEPTH-1:0] next_key_equal;
+  reg  [DEPTH-1:0] next_tag_equal;
+  reg  [DEPTH-1:0] next_bucket_equal;
+  wire             row_key_equal;
+  wire             row_tag_equal;
+  wire             row_bucket_equal;
+  integer i;
+  integer w;
+
+  always @(*) begin
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      next_key_equal[i]    = (keys[256*i +: 256] == next_key) & (lengths[6*i +: 6] == next_length);
+      next_tag_equal[i]    = (tags[24*i +: 24] == next_tag) & (lengths[6*i +: 6] == next_length);
+      next_bucket_equal[i] = tags[24*i +: 10] == next_tag[9:0];
+    end
+  end
+
+  assign row_key_equal    = (row_key == next_key) & (row_length == next_length);
+  assign row_tag_equal    = (row_tag == next_tag) & (row_length == next_length);
+  assign row_bucket_equal = row_tag[9:0] == next_tag[9:0];
+
+  // Bit 0 stands for the entry that an insert now would add, bits DEPTH:1
+  // for the present entries. The valid bits are applied a cycle later, after
+  // any retirement.
+  reg [DEPTH:0] early_key_equal;
+  reg [DEPTH:0] early_tag_equal;
+  reg [DEPTH:0] early_bucket_equal;
+  reg           inserted;
+
+  always @(posedge clk) begin
+    early_key_equal    <= {next_key_equal, row_key_equal};
+    early_tag_equal    <= {next_tag_equal, row_tag_equal};
+    early_bucket_equal <= {next_bucket_equal, row_bucket_equal};
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      inserted <= 1'b0;
+    else
+      inserted <= insert;
+  end
+
+  // --------------------------------------------------------------------------
+  // Row match
   // --------------------------------------------------------------------------
 
   reg [DEPTH-1:0] key_equal;
@@ -108,14 +161,17 @@ module denc_window #(
   reg [DEPTH-1:0] bucket_equal;
   reg [DEPTH-1:0] younger_equal;
   reg [DEPTH-1:0] youngest;
-  integer i;
-  integer w;
 
+  // Entry alignment
   always @(*) begin
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      key_equal[i]    = valid[i] & (keys[256*i +: 256] == row_key) & (lengths[6*i +: 6] == row_length);
-      tag_equal[i]    = valid[i] & (tags[24*i +: 24] == row_tag) & (lengths[6*i +: 6] == row_length);
-      bucket_equal[i] = valid[i] & (tags[24*i +: 10] == row_tag[9:0]);
+    if (inserted) begin
+      key_equal    = valid & early_key_equal[DEPTH-1:0];
+      tag_equal    = valid & early_tag_equal[DEPTH-1:0];
+      bucket_equal = valid & early_bucket_equal[DEPTH-1:0];
+    end else begin
+      key_equal    = valid & early_key_equal[DEPTH:1];
+      tag_equal    = valid & early_tag_equal[DEPTH:1];
+      bucket_equal = valid & early_bucket_equal[DEPTH:1];
     end
   end
 
