@@ -215,10 +215,10 @@ the rising edge on which the row was accepted.
      - key bank ``code[2:0]`` reads word ``code[10:3]``
    * - 5
      - KEY_CMP
-     - bank mux and 256-bit compare with the row's key
+     - bank mux and 256-bit compare with the row's key, window compare
    * - 6
      - RESOLVE
-     - window compare, bucket merge, decision, code, window insert
+     - window match, bucket merge, decision, code, window insert
    * - 7
      - RECORD
      - record formed, partition slot chosen
@@ -291,9 +291,17 @@ reserve no entry.
 ----------
 
 Each window entry holds valid, key, length, code, bucket, way and
-fingerprint. In one cycle RESOLVE compares the row's key and length with all
-valid entries, picks the youngest match and forwards its code. The same compare
-reports an alias and the ways taken in the row's bucket.
+fingerprint. At KEY_CMP the row's key, length, fingerprint and bucket are
+compared with every entry and with the row at RESOLVE, which is the only row
+that can insert at the end of that cycle. At RESOLVE the registered results
+are aligned with the entries after any insert, masked with the valid bits,
+and the youngest match is picked and its code forwarded. An entry's content
+changes only when an insert shifts it, so the alignment is exact, and a row
+still sees every entry inserted up to the cycle before it resolves. The same
+results report an alias and the ways taken in the row's bucket.
+
+The compare was first placed in RESOLVE itself. At depth 8 it missed setup by
+220 ps at placement (run record 003), so it moved one stage earlier.
 
 An entry inserted at the end of cycle 6 is needed by the rows that resolve in
 cycles 7 to 10 (section 3.1). It therefore stays until it is four cycles old,
@@ -778,9 +786,12 @@ below.
    * - KEY_CMP: macro clock to output 254, bank mux 40, compare 220, setup 30
      - 544
      - 970
-   * - RESOLVE: six 256-bit compares 230, pick 60, code mux 40, merge and
-       decision 120, insert enable 80
-     - 530
+   * - KEY_CMP window compare: nine 256-bit compares 230, wire 150, setup 30
+     - 410
+     - 970
+   * - RESOLVE: alignment 40, pick 60, code mux 40, merge and decision 120,
+       insert enable 80
+     - 340
      - 970
    * - TAG_CMP: macro clock to output 254, way compare 90, code select 50,
        wire 60
