@@ -144,6 +144,10 @@ module denc_repacker (
   reg  [15:0]  fix_partition;
   reg  [6:0]   fix_address;
   wire [10:0]  link_read;
+  wire [15:0]  fix_select;
+  wire         link_on_page;
+  wire         link_on_next;
+  wire         link_match;
 
   wire [15:0]  pop_select;
 
@@ -309,6 +313,11 @@ module denc_repacker (
 
   assign link_read = link_table[LINK_BITS*fix_address +: LINK_BITS];
 
+  // Page match of the refill, worked out once for every list
+  assign link_on_page = (link_read[10:7] == out_page);
+  assign link_on_next = (link_read[10:7] == out_page_next);
+  assign link_match   = page_retire ? link_on_next : link_on_page;
+
   // --------------------------------------------------------------------------
   // Partition lists
   // --------------------------------------------------------------------------
@@ -331,7 +340,7 @@ module denc_repacker (
 
       wire       popped   = pop_select[part];
       wire       appended = write_valid & (write_partition == part);
-      wire       fixed    = fix_valid & fix_partition[part];
+      wire       fixed    = fix_select[part];
       wire       grow     = appended & ~popped;
       wire       shrink   = popped & ~appended;
 
@@ -360,17 +369,21 @@ module denc_repacker (
       reg        second_on_page;
       wire       head_on_next   = (page0 == out_page_next);
       wire       second_on_next = (page1 == out_page_next);
-      wire       third_on_page  = (page2_now == out_page);
-      wire       third_on_next  = (page2_now == out_page_next);
+      wire       third_on_page  = (page2 == out_page);
+      wire       third_on_next  = (page2 == out_page_next);
       wire       new_on_page    = page_retire ? in_next_match : page_open;
+      wire       third_up       = popped & fixed & ~(appended & was_two);
       wire       head_if_pop    = (appended & was_one) ? new_on_page : (page_retire ? second_on_next : second_on_page);
       wire       head_if_stay   = (appended & was_empty) ? new_on_page : (page_retire ? head_on_next : head_on_page);
       wire       second_if_pop  = (appended & was_two) ? new_on_page : (page_retire ? third_on_next : third_on_page);
       wire       second_if_stay = (appended & was_one) ? new_on_page : (page_retire ? second_on_next : second_on_page);
+      wire       second_held    = popped ? second_if_pop : second_if_stay;
 
+      // A refilled third slot that moves up takes the shared link compare in
+      // the last select, because that compare arrives behind the link read.
       always @(posedge clk) begin
         head_on_page   <= popped ? head_if_pop : head_if_stay;
-        second_on_page <= popped ? second_if_pop : second_if_stay;
+        second_on_page <= third_up ? link_match : second_held;
       end
 
       wire       head_clock;
@@ -499,7 +512,7 @@ module denc_repacker (
       assign count_two[part]          = level[2];
       assign count_four[part]         = level[4];
       assign head_slots[7*part +: 7]  = slot0;
-      assign third_slots[7*part +: 7] = slot2_now;
+      assign third_slots[7*part +: 7] = slot2;
       assign tail_slots[7*part +: 7]  = tail;
       assign head_match[part]         = head_on_page;
       assign second_match[part]       = second_on_page;
@@ -629,6 +642,14 @@ module denc_repacker (
 
   wire pop_valid = |pop_select;
 
+  // A list popped again straight after a pop takes its new third slot from
+  // the link read. The other lists have theirs in registers, so the 16-way
+  // select stays out of the link table loop.
+  wire       pop_refilled = |(pop_select & fix_select);
+  wire [6:0] pop_third    = pop_refilled ? link_read[6:0] : select_slot(pop_select, third_slots);
+
+  assign fix_select = fix_partition & {PARTITIONS{fix_valid}};
+
   always @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
@@ -644,7 +665,7 @@ module denc_repacker (
   always @(posedge clk) begin
     read_slot     <= select_slot(pop_select, head_slots);
     fix_partition <= pop_select;
-    fix_address   <= select_slot(pop_select, third_slots);
+    fix_address   <= pop_third;
   end
 
   // --------------------------------------------------------------------------
