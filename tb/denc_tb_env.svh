@@ -353,7 +353,7 @@ always @(posedge core_clk) begin
     last_accept_cycle = core_cycle;
     if (latency_armed && latency_accept < 0)
       latency_accept = core_cycle;
-    model_accept(s_row_tdata, s_row_tlast);
+    model_accept(s_row_tdata, s_row_tlast, traffic.rows.size() != 0 ? traffic.rows[0].label : "");
   end
   if (line_handshake)
     scoreboard_line(m_line_tdata, m_line_tkeep, m_line_tdest, m_line_tuser, m_line_tlast);

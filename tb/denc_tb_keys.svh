@@ -14,6 +14,7 @@ typedef struct packed {
 typedef struct {
   key_t         key;
   bit           last;
+  string        label;
 } row_t;
 
 // ----------------------------------------------------------------------------
@@ -192,8 +193,8 @@ class traffic_source;
     return data;
   endfunction
 
-  function void push(key_t key, bit last);
-    rows.push_back('{key, last});
+  function void push(key_t key, bit last, string label = "");
+    rows.push_back('{key, last, label});
     pushed++;
   endfunction
 

@@ -95,6 +95,31 @@ typedef struct {
 expected_record_t  expected_records[$];
 expected_page_t    expected_pages[$];
 logic [271:0]      expected_dict[$];
+string             expected_dict_labels[$];
+
+// ----------------------------------------------------------------------------
+// Watched rows
+// ----------------------------------------------------------------------------
+
+// A row pushed with a label is logged at acceptance, and its record and
+// page flags are reported under that label.
+typedef struct {
+  string        label;
+  longint       cycle;
+  int           page;
+  longint       row;
+  outcome_t     outcome;
+  logic [10:0]  code;
+} watched_row_t;
+
+watched_row_t  watched_rows[$];
+string         watch_labels[longint];
+string         watch_page_labels[int];
+int            watched_records = 0;
+
+function automatic longint watch_place(input int page, input longint row);
+  return (longint'(page) << 32) | row;
+endfunction
 
 // ----------------------------------------------------------------------------
 // Row processing
@@ -123,6 +148,7 @@ function automatic void model_reset();
   expected_records.delete();
   expected_pages.delete();
   expected_dict.delete();
+  expected_dict_labels.delete();
 endfunction
 
 function automatic void model_clear();
@@ -183,7 +209,7 @@ function automatic outcome_t lookup(input logic [255:0] padded, input logic [5:0
 endfunction
 
 // Rows are modelled one at a time in acceptance order.
-function automatic void model_accept(input logic [511:0] data, input bit last);
+function automatic void model_accept(input logic [511:0] data, input bit last, input string label = "");
   logic [5:0]   length  = data[453:448];
   logic [255:0] padded  = hasher.pad(data[255:0], data[453:448]);
   logic [31:0]  hash    = hasher.hash(padded);
@@ -206,6 +232,7 @@ function automatic void model_accept(input logic [511:0] data, input bit last);
 
   if (outcome == OUTCOME_NEW) begin
     expected_dict.push_back({5'(length - 1), code, padded});
+    expected_dict_labels.push_back(label == "" ? "" : {" [", label, "]"});
     count_new_keys++;
   end
 
@@ -214,6 +241,11 @@ function automatic void model_accept(input logic [511:0] data, input bit last);
     page_open  = 1;
     page_row   = 0;
     page_flags = 3'b000;
+  end
+  if (label != "") begin
+    watched_rows.push_back('{label, core_cycle, page_serial, page_row, outcome, code});
+    watch_labels[watch_place(page_serial, page_row)] = label;
+    watch_page_labels[page_serial] = label;
   end
   expected_records.push_back('{page_serial, hash[31:28],
                                {48'(page_row), data[447:256], 4'b0000, uncoded, code}});
@@ -265,9 +297,13 @@ function automatic bit page_has_records(input int page);
 endfunction
 
 function automatic void check_record(input int index, input logic [255:0] actual, input string where);
+  longint  place = watch_place(expected_records[index].page, expected_records[index].record[255:208]);
+  string   label = watch_labels.exists(place) ? {" [", watch_labels[place], "]"} : "";
   if (actual !== expected_records[index].record)
-    fail($sformatf("%s: expected %s, got %s", where,
+    fail($sformatf("%s%s: expected %s, got %s", where, label,
                    describe_record(expected_records[index].record), describe_record(actual)));
+  else if (label != "")
+    watched_records++;
 endfunction
 
 function automatic void scoreboard_line(input logic [511:0] data, input logic [63:0] keep,
@@ -326,7 +362,9 @@ function automatic void scoreboard_line(input logic [511:0] data, input logic [6
     else if (page_has_records(page.page))
       fail($sformatf("%s: tlast with records of the page outstanding", where));
     if (user !== page.flags)
-      fail($sformatf("%s: tuser %03b, expected page flags %03b", where, user, page.flags));
+      fail($sformatf("%s%s: tuser %03b, expected page flags %03b", where,
+                     watch_page_labels.exists(page.page) ? {" [", watch_page_labels[page.page], "]"} : "",
+                     user, page.flags));
     if (user !== 3'b000)
       count_flagged++;
     expected_pages.delete(0);
@@ -342,14 +380,16 @@ endfunction
 
 function automatic void scoreboard_dict(input logic [271:0] data);
   logic [271:0] expected;
+  string        label;
   if (expected_dict.size() == 0) begin
     fail($sformatf("dictionary entry code %0d with no new key outstanding", data[266:256]));
     return;
   end
   expected = expected_dict.pop_front();
+  label    = expected_dict_labels.pop_front();
   if (data !== expected)
-    fail($sformatf("dictionary entry: expected code %0d length %0d key %h, got code %0d length %0d key %h",
-                   expected[266:256], expected[271:267] + 1, expected[255:0],
+    fail($sformatf("dictionary entry%s: expected code %0d length %0d key %h, got code %0d length %0d key %h",
+                   label, expected[266:256], expected[271:267] + 1, expected[255:0],
                    data[266:256], data[271:267] + 1, data[255:0]));
 endfunction
 

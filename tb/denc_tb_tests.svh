@@ -46,6 +46,16 @@ function automatic int bucket_ways_used(logic [9:0] bucket);
   return used;
 endfunction
 
+function automatic int code_of(key_t key);
+  logic [255:0] padded = hasher.pad(key.key, key.length);
+  logic [31:0]  hash   = hasher.hash(padded);
+  for (int way = 0; way < WAYS; way++)
+    if (tag_valid[hash[9:0]][way] && tag_length[hash[9:0]][way] == key.length &&
+        dict_key[tag_code[hash[9:0]][way]] == padded)
+      return int'(tag_code[hash[9:0]][way]);
+  return -1;
+endfunction
+
 // ----------------------------------------------------------------------------
 // Waiting and end checks
 // ----------------------------------------------------------------------------
@@ -154,6 +164,147 @@ task automatic wait_dict_drained(int timeout = 4000);
     end
   end
   wait_cycles(8);
+endtask
+
+// ----------------------------------------------------------------------------
+// Planned rows
+// ----------------------------------------------------------------------------
+
+// A joined row must be accepted in the cycle after the planned row before it.
+typedef struct {
+  string     label;
+  outcome_t  outcome;
+  int        code;
+  bit        joined;
+} plan_t;
+
+plan_t  plans[$];
+
+function automatic void push_planned(key_t key, bit last, string label, outcome_t outcome,
+                                     int code, bit joined);
+  traffic.push(key, last, label);
+  plans.push_back('{label, outcome, code, joined});
+endfunction
+
+// The line output has already compared every record and page flag with the
+// model. This confirms that the stimulus met its plan and that every planned
+// record was compared.
+function automatic void check_plans(string block);
+  watched_row_t  row;
+  int            errors = error_count;
+  if (watched_rows.size() != plans.size())
+    fail($sformatf("%s: %0d planned rows, %0d accepted", block, plans.size(), watched_rows.size()));
+  foreach (plans[i]) begin
+    if (i >= watched_rows.size())
+      break;
+    row = watched_rows[i];
+    if (row.label != plans[i].label)
+      fail($sformatf("%s: row [%s] accepted where [%s] was planned", block, row.label, plans[i].label));
+    else if (row.outcome != plans[i].outcome || int'(row.code) != plans[i].code)
+      fail($sformatf("%s: [%s] planned as %s code %0d, the model gives %s code %0d", block,
+                     row.label, plans[i].outcome.name(), plans[i].code, row.outcome.name(), row.code));
+    if (plans[i].joined && (i == 0 || row.cycle != watched_rows[i - 1].cycle + 1))
+      fail($sformatf("%s: [%s] accepted in cycle %0d, not right after the row before it",
+                     block, row.label, row.cycle));
+  end
+  if (watched_records != plans.size())
+    fail($sformatf("%s: %0d of %0d planned records checked at the line output",
+                   block, watched_records, plans.size()));
+  if (error_count == errors)
+    note($sformatf("%s: %0d planned rows, every record as planned", block, plans.size()));
+  plans.delete();
+  watched_rows.delete();
+  watched_records = 0;
+endfunction
+
+// A new key in a bucket that is empty in the model and differs from the
+// buckets of the keys taken so far
+function automatic key_t lone_key(ref key_t taken[$]);
+  key_t  key;
+  bit    clash;
+  do begin
+    key   = hasher.random_key(traffic.pick_length(4));
+    clash = bucket_ways_used(hasher.key_hash(key)) != 0;
+    foreach (taken[i])
+      if (10'(hasher.key_hash(taken[i])) == 10'(hasher.key_hash(key)))
+        clash = 1;
+  end while (clash);
+  taken.push_back(key);
+  traffic.known.push_back(key);
+  return key;
+endfunction
+
+// ----------------------------------------------------------------------------
+// Stale window entries
+// ----------------------------------------------------------------------------
+
+// Entries keep their content once invalid. Every entry is filled with a new
+// key of a bucket of its own, and after a clear or a core reset that key,
+// another key of its fingerprint and length, or another key of its bucket
+// is sent. Each follows a row that does not insert, so it is compared with
+// the stale entry still in place. Entry i is sent after i inserts, which
+// have overwritten entries 0 to i-1 only.
+function automatic void fill_window(ref key_t stale[$]);
+  key_t  taken[$];
+  stale.delete();
+  for (int entry = 0; entry < design_depth; entry++) begin
+    stale.push_back(lone_key(taken));
+    traffic.push(stale[$], entry == design_depth - 1);
+  end
+endfunction
+
+task automatic resend_stale(ref key_t stale[$], input string block);
+  key_t   sent[$];
+  key_t   entry;
+  key_t   other;
+  string  kind [3] = '{"same key", "same fingerprint", "same bucket"};
+  string  name;
+  int     code = 0;
+  int     count = stale.size();
+
+  // Against the stale entries
+  for (int i = 0; i < count; i++) begin
+    entry = stale[count - 1 - i];
+    name  = $sformatf("%s, entry %0d, %s", block, i, kind[i % 3]);
+    if (i % 2 == 1)
+      push_planned(traffic.invalid(), 0, {name, ", invalid row before"}, OUTCOME_INVALID, 0, 0);
+    else if (i > 0)
+      push_planned(sent[0], 0, {name, ", hit before"}, OUTCOME_HIT, 0, 0);
+    case (i % 3)
+      0:       other = entry;
+      1:       other = traffic.colliding(entry, 32'h00FF_FFFF, entry.length);
+      default: begin
+        do
+          other = traffic.colliding(entry, 32'h0000_03FF, traffic.pick_length(4));
+        while (other.length == entry.length &&
+               ((hasher.key_hash(other) ^ hasher.key_hash(entry)) & 32'h00FF_FC00) == 0);
+      end
+    endcase
+    sent.push_back(other);
+    push_planned(other, i == count - 1, name, OUTCOME_NEW, code, 0);
+    code++;
+  end
+  wait_drained();
+
+  // From the tables
+  for (int i = 0; i < count; i++) begin
+    entry = stale[count - 1 - i];
+    name  = $sformatf("%s, entry %0d again", block, i);
+    case (i % 3)
+      0: push_planned(entry, i == count - 1, name, OUTCOME_HIT, i, 0);
+      1: begin
+        push_planned(sent[i], 0, {name, ", same fingerprint"}, OUTCOME_HIT, i, 0);
+        push_planned(entry, i == count - 1, name, OUTCOME_ALIAS, 0, 0);
+      end
+      default: begin
+        push_planned(sent[i], 0, {name, ", same bucket"}, OUTCOME_HIT, i, 0);
+        push_planned(entry, i == count - 1, name, OUTCOME_NEW, code, 0);
+        code++;
+      end
+    endcase
+  end
+  wait_drained();
+  check_plans(block);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -388,6 +539,57 @@ endtask
 // alias
 // ----------------------------------------------------------------------------
 
+// The second row of a pair reads its bucket before the first row's table
+// write, so it finds the first only in the window, inserted one to four
+// cycles before it resolves. Each pair starts on an idle pipeline and is
+// accepted back to back, which fixes those distances.
+task automatic alias_window_pairs();
+  key_t   taken[$];
+  key_t   coded[$];
+  key_t   first;
+  key_t   second;
+  key_t   between;
+  string  name;
+  string  pair_kind [2] = '{"alias pair", "same key twice"};
+  string  gap_kind [2]  = '{"coded", "new"};
+  int     code;
+  bit     twice;
+  bit     new_between;
+
+  // Coded keys for the gaps
+  for (int n = 0; n < 4; n++) begin
+    coded.push_back(lone_key(taken));
+    traffic.push(coded[$], n == 3);
+  end
+  wait_drained();
+
+  for (int distance = 0; distance <= 3; distance++) begin
+    for (int variant = 0; variant < (distance == 0 ? 2 : 4); variant++) begin
+      twice       = variant % 2 == 1;
+      new_between = variant >= 2;
+      name   = $sformatf("%s, %0d %s rows between", pair_kind[twice], distance, gap_kind[new_between]);
+      code   = codes_issued;
+      first  = lone_key(taken);
+      second = twice ? first : traffic.colliding(first, 32'h00FF_FFFF, first.length);
+      push_planned(first, 0, {name, ", first"}, OUTCOME_NEW, code, 0);
+      for (int gap = 1; gap <= distance; gap++) begin
+        if (new_between) begin
+          push_planned(lone_key(taken), 0, {name, ", between"}, OUTCOME_NEW, code + gap, 1);
+        end else begin
+          between = coded[random_range(0, coded.size() - 1)];
+          push_planned(between, 0, {name, ", between"}, OUTCOME_HIT, code_of(between), 1);
+        end
+      end
+      if (twice)
+        push_planned(second, 1, {name, ", second"}, OUTCOME_HIT, code, 1);
+      else
+        push_planned(second, 1, {name, ", second"}, OUTCOME_ALIAS, 0, 1);
+      wait_drained();
+    end
+  end
+  check_plans("back-to-back pairs");
+endtask
+
 task automatic test_alias();
   key_t  first;
   key_t  second;
@@ -395,6 +597,7 @@ task automatic test_alias();
   key_t  pairs[$];
 
   cycle_limit = core_cycle + 30000;
+  alias_window_pairs();
   traffic.mixed_page(200, 30, 0, 0);
 
   // Second key at every distance from the first
@@ -665,6 +868,7 @@ endtask
 // ----------------------------------------------------------------------------
 
 task automatic test_clear();
+  key_t         stale[$];
   key_t         page_keys[$];
   key_t         last_key;
   logic [31:0]  value;
@@ -675,6 +879,13 @@ task automatic test_clear();
   int           polls = 0;
 
   cycle_limit = core_cycle + 40000;
+
+  // Stale window after a clear
+  fill_window(stale);
+  wait_drained();
+  write_clear();
+  wait_cycles(300);
+  resend_stale(stale, "after a clear");
 
   // First dictionary
   traffic.mixed_page(300, 40, 0, 4);
@@ -937,8 +1148,18 @@ endtask
 
 task automatic test_reset_core();
   logic [31:0] value;
+  key_t        stale[$];
 
   cycle_limit = core_cycle + 40000;
+
+  // Stale window after a reset, entries still valid at the reset
+  set_dict_ready(0);
+  fill_window(stale);
+  wait_rows_taken();
+  wait_cycles(12);
+  pulse_core_reset(MIN_RESET_EDGES);
+  set_dict_ready(1);
+  resend_stale(stale, "after a core reset");
   set_line_ready(-1, 80, 2, 30);
   set_dict_ready(-1, 80, 2, 30);
 
