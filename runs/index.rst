@@ -38,3 +38,21 @@ corner. A dash marks a figure that the stage does not give.
      - 0 (estimate)
      - -
      - 8,486
+   * - 003
+     - detailed placement, depth 8 with scan
+     - c95836c
+     - -220.4
+     - -8946.1
+     - -
+     - -
+     - -
+     - 10,819
+   * - 004
+     - detailed placement, new outline
+     - 9703c96
+     - -29.5
+     - -188.2
+     - -
+     - -
+     - -
+     - 10,435
