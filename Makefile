@@ -7,7 +7,9 @@ SHELL        := /bin/bash
 
 FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    := 4
+ROUTE_CORES  := 8
 FLOW_VARIANT ?= base
+VARIANT       = $(FLOW_VARIANT)
 PYTHON       ?= python3
 
 export FLOW_HOME
@@ -20,12 +22,17 @@ MACROS        = fakeram_256x128 fakeram7_256x256 fakeregfile_128x64
 # command line. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_CALL     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-                FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-                DONT_USE_CELLS='$(DONT_USE)'
+                FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
+ORFS          = $(ORFS_CALL) NUM_CORES=$(NUM_CORES)
 
-.PHONY: grade synth floorplan place ci-flow check-floorplan clean
+# Detailed routing alone takes the wider thread count
+ORFS_ROUTE    = $(ORFS_CALL) NUM_CORES=$(ROUTE_CORES)
+
+REPORT        = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl
+
+.PHONY: grade synth floorplan place cts route final flow eco ci-flow check-floorplan clean
 
 # -----------------------------------------------------------------------------
 # Grade
@@ -55,9 +62,43 @@ place: $(GRADE)
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
-# Synthesis through global placement, then the landing checks
+cts: $(GRADE)
+	$(ORFS) cts
+	DENC_STAGE=4_cts $(REPORT) RUN_LOG_NAME_STEM=4_report
+
+# Timing is judged at global route before the detailed router starts
+route: $(GRADE)
+	$(ORFS) grt
+	DENC_STAGE=5_1_grt $(REPORT) RUN_LOG_NAME_STEM=5_1_report
+	$(ORFS_ROUTE) route
+	DENC_STAGE=5_route $(REPORT) RUN_LOG_NAME_STEM=5_report
+
+final: $(GRADE)
+	$(ORFS) finish
+	DENC_STAGE=6_final $(REPORT) RUN_LOG_NAME_STEM=6_summary
+
+# Repair on the routed database, written as its own variant
+ECO_SOURCE    = $(FLOW_WORK)/results/asap7/denc/$(FLOW_VARIANT)/6_final.odb
+
+eco: VARIANT := eco
+eco: $(GRADE)
+	DENC_ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ROUTE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) do-6_report do-gds
+	DENC_STAGE=6_final $(REPORT) RUN_LOG_NAME_STEM=6_summary
+
+# Everything from a clean tree to the streamed layout
+flow:
+	$(MAKE) clean
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) eco
+
+# Synthesis through detailed placement, then the landing checks
 ci-flow: $(GRADE)
-	$(ORFS) 3_3_place_gp
+	$(ORFS) 3_5_place_dp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_check_flow
 
 check-floorplan:
@@ -65,3 +106,6 @@ check-floorplan:
 
 clean:
 	rm -rf build/flow build/grade
+
+include make/checks.mk
+include make/bench.mk

@@ -34,9 +34,13 @@ source constraints/denc_common.sdc
 
 # Scan
 # scan_in reaches only the scan inputs of the flops, which the case analysis
-# leaves untimed here. The zero delay completes the port constraints.
-set_input_delay {*}$core_outside 0 [get_ports {scan_in[*]}]
+# leaves untimed here. The zero delays complete the port constraints.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_outside -max 2000 $scan_inputs
+set_input_delay  {*}$core_outside -min 0    $scan_inputs
 
-# scan_out carries the tail of each scan chain, which the tester reads only
-# in shift mode, so it has no functional budget.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_out carries the last flop of each chain, a functional register, so it
+# keeps the shift budget in this mode too.
+set_output_delay {*}$core_outside -max 2000 $scan_outputs
+set_output_delay {*}$core_outside -min 0    $scan_outputs

@@ -39,21 +39,47 @@ foreach inst [$block getInsts] {
 # Outline and utilization
 # -----------------------------------------------------------------------------
 
-set target $::env(DENC_UTILIZATION)
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - $::env(DENC_ASPECT)) > 0.01 * $::env(DENC_ASPECT)} {
-  fail [format "outline: aspect %.3f, not %s" $aspect $::env(DENC_ASPECT)]
+# The block outline is the die. Its sides are snapped to the site width and
+# the row height, so the aspect may miss the target by half a site over the
+# width plus half a row over the height, and by no more.
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set site       [[lindex [$block getRows] 0] getSite]
+set aspect     [expr {$die_width / $die_height}]
+set aspect_tolerance [expr {$::env(DENC_ASPECT) * (0.5 * [um [$site getWidth]] / $die_width
+                                                   + 0.5 * [um [$site getHeight]] / $die_height)}]
+if {abs($aspect - $::env(DENC_ASPECT)) > $aspect_tolerance} {
+  fail [format "outline: die aspect %.4f, not %s within %.4f" $aspect $::env(DENC_ASPECT) $aspect_tolerance]
 }
 
-set used 0.0
+# The outline itself comes from the measured cell area at the target
+# utilization. Snapping moves the core by at most one row and one site.
+set planned_core [expr {($::env(DENC_CELL_AREA_UM2) + $::env(DENC_MACRO_AREA_UM2)) / $::env(DENC_UTILIZATION)}]
+set snap_area    [expr {[um [$site getHeight]] * $die_width + [um [$site getWidth]] * $die_height}]
+set core_area    [expr {[um [$core dx]] * [um [$core dy]]}]
+if {abs($core_area - $planned_core) > $snap_area} {
+  fail [format "outline: core %.0f um2, not the %.0f um2 that %s um2 of cells and %s um2 of macros give at %s" \
+    $core_area $planned_core $::env(DENC_CELL_AREA_UM2) $::env(DENC_MACRO_AREA_UM2) $::env(DENC_UTILIZATION)]
+}
+
+# Cells, taps and macros over the core, without fill and decaps. The outline
+# is fixed once from the synthesized area, while buffering, the scan swap and
+# the clock tree still move the cell area by a few percent. One point of the
+# core is about 8% of the cell area, hence a band of one point either side.
+set target $::env(DENC_UTILIZATION)
+set band   0.01
+set used   0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
-if {$utilization > $target} {
-  fail [format "utilization: %.1f%% of the core, above the %.0f%% target" \
-    [expr {100 * $utilization}] [expr {100 * $target}]]
+if {abs($utilization - $target) > $band + 1e-9} {
+  fail [format "utilization: %.2f%% of the core, outside %.0f%% +- %.0f point" \
+    [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $band}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -295,8 +321,25 @@ foreach port {scan_in scan_out} {
 # Verdict
 # -----------------------------------------------------------------------------
 
-puts [format "check_floorplan: core %.2f x %.2f um, utilization %.1f%%" \
-  $core_width $core_height [expr {100 * $utilization}]]
+# DENC_CHECK_SECTIONS narrows the verdict to some sections, by the first
+# word of their messages.
+set sections {outline utilization keep-out taps pins macros layers scan}
+if {[info exists ::env(DENC_CHECK_SECTIONS)]} {
+  set sections $::env(DENC_CHECK_SECTIONS)
+}
+set selected {}
+foreach failure $failures {
+  if {[lindex [split $failure :] 0] in $sections} {
+    lappend selected $failure
+  }
+}
+set failures $selected
+
+puts [format "check_floorplan: die %.3f x %.3f um, aspect %.4f (%s +- %.4f)" \
+  $die_width $die_height $aspect $::env(DENC_ASPECT) $aspect_tolerance]
+puts [format "check_floorplan: core %.3f x %.3f um, utilization %.2f%% (%.0f%% +- %.0f point)" \
+  $core_width $core_height [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $band}]]
+puts "check_floorplan: sections $sections"
 foreach failure $failures {
   puts "check_floorplan: FAIL $failure"
 }

@@ -13,10 +13,10 @@ export DESIGN_NICKNAME    = denc
 export PLATFORM           = asap7
 
 export VERILOG_FILES     ?= $(sort $(wildcard $(DENC_ROOT)/rtl/*.v))
-export SDC_FILE           = $(DENC_ROOT)/constraints/denc_func.sdc
+export SDC_FILE           = $(DENC_ROOT)/constraints/denc_flow.sdc
 
 # SDC_FILE is erased before clock tree synthesis, so the hooks read this one.
-export DENC_SDC_FILE      = $(DENC_ROOT)/constraints/denc_func.sdc
+export DENC_SDC_FILE      = $(DENC_ROOT)/constraints/denc_flow.sdc
 export DENC_FLOW_LIB      = $(DENC_ROOT)/flow/lib
 
 # -----------------------------------------------------------------------------
@@ -60,17 +60,22 @@ export SYNTH_ARGS             = -noabc
 # -----------------------------------------------------------------------------
 
 # The core is sized from the macro area and the standard-cell area at the
-# planned utilization, then snapped to the site and row grid. The cell area
-# is the plan's estimate until RTL freeze, when the measured figure replaces it.
+# planned utilization, then snapped to the site and row grid. The cell area is
+# the one measured at RTL freeze: 11,135 um2 of cells and taps after scan and
+# the clock tree, 5% on that for repair at global route and for ECO buffers,
+# and 1,184 um2 for the 16,244 hold buffers that repair had placed when it
+# reached its buffer limit.
 export DENC_UTILIZATION    = 0.56
 export DENC_ASPECT         = 1.3
-export DENC_CELL_AREA_UM2  = 8400
+export DENC_CELL_AREA_UM2  = 12900
 export DENC_MACRO_AREA_UM2 := $(shell awk 'BEGIN { print 4 * 16.72 * 84.0 + 8 * 33.25 * 84.0 + 4 * 8.36 * 33.6 }')
 export DENC_CORE_MARGIN_UM = 1.08
 
 DENC_CORE_AREA_UM2 := $(shell awk 'BEGIN { print ($(DENC_MACRO_AREA_UM2) + $(DENC_CELL_AREA_UM2)) / $(DENC_UTILIZATION) }')
-DENC_CORE_WIDTH    := $(shell awk 'BEGIN { printf "%.3f", int(sqrt($(DENC_CORE_AREA_UM2) * $(DENC_ASPECT)) / 0.054 + 0.5) * 0.054 }')
+# The outline is the die, so the die takes the aspect and the core width
+# follows from it after the margins.
 DENC_CORE_HEIGHT   := $(shell awk 'BEGIN { printf "%.3f", int(sqrt($(DENC_CORE_AREA_UM2) / $(DENC_ASPECT)) / 0.270 + 0.5) * 0.270 }')
+DENC_CORE_WIDTH    := $(shell awk 'BEGIN { printf "%.3f", int((($(DENC_CORE_HEIGHT) + 2 * $(DENC_CORE_MARGIN_UM)) * $(DENC_ASPECT) - 2 * $(DENC_CORE_MARGIN_UM)) / 0.054 + 0.5) * 0.054 }')
 DENC_DIE_WIDTH     := $(shell awk 'BEGIN { printf "%.3f", $(DENC_CORE_WIDTH) + 2 * $(DENC_CORE_MARGIN_UM) }')
 DENC_DIE_HEIGHT    := $(shell awk 'BEGIN { printf "%.3f", $(DENC_CORE_HEIGHT) + 2 * $(DENC_CORE_MARGIN_UM) }')
 
@@ -105,6 +110,11 @@ export MAX_ROUTING_LAYER   = M7
 
 export DENC_SCAN_CHAINS    = 12
 
+# Flops are swapped before the grid is built and stitched once their places
+# are known
+export POST_FLOORPLAN_TCL            = $(DENC_FLOW_LIB)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DENC_FLOW_LIB)/post_place_skip_io.tcl
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -124,5 +134,29 @@ export POST_DETAIL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
 # Port budgets follow the built tree, so timing repair waits for the hook that
 # reads the constraints again with propagated clocks.
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
+export PRE_CTS_TCL            = $(DENC_FLOW_LIB)/clock.tcl
 export POST_CTS_TCL           = $(DENC_FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# Small leaf clusters of strong LVT buffers keep every clock pin within the
+# 50 ps transition limit at SS.
+# The clock gates count as macro sinks, which the builder clusters four at a
+# time over up to 168 um unless told otherwise.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 \
+                  -sink_clustering_max_diameter 30 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
+                  -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L -apply_ndr none
+
+# Metrics reports time paths from the scan enable, which gates the clock
+# ahead of the port budgets' reference pin, and do not finish.
+export SKIP_REPORT_METRICS    = 1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Clock nets above the leaf stage
+export MIN_CLK_ROUTING_LAYER  = M6

@@ -53,6 +53,6 @@ not comparable with run 003.
 The remaining misses are seven paths from the ``m_dict_ready`` pin, after its
 550 ps outside budget, to the window's ``sent`` flags (13 stages, -29.5 ps).
 They are left to timing repair after the clock tree, which this placement
-does not run. The floor of the issue's target for placement (-50 ps) holds.
+does not run. The placement target of -50 ps for the trial netlist holds.
 
 Not run here: clock tree, hold, routing.

@@ -11,7 +11,7 @@ patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/denc/base/1_synth.v"
+synth = "build/flow/results/asap7/denc/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/denc/base/6_final.odb"
 gds   = "build/flow/results/asap7/denc/base/6_final.gds"
 
@@ -44,8 +44,72 @@ name = "shift"
 sdc  = ["constraints/denc_shift.sdc"]
 
 # =============================================================================
+# Port budgets in the other mode
+# =============================================================================
+
+# The locked budgets name scan ports in shift and the functional ports in
+# func. In the other mode each port keeps the same figures, so no port goes
+# unjudged, and clocks and resets take the locked driver.
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_row_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "m_line_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "m_dict_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*_rst_n"
+input_ns  = [0.0, 0.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*_clk"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# =============================================================================
 # Scan and clock relations
 # =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from cfg_clk to core_clk"
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -111,7 +111,7 @@ proc denc_scan_serpentine {flops row_height} {
 proc denc_scan_stitch {chain_count} {
   set block      [ord::get_db_block]
   set db         [ord::get_db]
-  set row_height [expr {[[lindex [$block getRows] 0] getSite] getHeight} * 8]
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] * 8}]
   set latch      [$db findMaster DLLx1_ASAP7_75t_L]
 
   set by_clock [dict create]
@@ -126,12 +126,34 @@ proc denc_scan_stitch {chain_count} {
     dict lappend by_clock $root $inst
   }
 
+  # Flops behind one clock gate stay together, so that the two ends of a
+  # shift path share most of their clock path. Across the gated trees the
+  # derated arrivals part by up to 90 ps, which hold repair then fills with
+  # buffers.
   set sequence {}
   foreach root {cfg_clk core_clk} {
-    if {[dict exists $by_clock $root]} {
-      lappend sequence {*}[denc_scan_serpentine [dict get $by_clock $root] $row_height]
-      dict unset by_clock $root
+    if {![dict exists $by_clock $root]} continue
+    set by_net [dict create]
+    foreach inst [dict get $by_clock $root] {
+      dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
     }
+    set keyed {}
+    dict for {net members} $by_net {
+      set x 0
+      set y 0
+      foreach inst $members {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+      }
+      set row [expr {int($y / [llength $members] / $row_height)}]
+      set key [expr {($row % 2) ? -$x / [llength $members] : $x / [llength $members]}]
+      lappend keyed [list $row $key $net]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend sequence {*}[denc_scan_serpentine [dict get $by_net [lindex $entry 2]] $row_height]
+    }
+    dict unset by_clock $root
   }
   if {[dict size $by_clock] != 0} {
     error "scan: flops on unexpected clocks [dict keys $by_clock]"

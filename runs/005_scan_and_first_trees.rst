@@ -1,5 +1,5 @@
 =========================================
-001 Scan stitching and the first trees
+005 Scan stitching and the first trees
 =========================================
 
 Scan

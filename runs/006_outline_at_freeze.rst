@@ -1,5 +1,5 @@
 ===========================
-002 Outline at RTL freeze
+006 Outline at RTL freeze
 ===========================
 
 The outline is sized from the standard-cell area measured on the first

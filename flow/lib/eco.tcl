@@ -1,0 +1,92 @@
+# =============================================================================
+# eco.tcl  Timing and slew repair on the routed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(DENC_ECO_SOURCE)
+set ::clock_tree_built 1
+source $::env(DENC_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Sign-off's own extraction when a run left one, else the router's wires
+set spef_dir [expr {[info exists ::env(DENC_ECO_SPEF_DIR)] ? $::env(DENC_ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne "" && [file exists $spef_dir/slow.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Cells in place before the repair stay where they are, so that only new and
+# resized cells move and the rest of the routing holds.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+repair_timing -setup -setup_margin 5 -hold_margin 5 -repair_tns 100
+repair_timing -hold -setup_margin 5 -hold_margin 5
+
+detailed_placement
+foreach name [dict keys $before] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets on a new, moved or resized cell are routed again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+utl::info FLW 720 "$touched nets rerouted."
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,182 @@
+# =============================================================================
+# checks.mk  Own checks, sign-off and continuous integration
+# =============================================================================
+
+CHECKS        = build/checks
+CELL_MODELS   = $(CHECKS)/cells/asap7_cells.v
+MACRO_MODELS  = $(sort $(wildcard sim/*.v))
+FINAL_DIR     = $(FLOW_WORK)/results/asap7/denc/$(FLOW_VARIANT)
+
+# The own checks judge the database that the sign-off configuration names
+FINAL_ODB    ?= $(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/denc.toml)
+SIGNOFF_JOBS  = $(NUM_CORES)
+
+.PHONY: lint xcheck scan-sim check-slvt check-outline check-utilization \
+        check-clock-slew timing-report clock-layers checks signoff \
+        signoff-run ci ci-signoff ci-layout FORCE
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Cell models
+# -----------------------------------------------------------------------------
+
+$(CELL_MODELS): scripts/cell_models.sh
+	bash scripts/cell_models.sh $@
+
+# The two kit cells that the RTL instantiates, with their primitives
+KIT_CELLS     = ICGx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
+
+$(CHECKS)/lint/kit_cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	awk '$$1 == "module" { keep = index(" $(KIT_CELLS) ", " " $$2 " ") > 0 } keep { print } $$1 == "endmodule" { keep = 0 }' $< > $@.tmp
+	awk '$$1 == "primitive" { split($$2, name, "("); keep = !(name[1] in seen); seen[name[1]] = 1 } keep { print } $$1 == "endprimitive" { keep = 0 }' $< >> $@.tmp
+	test "$$(grep -c '^module' $@.tmp)" -eq 2
+	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# RTL checks
+# -----------------------------------------------------------------------------
+
+LINT_RTL     ?= rtl
+XCHECK_RTL   ?= rtl
+
+lint: $(CHECKS)/lint/kit_cells.v
+	verilator --lint-only -Wall --top-module denc tests/lint/denc_lint.vlt \
+	  $(sort $(wildcard $(LINT_RTL)/*.v)) $(MACRO_MODELS) $<
+	@echo "LINT PASS"
+
+xcheck: $(CELL_MODELS)
+	scripts/run_sim.sh XCHECK denc_xcheck_tb $(CHECKS)/xcheck 120 -- \
+	  tests/xcheck/denc_xcheck_tb.v $(sort $(wildcard $(XCHECK_RTL)/*.v)) $(MACRO_MODELS) $(CELL_MODELS)
+
+# -----------------------------------------------------------------------------
+# Netlist checks
+# -----------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(dir $(FINAL_ODB))6_final.v
+
+# Every SDFH instance of the netlist must sit in a chain
+scan-sim: $(CELL_MODELS)
+	test -s "$(SCAN_NETLIST)"
+	scripts/run_sim.sh SCAN denc_scan_tb $(CHECKS)/scan 3600 \
+	  +flops=$$(grep -c -E '^ *SDFH' $(SCAN_NETLIST)) -- \
+	  tests/scan/denc_scan_tb.v $(SCAN_NETLIST) $(MACRO_MODELS) $(CELL_MODELS)
+
+# -----------------------------------------------------------------------------
+# Layout checks
+# -----------------------------------------------------------------------------
+
+SESSIONS      = func_slow func_fast shift_slow shift_fast
+CHECK_RUN     = $(ORFS) run NUM_CORES=1 LOG_DIR=$(CURDIR)/$(CHECKS)/logs \
+                DENC_CHECK_ODB=$(abspath $(FINAL_ODB))
+
+check-slvt:
+	test -s "$(FINAL_ODB)"
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_slvt.tcl RUN_LOG_NAME_STEM=check_slvt
+
+# The floorplan script measures the outline, pins and utilization
+check-outline:
+	test -s "$(FINAL_ODB)"
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_outline \
+	  DENC_CHECK_SECTIONS="outline pins"
+
+check-utilization:
+	test -s "$(FINAL_ODB)"
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_utilization \
+	  DENC_CHECK_SECTIONS="utilization"
+
+clock-layers:
+	test -s "$(FINAL_ODB)"
+	@mkdir -p $(CHECKS)/clock_layers
+	rm -f $(CHECKS)/clock_layers/clock_layers.rpt
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=clock_layers \
+	  DENC_REPORT=$(CURDIR)/$(CHECKS)/clock_layers/clock_layers.rpt
+
+# Parasitics
+# One extraction serves every mode and corner, since the kit has one set of
+# rules. It is redone when the database is newer or another one.
+SPEF          = $(CHECKS)/parasitics/denc.spef
+SPEF_SOURCE   = $(shell cat $(SPEF).source 2>/dev/null)
+
+$(SPEF): $(FINAL_ODB) $(if $(filter-out $(abspath $(FINAL_ODB)),$(SPEF_SOURCE)),FORCE)
+	@mkdir -p $(@D)
+	rm -f $@ $@.source
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/extract_parasitics.tcl RUN_LOG_NAME_STEM=extract \
+	  DENC_SPEF=$(CURDIR)/$@
+	echo $(abspath $(FINAL_ODB)) > $@.source
+
+# DENC_ESTIMATE=1 times an unrouted database on placement estimates, which
+# the verdicts never pass.
+ifeq ($(DENC_ESTIMATE),1)
+SESSION_RC    = DENC_ESTIMATE=1
+SESSION_SPEF  =
+else
+SESSION_RC    = DENC_SPEF=$(CURDIR)/$(SPEF)
+SESSION_SPEF  = $(SPEF)
+endif
+SESSION_ARGS  = DENC_MODE=$(word 1,$(subst _, ,$*)) DENC_CORNER=$(word 2,$(subst _, ,$*)) \
+                DENC_REPORT=$(CURDIR)/$@ $(SESSION_RC)
+
+$(CHECKS)/clock_slew/%.rpt: $(SESSION_SPEF) FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	test -s "$(FINAL_ODB)"
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$* $(SESSION_ARGS)
+
+$(CHECKS)/timing/%.rpt: $(SESSION_SPEF) FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	test -s "$(FINAL_ODB)"
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_$* $(SESSION_ARGS)
+
+check-clock-slew: $(foreach session,$(SESSIONS),$(CHECKS)/clock_slew/$(session).rpt)
+	scripts/clock_slew_verdict.sh $^
+
+timing-report: $(foreach session,$(SESSIONS),$(CHECKS)/timing/$(session).rpt)
+	scripts/timing_verdict.sh $(CHECKS)/timing/summary.rpt $^
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+OWN_CHECKS    = lint xcheck scan-sim check-slvt check-outline check-utilization \
+                check-clock-slew timing-report clock-layers
+
+# Own checks on the build as it stands, each run even when another fails
+checks:
+	scripts/run_checks.sh $(CHECKS)/summary.txt $(OWN_CHECKS)
+
+# The whole block from a clean tree to GDS, then the command and the checks
+signoff:
+	$(MAKE) clean
+	rm -rf $(CHECKS) build/signoff/denc
+	scripts/run_checks.sh $(CHECKS)/summary.txt flow signoff-run $(OWN_CHECKS)
+
+signoff-run:
+	signoff run signoff/denc.toml -j $(SIGNOFF_JOBS)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+CI_PLACED     = $(FINAL_DIR)/3_5_place_dp.odb
+CI_JOBS      ?= 2
+
+# Before the tree and repair the measured utilization is not yet the final
+# one, so CI holds the outline to its derivation and leaves the band to
+# check-utilization on the final layout.
+CI_SECTIONS   = outline keep-out taps pins macros layers scan
+
+# The model and the RTL runs go beside the flow, which takes longest.
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-signoff ci-layout
+
+ci-signoff:
+	$(PYTHON) model/test_denc_model.py
+	signoff run signoff/denc.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(CI_JOBS)
+
+ci-layout: ci-flow
+	signoff run signoff/denc.toml --early $(CI_PLACED) --out build/signoff/early -j $(CI_JOBS)
+	$(MAKE) --no-print-directory check-floorplan DENC_CHECK_ODB=$(abspath $(CI_PLACED)) \
+	  DENC_CHECK_SECTIONS='$(CI_SECTIONS)'

@@ -1,0 +1,103 @@
+# =============================================================================
+# timing_report.tcl  End-of-life timing report, one mode and corner
+# =============================================================================
+
+set mode   $::env(DENC_MODE)
+set corner $::env(DENC_CORNER)
+set report $::env(DENC_REPORT)
+set odb    $::env(DENC_CHECK_ODB)
+
+# -----------------------------------------------------------------------------
+# Design, constraints and parasitics
+# -----------------------------------------------------------------------------
+
+switch $corner {
+  slow    { set libs $::env(SLOW_LIB_FILES) }
+  fast    { set libs $::env(FAST_LIB_FILES) }
+  default { error "timing_report: unknown corner $corner" }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $odb
+
+# The mode's constraints carry the grade's derates and the built tree's
+# port budgets.
+set ::clock_tree_built 1
+set sdc constraints/denc_$mode.sdc
+if {[info exists ::env(DENC_SDC)]} {
+  set sdc $::env(DENC_SDC)
+}
+read_sdc $sdc
+
+if {[info exists ::env(DENC_SPEF)] && $::env(DENC_SPEF) ne ""} {
+  read_spef $::env(DENC_SPEF)
+  set parasitics "extracted by OpenRCX ([file tail $::env(DENC_SPEF)])"
+} elseif {[info exists ::env(DENC_ESTIMATE)] && $::env(DENC_ESTIMATE)} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+  set parasitics "placement estimate, not for sign-off"
+} else {
+  error "timing_report: no parasitics given"
+}
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+set out [open $report w]
+proc section {title} {
+  puts $::out ""
+  puts $::out [string repeat = 79]
+  puts $::out $title
+  puts $::out [string repeat = 79]
+  flush $::out
+}
+
+# Each report command prints into the file through the tee below
+proc capture {args} {
+  utl::teeStringBegin
+  uplevel 1 $args
+  puts -nonewline $::out [utl::teeStringEnd]
+  flush $::out
+}
+
+section "Conditions"
+puts $out [format "%-24s %s" design     [[ord::get_db_block] getName]]
+puts $out [format "%-24s %s" database   $odb]
+puts $out [format "%-24s %s" mode       $mode]
+puts $out [format "%-24s %s" corner     "$corner ([llength $libs] Liberty files)"]
+puts $out [format "%-24s %s" parasitics $parasitics]
+puts $out [format "%-24s %s" clocks     "propagated"]
+puts $out [format "%-24s late %.4f early %.4f" "cell derate"  $grade_cell_late  $grade_cell_early]
+puts $out [format "%-24s late %.4f early %.4f" "net derate"   $grade_net_late   $grade_net_early]
+puts $out [format "%-24s late %.4f early %.4f" "macro derate" $grade_macro_late $grade_macro_early]
+puts $out [format "%-24s setup %s ps hold %s ps" uncertainty $grade_setup_uncertainty $grade_hold_uncertainty]
+capture report_parasitic_annotation
+
+section "Summary"
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns  [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns  [sta::total_negative_slack_cmd min]
+puts $out [format "%-24s %10s %12s" check "WNS (ps)" "TNS (ps)"]
+puts $out [format "%-24s %10.1f %12.1f" setup [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns]]
+puts $out [format "%-24s %10.1f %12.1f" hold  [sta::time_sta_ui $hold_wns]  [sta::time_sta_ui $hold_tns]]
+capture report_clock_min_period
+capture report_clock_skew
+
+section "Setup, worst paths"
+capture report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format end
+capture report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+  -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+section "Hold, worst paths"
+capture report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format end
+capture report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 \
+  -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+section "End"
+close $out
+puts "timing_report: wrote $report"
