@@ -98,7 +98,7 @@ flow:
 
 # Synthesis through detailed placement, then the landing checks
 ci-flow: $(GRADE)
-	$(ORFS) 3_5_place_dp
+	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=3_check_flow
 
 check-floorplan:

@@ -160,7 +160,7 @@ signoff-run:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_PLACED     = $(FINAL_DIR)/3_5_place_dp.odb
+CI_PLACED     = $(FINAL_DIR)/3_place.odb
 CI_JOBS      ?= 2
 
 # Before the tree and repair the measured utilization is not yet the final
@@ -170,11 +170,17 @@ CI_SECTIONS   = outline keep-out taps pins macros layers scan
 
 # The model and the RTL runs go beside the flow, which takes longest.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-signoff ci-layout
+	@mkdir -p build
+	$(MAKE) --no-print-directory ci-signoff > build/ci_signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$signoff_job; signoff=$$?; \
+	cat build/ci_signoff.log; \
+	echo "ci: layout exit $$layout, sign-off exit $$signoff"; \
+	[ $$layout -eq 0 ] && [ $$signoff -eq 0 ]
 
 ci-signoff:
 	$(PYTHON) model/test_denc_model.py
-	signoff run signoff/denc.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(CI_JOBS)
+	signoff run signoff/denc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_JOBS)
 
 ci-layout: ci-flow
 	signoff run signoff/denc.toml --early $(CI_PLACED) --out build/signoff/early -j $(CI_JOBS)

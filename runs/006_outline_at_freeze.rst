@@ -45,3 +45,17 @@ Not checked
 The hold repair figure rests on the location-ordered chains. With chains
 kept within one clock gate, the real count should be lower, which leaves the
 outline some margin rather than too little.
+
+The first outline shaped the core at 1.3:1 and added the 1.08 um margins,
+which left the die, the block's outline, at 1.2979. The core width now
+follows from a die of 1.3:1, so the outline became:
+
+=======================  ==================
+Figure                   Value
+=======================  ==================
+Die                      314.82 x 242.19 um
+Die area                 76,246 um2
+Die aspect               1.2999
+Core                     312.66 x 240.03 um
+Core area                75,047 um2
+=======================  ==================

@@ -56,3 +56,39 @@ corner. A dash marks a figure that the stage does not give.
      - -
      - -
      - 10,435
+   * - 005
+     - clock tree attempts, old outline
+     - 9703c96
+     - -131.4 to -444
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 006
+     - outline derived at RTL freeze
+     - 9703c96
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,135
+   * - 007
+     - clock tree and repair, new outline
+     - 9703c96
+     - -131.4
+     - -859.2
+     - +6.7
+     - -
+     - -
+     - 11,695
+   * - 008
+     - global route (stopped in legalization)
+     - 9703c96
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
