@@ -92,3 +92,12 @@ corner. A dash marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - 009
+     - routed and streamed, not judged
+     - 9d5bac6
+     - -139.3
+     - -193.3
+     - -23.2
+     - -
+     - not run
+     - 11,800

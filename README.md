@@ -12,14 +12,14 @@ ASAP7 with 16 kit SRAM macros. It is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, end-of-life derate | >= 0 ps | -139.3 ps (first routed pass) | `FLOW_VARIANT=final`, HEAD |
-| Hold at FF | >= 0 ps | -23.2 ps | same |
-| Clock slew at SS | <= 50 ps | 185.7 ps | same |
-| Utilization | 56% | 54.5% | same |
-| Outline | 1.3:1 | die 314.82 x 242.19 um | run 006 |
-| SLVT share | <= 35% | 2.9% | same |
+| Setup at SS, end-of-life derate | >= 0 ps | -139.3 ps | run 009, 9d5bac6 |
+| Hold at FF | >= 0 ps | -23.2 ps | run 009, 9d5bac6 |
+| Clock slew at SS | <= 50 ps | 185.7 ps | run 009, 9d5bac6 |
+| Utilization | 56% | 54.5% | run 009, 9d5bac6 |
+| Outline | 1.3:1 | die 314.82 x 242.19 um | run 006, 9d5bac6 |
+| SLVT share | <= 35% | 2.9% | run 009, 9d5bac6 |
 | Throughput excess (cycles - rows - new keys) | <= 0 | -1 | bench, c95836c |
-| Coverage, mutants | 90%, bars | 100%, 29/30 and 19/20 | bench runs |
+| Coverage, mutants | 90%, bars | 100%, 29/30 and 19/20 | signoff --only coverage,mutants, 9022139 |
 
 Closed: RTL, testbench, coverage, mutants, constraints, early sign-off, CI.
 Open: every layout check; see `signoff/pending`. The full `signoff run` has
