@@ -110,4 +110,6 @@ clean:
 	rm -rf build/flow build/grade
 
 include make/checks.mk
+include make/model.mk
+include make/power.mk
 include make/bench.mk

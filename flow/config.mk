@@ -124,6 +124,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DENC_FLOW_LIB)/post_place_skip_io.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
+
+# Slew is repaired to 10% under the 75 ps limit, since the routed wires read
+# slower at sign-off than the estimates of the repair stages
+export SLEW_MARGIN            = 10
 export TNS_END_PERCENT        = 100
 
 export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl

@@ -189,7 +189,7 @@ signoff:
 	$(MAKE) clean
 	rm -rf $(CHECKS) build/signoff/denc
 	CHECK_JOBS=1 scripts/run_checks.sh $(CHECKS)/flow_summary.txt flow feed-points; flow=$$?; \
-	scripts/run_checks.sh $(CHECKS)/summary.txt signoff-run views $(OWN_CHECKS); checks=$$?; \
+	scripts/run_checks.sh $(CHECKS)/summary.txt signoff-run views model-check power-units $(OWN_CHECKS); checks=$$?; \
 	[ $$flow -eq 0 ] && [ $$checks -eq 0 ]
 
 signoff-run:

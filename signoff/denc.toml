@@ -11,11 +11,10 @@ patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # The flow variant that synthesizes and routes, and the one whose layout is
-# judged. The ECO stage writes the variant eco, which has not yet finished
-# (signoff/pending), so the routed database of the flow itself is judged.
+# judged: the ECO stage's repair of the routed database.
 [vars]
 flow   = "base"
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "build/flow/results/asap7/denc/$flow/1_2_yosys.v"

@@ -89,7 +89,37 @@ global_route -end_incremental -allow_congestion
 # Routing and fill
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair did not touch, next to a new cell. The nets of that cell
+# lose their wires as well, and the router runs again.
+set route_log $::env(RESULTS_DIR)/6_eco_route.txt
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set cleared 0
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 721 "Attempt $attempt stopped on a pin without access; $cleared nets cleared."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -45,6 +45,9 @@ proc denc_latest {pin} {
 proc denc_ungated {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
     if {[llength [$net getBTerms]]} {
       return 1
     }
@@ -111,18 +114,137 @@ denc_repair_clock_slew 40 30
 set taps [denc_taps]
 
 # -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# The builder balances a clock gate's input against the registers, so each
+# gated branch lands its gate and subtree later than the free registers (88 ps
+# at the window entries in run 013). A gate whose registers arrive more than
+# 15 ps after the mean moves to an earlier tap near it, and the buffers that
+# only fed it are removed.
+proc denc_branch_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set sinks [concat $sinks [denc_branch_sinks [[$inst findITerm Y] getNet]]]
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc denc_branch_mean {net} {
+  set total 0.0
+  set count 0
+  foreach pin [denc_branch_sinks $net] {
+    set arrival [denc_arrival $pin core_clk]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  expr {$count ? $total / $count : ""}
+}
+
+# Removes the tree buffers that drive nothing once a gate has left them, and
+# returns the nets that went with them
+proc denc_prune_buffers {net} {
+  set removed {}
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    lappend removed $net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  return $removed
+}
+
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival core_clk slow]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set source [[$inst findITerm CLK] getNet]
+  if {$source eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  set driver ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![denc_ungated $driver]} continue
+  set gate_pin [get_pins [$inst getName]/CLK]
+  if {[denc_arrival $gate_pin core_clk] eq ""} continue
+  lappend gates $inst
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moved 0
+  foreach inst $gates {
+    set mean [denc_branch_mean [[$inst findITerm GCLK] getNet]]
+    if {$mean eq "" || $mean - $register_mean < 15.0} continue
+    set late [expr {$mean - $register_mean}]
+    set input [$inst findITerm CLK]
+    set wanted [expr {[denc_arrival [get_pins [$inst getName]/CLK] core_clk] - $late}]
+    set box [$input getBBox]
+    set tap [denc_nearest_tap $taps $wanted [$box xCenter] [$box yCenter]]
+    if {[lindex $tap 0] eq [$input getNet] || abs([lindex $tap 1] - $wanted) > $late - 5.0} continue
+    set old [$input getNet]
+    $input disconnect
+    $input connect [lindex $tap 0]
+    set removed [denc_prune_buffers $old]
+    set taps [lmap tap $taps { expr {[lindex $tap 0] in $removed ? [continue] : $tap} }]
+    incr moved
+  }
+  utl::info FLW 717 [format "round %d: %d clock gates moved to earlier taps" $round $moved]
+  if {!$moved} break
+  set taps [denc_taps]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival core_clk slow]
+foreach inst $gates {
+  set mean [denc_branch_mean [[$inst findITerm GCLK] getNet]]
+  if {$mean eq ""} continue
+  utl::info FLW 718 [format "%s: registers at %.1f ps, mean %.1f ps" [$inst getName] $mean $register_mean]
+}
+
+# -----------------------------------------------------------------------------
 # SRAM clocks
 # -----------------------------------------------------------------------------
 
 # Each group of SRAM clock pins within reach of one buffer gets its own
-# BUFx12f, fed from the tree net whose arrival lets the pins see the clock
+# BUFx24, fed from the tree net whose arrival lets the pins see the clock
 # ahead of the registers. An earlier capture clock gives the macro inputs
-# their 50 ps of hold, and the read paths gain the same time.
+# their 50 ps of hold, and the read paths gain the same time. A BUFx12f left
+# 64 ps of slew on the two clock pins of a partition buffer (run 013).
 set sram_lead    40
-set sram_buffer  BUFx12f_ASAP7_75t_L
+set sram_buffer  BUFx24_ASAP7_75t_L
 set sram_delay   20
 set sram_reach   [ord::microns_to_dbu 20]
 set sram_target  [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
+
+# A tap further away is taken only where none within 50 um comes near the
+# wanted arrival. Near the root every tap is early, and key bank 4 stayed
+# 195 ps ahead of its target in run 013.
+proc denc_sram_tap {taps wanted x y} {
+  foreach reach {50.0 100.0 150.0} {
+    set tap [denc_nearest_tap $taps $wanted $x $y $reach]
+    if {abs([lindex $tap 1] - $wanted) <= 15.0} break
+  }
+  return $tap
+}
 
 set groups {}
 foreach entry $::denc_sram_clocks {
@@ -152,7 +274,7 @@ set buffers {}
 set count 0
 foreach group $groups {
   lassign $group x y members
-  set tap [denc_nearest_tap $taps [expr {$sram_target - $sram_delay}] $x $y]
+  set tap [denc_sram_tap $taps [expr {$sram_target - $sram_delay}] $x $y]
   set buffer [odb::dbInst_create $block $master "sram_clkbuf_$count"]
   set net [odb::dbNet_create $block "sram_clk_$count"]
   $net setSigType CLOCK
@@ -181,7 +303,7 @@ for {set round 0} {$round < 6} {incr round} {
     set error [expr {[denc_arrival [get_pins [$buffer getName]/Y] core_clk] - $sram_target}]
     if {abs($error) > 10} {
       set box [[$buffer findITerm A] getBBox]
-      set tap [denc_nearest_tap $taps [expr {[lindex $tap 1] - $error}] [$box xCenter] [$box yCenter]]
+      set tap [denc_sram_tap $taps [expr {[lindex $tap 1] - $error}] [$box xCenter] [$box yCenter]]
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [lindex $tap 0]
       incr moved

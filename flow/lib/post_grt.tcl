@@ -29,7 +29,11 @@ estimate_parasitics -global_routing
 # Setup and hold
 # -----------------------------------------------------------------------------
 
-repair_timing_helper -setup
+# Buffer removal in setup repair took out the repeaters of a 212 um output
+# wire in run 013 (609 ps of slew in this stage's report, 544 ps at sign-off).
+# The repeaters stay, and slew is repaired once more after setup repair.
+repair_timing_helper -setup -skip_buffer_removal
+repair_design_helper
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
 denc_repair_hold
 denc_cells_off_macros
