@@ -29,7 +29,8 @@ sign-off configuration names, into ``build/views``:
      - abstract: outline, pins with their layers, obstructions on M1 to M7,
        supply pins on M9
    * - ``denc_slow.lib``, ``denc_fast.lib``
-     - timing models at SS and FF with the end-of-life derates (section 3)
+     - timing models at SS and FF, without the end-of-life derates, which
+       the tool leaves out (section 3)
    * - ``denc.v``, ``denc_physical.v``
      - final netlist without and with the physical cells and supplies
    * - ``denc.spef``
@@ -118,16 +119,58 @@ The row source adjoins the west edge. The dictionary consumer lies across the
 die, which is why its budget outside is the largest.
 
 The Liberty models are written from the final layout with its extracted
-parasitics, one corner a session, at the end-of-life derates of the block's
-own constraints and without the port driver, which the parent's netlist
-supplies. Their arcs carry the block's clock insertion, so the parent times
-its own side of each port against the model. The models do not recheck the
-paths inside the block, between ``core_clk`` and ``cfg_clk`` among them: the
+parasitics, one corner a session, without the port driver, which the parent's
+netlist supplies. Their arcs count from the block's clock pins and carry the
+block's clock insertion, so the parent times its own side of each port
+against the model with propagated clocks. The models do not recheck the paths
+inside the block, between ``core_clk`` and ``cfg_clk`` among them. The
 block's own sign-off covers those, with the pin skew of section 4 in its
-uncertainty. In release 1.0 the models have not yet been shown to agree with
-the flat timing: on the first layout compared, their port slacks were 300 to
-530 ps away from it. Until they are, the parent times the block flat, from
-its netlist and SPEF.
+uncertainty.
+
+``make model-check`` compares the models with the flat block at both corners
+for 14 ports of the four interfaces, with the same port delays counted from
+the clock pins on both sides. On the layout of run record 013 no port agrees
+within the 10 ps tolerance, and the model is optimistic in every case, for
+two reasons found in the comparison. The models carry no derates, because
+``write_timing_model`` sets the constraints' timing derates aside while it
+builds them. With the derates removed on the flat side too, inputs agree to
+0.0 ps and outputs to within 5 ps. The clock-to-output arcs also hold only the
+late delay, so output hold is read from the slow path.
+
+.. list-table:: Model against flat timing, run record 013 (model minus flat, ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``s_row_*`` inputs
+     - +42 to +43
+     - +51 to +55
+     - +24 to +25
+     - +31 to +33
+   * - ``m_line_*`` outputs
+     - +87
+     - +244 to +275
+     - +50 to +51
+     - +140 to +160
+   * - ``m_dict_*`` outputs
+     - +84 to +96
+     - +93 to +206
+     - +49 to +62
+     - +55 to +134
+   * - ``s_axil_*`` inputs and outputs
+     - +44 to +77
+     - +51 to +111
+     - +25 to +43
+     - +27 to +57
+
+The models are therefore not for sign-off at the parent. The parent must time
+the block flat, from its netlist and SPEF, in which case the block's own
+derates apply. The models can serve for early floorplanning of the parent,
+where their setup optimism of up to 96 ps is acceptable.
 
 4 Clocks
 ========
@@ -172,13 +215,13 @@ is itself being reset may see a valid output fall without a transfer.
 =======
 
 The M9 straps are the supply pins of the block. For static IR analysis the
-block is fed at the parent's bumps, which sit on a 50 µm pitch. The bump
-columns lie at x = 22.5 + 50i µm (i = 0 to 5) from the west edge and
-alternate between VDD and VSS, starting with VDD. Each column has bumps at
-y = 13.5 + 50j µm (j = 0 to 4) from the south edge. Each bump lands on the
-nearest M9 strap of its net, which gives 15 feed points for each net.
-``make feed-points`` writes them from the final layout into the sign-off
-configuration.
+block is fed at the parent's bumps. The bump columns lie at x = 22.5 + 25i µm
+from the west edge and alternate between VDD and VSS, starting with VDD, so
+that each rail has a bump column every 50 µm. Each column has bumps at
+y = 13.5 + 50j µm from the south edge. A bump is taken as a 16 µm square pad
+on M9, which feeds every M9 strap of its net that runs under it, at the pad's
+centre and at its two edges. ``make feed-points`` writes these points from the
+final layout into the sign-off configuration.
 
 The limit of 2% static drop on each rail is the block's share of the supply
 budget, counted from these feed points. Release 1.0 does not meet it: at

@@ -799,8 +799,11 @@ The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz with ``scan_en`` high through 12 chains. Clock gates are instantiated
 in the RTL through one wrapper around the ASAP7 integrated clock gate, whose
 test enable is ``scan_en``. The clock trunks, from the root near the south
-edge to the last buffer stage, use M6 and M7 only. Clock transitions are
-limited to 50 ps and data transitions to 75 ps at the slow corner.
+edge to the last buffer stage, use M6 and M7 only. Every cell pin lies below
+M6, so a trunk leaves M6 at each of its pins, and ``make clock-layers``
+counts wire below M6 as pin access only where both ends of a segment lie
+within 3 µm of a pin of the same net. Clock transitions are limited to 50 ps
+and data transitions to 75 ps at the slow corner.
 
 9.1 SRAM clocks
 ---------------
