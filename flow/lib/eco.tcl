@@ -32,6 +32,23 @@ if {$spef_dir ne "" && [file exists $spef_dir/SS.spef]} {
   }
 }
 
+# The port budgets count from the register nearest the mean arrival, which
+# only the extracted clock tree gives, and the port loads need the
+# parasitics read once more after the constraints.
+proc denc_read_parasitics {spef_dir} {
+  if {$spef_dir ne ""} {
+    foreach {corner name} {slow SS fast FF} {
+      read_spef -corner $corner $spef_dir/$name.spef
+    }
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+    }
+  }
+}
+source $::env(DENC_SDC_FILE)
+denc_read_parasitics [expr {$spef_dir ne "" && [file exists $spef_dir/SS.spef] ? $spef_dir : ""}]
+
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

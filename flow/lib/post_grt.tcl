@@ -10,6 +10,15 @@ source $::env(DENC_FLOW_LIB)/macro_keepout.tcl
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The port budgets count from a register whose arrival was the mean when the
+# constraints were read after the tree. With global-route parasitics that
+# register lay 54 ps after the mean (run 014 preview), which left the output
+# paths 54 ps short at sign-off, so the constraints are read again here and
+# the parasitics estimated once more for the port loads.
+set ::clock_tree_built 1
+source $::env(DENC_SDC_FILE)
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
