@@ -121,7 +121,9 @@ set taps [denc_taps]
 # gated branch lands its gate and subtree later than the free registers (88 ps
 # at the window entries in run 013). A gate whose registers arrive more than
 # 15 ps after the mean moves to an earlier tap near it, and the buffers that
-# only fed it are removed.
+# only fed it are removed. The new tap must bring the registers within 10 ps
+# of the mean: a looser choice left gates early, which took 6,028 hold
+# buffers and cost setup into the window.
 proc denc_branch_sinks {net} {
   set sinks {}
   if {$net eq "NULL"} {
@@ -198,7 +200,7 @@ for {set round 0} {$round < 3} {incr round} {
     set wanted [expr {[denc_arrival [get_pins [$inst getName]/CLK] core_clk] - $late}]
     set box [$input getBBox]
     set tap [denc_nearest_tap $taps $wanted [$box xCenter] [$box yCenter]]
-    if {[lindex $tap 0] eq [$input getNet] || abs([lindex $tap 1] - $wanted) > $late - 5.0} continue
+    if {[lindex $tap 0] eq [$input getNet] || abs([lindex $tap 1] - $wanted) > 10.0} continue
     set old [$input getNet]
     $input disconnect
     $input connect [lindex $tap 0]
