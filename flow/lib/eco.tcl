@@ -83,60 +83,27 @@ foreach name [dict keys $before] {
   }
 }
 
-# Nets on a new, moved or resized cell are routed again
+# Every signal net is routed again on its guides. Rerouting only the nets
+# of new and resized cells stopped the router twice: on a pin without an
+# access point (DRT-1231, run 013) and on a broken output net
+# (checkConnectivity on m_dict_data[247], run 014).
 set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
   }
 }
-utl::info FLW 720 "$touched nets rerouted."
+utl::info FLW 720 "$touched nets to route again."
 global_route -end_incremental -allow_congestion
 
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch, next to a new cell. The nets of that cell
-# lose their wires as well, and the router runs again.
-set route_log $::env(RESULTS_DIR)/6_eco_route.txt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-    error "eco: detailed route failed on attempt $attempt: $message"
-  }
-  set cleared 0
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  utl::info FLW 721 "Attempt $attempt stopped on a pin without access; $cleared nets cleared."
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
