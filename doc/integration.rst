@@ -224,11 +224,13 @@ centre and at its two edges. ``make feed-points`` writes these points from the
 final layout into the sign-off configuration.
 
 The limit of 2% static drop on each rail is the block's share of the supply
-budget, counted from these feed points. Release 1.0 does not meet it: at
-140 mW the drop is 9.0% on VDD and 4.8% on VSS, worst at the partition
-buffers in the east strip (run record 013). The drop in the parent's grid up to
-the bumps belongs to the parent's budget. A parent whose bumps do not fall on
-this pattern must repeat the analysis with its bump map.
+budget, counted from these feed points. Release 1.0 does not meet it: the
+drop is 2.52% on VDD and 2.09% on VSS in run record 015, worst at the
+partition buffer ``repacker.buffer[1]`` in the east strip, whose supply
+reaches its M4 pins through the macro grid's M5 and M6 straps. The drop in
+the parent's grid up to the bumps belongs to the parent's budget. A parent
+whose bumps do not fall on this pattern must repeat the analysis with its
+bump map.
 
 7 Scan
 ======

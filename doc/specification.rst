@@ -1089,32 +1089,85 @@ are counted at the powers below.
      -
      - 48.0
 
-The full sign-off run on the layout of run record 013 measured the power
-listed below, at the typical corner on test=workload with extracted
-parasitics. The macro figures rest on their typical-only views and on the
-stated powers above, so they and the total are estimates.
+The sign-off command's power figure for run record 015 is 140.5 mW at the
+typical corner on test=workload with extracted parasitics. That figure adds
+the stated macro powers above (48.0 mW) to the power of every instance,
+macros included by their Liberty views, so the macros count twice in it. The
+macro figures rest on their typical-only views and on the stated powers, so
+they and the totals are estimates.
 
-.. list-table:: Power on the sustained workload (run record 013)
+``make power-units`` divides the command's per-instance power among the
+units. A cell without a register name belongs to the unit of the registers
+that its fan-out reaches, or of those that drive it where it reaches only
+ports. The table below is from the layout of run record 013, whose total
+was 140.0 mW by the command. No logic power was left unattributed.
+
+.. list-table:: Power by unit on the sustained workload, run record 013 (mW)
    :header-rows: 1
-   :widths: 60 20
+   :widths: 24 19 19 19 19
 
-   * - Part
-     - mW
-   * - macros, by their Liberty views
-     - 56.3
-   * - macros, stated powers above
-     - 48.0
-   * - logic
-     - 26.2
-   * - clock tree and clock gates
-     - 9.5
-   * - leakage, included above
-     - 2.3
+   * - Unit
+     - Registers and logic
+     - Macros (Liberty)
+     - Clock gates and their subtrees
+     - Total
+   * - ingest
+     - 4.61
+     - -
+     - 0.91
+     - 5.52
+   * - window
+     - 3.07
+     - -
+     - 0.14
+     - 3.21
+   * - tag_table
+     - 0.16
+     - 11.34
+     - -
+     - 11.50
+   * - key_store
+     - 5.18
+     - 22.68
+     - -
+     - 27.86
+   * - resolve
+     - 0.17
+     - -
+     - 0.02
+     - 0.20
+   * - repacker
+     - 5.23
+     - 22.23
+     - 1.06
+     - 28.51
+   * - regs
+     - 0.42
+     - -
+     - -
+     - 0.42
+   * - top-level pipeline registers
+     - 7.38
+     - -
+     - 3.69
+     - 11.07
+   * - shared clock tree
+     - -
+     - -
+     - 3.70
+     - 3.70
    * - total
-     - 140.0
+     - 26.21
+     - 56.25
+     - 9.52
+     - 91.98
 
-The static drop at these powers is 9.0% on VDD and 4.8% on VSS, worst at the
-partition buffers in the east strip, so the 2% limit is not met.
+Leakage is 2.3 mW of the total. With the stated macro powers in place of the
+macros' Liberty power, the block draws 83.7 mW.
+
+The static drop at these powers, fed at the bumps of the integration notes,
+is 2.52% on VDD and 2.09% on VSS in run record 015, worst at the partition
+buffer ``repacker.buffer[1]`` in the east strip, so the 2% limit is not met.
 
 13 Size
 =======

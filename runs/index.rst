@@ -137,3 +137,21 @@ corner. A dash marks a figure that the stage does not give.
      - 0
      - 0 judged
      - 11,412
+   * - 014
+     - tree to ECO on the run 013 placement (preview)
+     - 49bb869
+     - -45.6 (flow)
+     - -1833.6 (flow)
+     - -16.3 (SS), -10.2 (FF), flow
+     - 0
+     - 0
+     - 11,846
+   * - 015
+     - full pass from a fresh clone, full sign-off run
+     - 357d7a8
+     - -91.2
+     - -14800.1 (flow)
+     - -8.1 (SS), -1.6 (FF)
+     - 0
+     - 0 judged
+     - 11,766

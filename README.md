@@ -7,57 +7,59 @@ stream; registers sit on AXI4-Lite at 500 MHz. One flat block, `denc`, on
 ASAP7 with 16 kit SRAM macros, 308.18 x 237.06 um. The RTL is frozen at
 commit 2780467 (run record 010).
 
-![DENC routed layout, run 013](runs/013_final.png)
+![DENC routed layout, run 015](runs/015_final.png)
 
 Release 1.0 is **not signed off**. The full `signoff run` on the routed
-layout of run 013 passes 24 checks and leaves slack, clocks, electrical and
-ir open; they stand in `signoff/pending` with their figures, beside the own
-checks that miss and the ECO stage of the flow, which has not yet finished.
+layout of run 015 (`make signoff` from a fresh clone of 357d7a8) passes 23
+checks and leaves slack, clocks, electrical and ir open; they stand in
+`signoff/pending` with their figures, beside the own checks that miss, the
+Liberty models and the ECO stage, whose route did not end clean.
 
 ## Targets and measured results
 
-Figures are from run 013 (layout built at commit d626cda, judged with the
-configuration of commit 799a1ba) unless the row names another run.
+Figures are from run 015 (layout built at commit 357d7a8, flow variant
+`base`) unless the row names another run.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Setup at SS, end-of-life derate, func | >= 0 ps | -88.4 ps (m_dict_data), -35.8 ps inside | no | 013 |
-| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 013 |
-| Hold at SS, func and shift | >= 0 ps | -4.6 ps, 8 endpoints | no | 013 |
-| Hold at FF, func and shift | >= 0 ps | -4.3 ps, 6 endpoints | no | 013 |
-| Data slew at SS | <= 75 ps | 543.7 ps, 1161 pins over | no | 013 |
-| Clock slew at SS | <= 50 ps | 64.1 ps on 10 pins (185.7 in run 009) | no | 013 |
-| Port registers near the mean arrival | <= 50 ps | 75.4 ps at SS | no | 013 |
-| Clock trunk layers | M6, M7 | 82% of trunk wire; 2,929 um below M6 | no | 013 |
-| Port budgets (sdc check) | the specification's | as specified | yes | 013 |
-| SLVT share | <= 35% | 5.6% | yes | 013 |
-| Scan chains | 12, every scan flop | 12 chains, 11,904 flops, scan-sim passes | yes | 013 |
-| Outline | <= 76,246 um2 | 73,057 um2 | yes | 013 |
-| Aspect | 1.295 to 1.305 | 1.300 | yes | 013 |
+| Setup at SS, end-of-life derate, func | >= 0 ps | -91.2 ps (m_dict_data outputs), -65.5 ps inside (m_dict_ready to window.head) | no | 015 |
+| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 015 |
+| Hold at SS, func and shift | >= 0 ps | -8.1 ps, 5 endpoints | no | 015 |
+| Hold at FF, func and shift | >= 0 ps | -1.6 ps, 3 endpoints | no | 015 |
+| Data slew at SS | <= 75 ps | 172.3 ps, 393 pins over (1161 in run 013) | no | 015 |
+| Clock slew at SS | <= 50 ps | 64.1 ps on 10 pins; not yet measured on run 015 | no | 013 |
+| Port registers near the mean arrival | <= 50 ps | 79.1 ps at SS, 59.8 ps at TT | no | 015 |
+| Clock trunk layers | M6, M7 | 780 um on M4 and M5 away from pins; not yet measured on run 015 | no | 013 |
+| Port budgets (sdc check) | the specification's | as specified | yes | 015 |
+| SLVT share | <= 35% | 6.4% at the flow's final stage | yes | 015 |
+| Scan chains | 12, every scan flop | 12 chains, 11,904 flops; scan-sim passed on run 013 | yes | 013 |
+| Outline | <= 76,246 um2 | 73,057 um2 | yes | 015 |
+| Aspect | 1.295 to 1.305 | 1.300 | yes | 015 |
 | Utilization at the tree stage, no hold buffers | 56% +- 1 | 55.98% (final 56.73% with hold buffers) | yes | 013 |
-| Pin sides | rows west, lines and dictionary east, rest south | as specified | yes | 013 |
-| Signal layers | M1 to M7, supply M9 | routing check passed | yes | 013 |
-| IR drop, each rail | <= 2% | VDD 9.0%, VSS 4.8% | no | 013 |
-| DRC | no class beyond a stock block's | passed | yes | 013 |
-| LVS | every pin on its net | passed | yes | 013 |
-| Throughput excess | <= 0 cycles | -2 | yes | 013 |
+| Pin sides | rows west, lines and dictionary east, rest south | as specified | yes | 015 |
+| Signal layers | M1 to M7, supply M9 | routing check passed | yes | 015 |
+| IR drop, each rail | <= 2% | VDD 2.52%, VSS 2.09% | no | 015 |
+| DRC | no class beyond a stock block's | passed | yes | 015 |
+| LVS | every pin on its net | passed | yes | 015 |
+| Throughput excess | <= 0 cycles | -2 | yes | 015 |
 | Record latency, one-row page | <= 13 cycles | 12 | yes | test=short_pages, 2780467 |
-| Coverage, mutants | 90%, 85% / 70% | passed, 29/30 and 19/20 | yes | 013 |
-| Power, typical, workload | stated | 140.0 mW (estimate) | - | 013 |
+| Coverage, mutants | 90%, 85% / 70% | passed | yes | 015 |
+| Power, typical, workload | stated | 140.5 mW by the command, which adds the stated macro powers to the macros' Liberty power (estimate) | - | 015 |
 
 ## Closed and open
 
 Closed: RTL (frozen), testbench (12 runs), coverage, mutants, gate-level
 simulation, equivalence, RTL against netlist, crossings, structure, size,
 placement, macros, grid, routing, DRC, LVS, corners, parasitics, constraints
-(sdc, constrained, exceptions), goals, record (`runs/signoff.csv`), early
-sign-off and CI.
+(sdc, constrained, exceptions), goals, early sign-off and CI.
 
-Open (`signoff/pending`): setup on the dictionary output and one window
-path, a few ps of hold, data slew on one long output wire and its neighbours,
-port-register skew of the window entries, static IR drop at the east strip,
-clock slew at the partition buffers' clock pins, clock wire below M6, the
-ECO stage, and the Liberty model's agreement with flat timing. The causes and the next steps are in run record 013.
+Open (`signoff/pending`): setup on the dictionary outputs and on the
+`m_dict_ready` input path, a few ps of hold, data slew on 393 pins,
+port-register skew of the window entries, static IR drop at the partition
+buffers (2.52% against 2%), clock slew and clock wire below M6 (own checks,
+measured on run 013), the ECO stage's route, and the Liberty models, which
+`write_timing_model` writes without derates. The causes and next steps are
+in run records 013 to 015.
 
 ## Test command
 
@@ -65,7 +67,7 @@ ECO stage, and the Liberty model's agreement with flat timing. The causes and th
 
 `make signoff` rebuilds the block from a clean tree to GDS, runs the sign-off
 command in full, builds the hand-off views (`make views`) and runs the own
-checks; it takes about two and a half hours on 8 cores.
+checks; it takes about four hours on 8 cores.
 
 ## Tools
 
@@ -78,6 +80,6 @@ Yosys, KLayout, Verilator, Icarus Verilog, Python 3 and GNU make.
 Release 1.0 hands over the frozen RTL, its testbench, the constraints of
 both modes, the flow with its floorplan, clock, power, repair and ECO
 scripts, and the views that `make views` builds from the judged layout. The
-release run is `make signoff` from a fresh clone followed by
+release run is `make signoff` from a fresh clone (run 015) followed by
 `signoff run signoff/denc.toml --release`, which fails while anything is
-pending; run records 012 and 013 give the two full passes made so far.
+pending. Its outcome is in run record 015.
