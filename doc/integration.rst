@@ -129,15 +129,15 @@ uncertainty.
 
 ``make model-check`` compares the models with the flat block at both corners
 for 14 ports of the four interfaces, with the same port delays counted from
-the clock pins on both sides. On the layout of run record 013 no port agrees
+the clock pins on both sides. On the layout of run record 015 no port agrees
 within the 10 ps tolerance, and the model is optimistic in every case, for
-two reasons found in the comparison. The models carry no derates, because
-``write_timing_model`` sets the constraints' timing derates aside while it
-builds them. With the derates removed on the flat side too, inputs agree to
-0.0 ps and outputs to within 5 ps. The clock-to-output arcs also hold only the
-late delay, so output hold is read from the slow path.
+two reasons found in the comparison on run record 013. The models carry no
+derates, because ``write_timing_model`` sets the constraints' timing derates
+aside while it builds them. With the derates removed on the flat side too,
+inputs agreed to 0.0 ps and outputs to within 5 ps. The clock-to-output arcs
+also hold only the late delay, so output hold is read from the slow path.
 
-.. list-table:: Model against flat timing, run record 013 (model minus flat, ps)
+.. list-table:: Model against flat timing, run record 015 (model minus flat, ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -147,30 +147,30 @@ late delay, so output hold is read from the slow path.
      - Setup FF
      - Hold FF
    * - ``s_row_*`` inputs
-     - +42 to +43
-     - +51 to +55
-     - +24 to +25
-     - +31 to +33
+     - +44 to +56
+     - +56 to +67
+     - +26 to +31
+     - +34 to +40
    * - ``m_line_*`` outputs
-     - +87
-     - +244 to +275
-     - +50 to +51
-     - +140 to +160
+     - +87 to +90
+     - +226 to +269
+     - +51 to +52
+     - +137 to +156
    * - ``m_dict_*`` outputs
-     - +84 to +96
-     - +93 to +206
-     - +49 to +62
-     - +55 to +134
+     - +91 to +103
+     - +108 to +225
+     - +53 to +65
+     - +61 to +142
    * - ``s_axil_*`` inputs and outputs
-     - +44 to +77
-     - +51 to +111
-     - +25 to +43
-     - +27 to +57
+     - +45 to +80
+     - +52 to +102
+     - +25 to +45
+     - +27 to +51
 
 The models are therefore not for sign-off at the parent. The parent must time
 the block flat, from its netlist and SPEF, in which case the block's own
 derates apply. The models can serve for early floorplanning of the parent,
-where their setup optimism of up to 96 ps is acceptable.
+where their setup optimism of up to 103 ps is acceptable.
 
 4 Clocks
 ========

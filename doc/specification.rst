@@ -1099,10 +1099,10 @@ they and the totals are estimates.
 ``make power-units`` divides the command's per-instance power among the
 units. A cell without a register name belongs to the unit of the registers
 that its fan-out reaches, or of those that drive it where it reaches only
-ports. The table below is from the layout of run record 013, whose total
-was 140.0 mW by the command. No logic power was left unattributed.
+ports. The table below is from the layout of run record 015. No logic power
+was left unattributed.
 
-.. list-table:: Power by unit on the sustained workload, run record 013 (mW)
+.. list-table:: Power by unit on the sustained workload, run record 015 (mW)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -1112,58 +1112,58 @@ was 140.0 mW by the command. No logic power was left unattributed.
      - Clock gates and their subtrees
      - Total
    * - ingest
-     - 4.61
+     - 4.78
      - -
      - 0.91
-     - 5.52
+     - 5.70
    * - window
-     - 3.07
+     - 3.17
      - -
      - 0.14
-     - 3.21
+     - 3.31
    * - tag_table
      - 0.16
      - 11.34
      - -
-     - 11.50
+     - 11.51
    * - key_store
-     - 5.18
+     - 5.34
      - 22.68
      - -
-     - 27.86
+     - 28.02
    * - resolve
-     - 0.17
+     - 0.19
      - -
      - 0.02
-     - 0.20
+     - 0.21
    * - repacker
-     - 5.23
+     - 5.29
      - 22.23
-     - 1.06
-     - 28.51
+     - 1.05
+     - 28.57
    * - regs
      - 0.42
      - -
      - -
      - 0.42
    * - top-level pipeline registers
-     - 7.38
+     - 7.45
      - -
-     - 3.69
-     - 11.07
+     - 3.53
+     - 10.98
    * - shared clock tree
      - -
      - -
-     - 3.70
-     - 3.70
+     - 3.81
+     - 3.81
    * - total
-     - 26.21
+     - 26.80
      - 56.25
-     - 9.52
-     - 91.98
+     - 9.47
+     - 92.52
 
 Leakage is 2.3 mW of the total. With the stated macro powers in place of the
-macros' Liberty power, the block draws 83.7 mW.
+macros' Liberty power, the block draws 84.3 mW.
 
 The static drop at these powers, fed at the bumps of the integration notes,
 is 2.52% on VDD and 2.09% on VSS in run record 015, worst at the partition

@@ -48,7 +48,12 @@ Sign-off
 ========
 
 The ECO stage's route ran its 64 iterations and stopped with 22 violations,
-so the flow's own routed database (``base``) is the one judged. ``signoff
+and the filler placement after it failed its check (``DPL-0033``, 242
+overlapping and 2 off-row cells), so the stage wrote no database. ``make
+signoff`` therefore ended in FAIL after 12,591 s of flow: the configuration
+of commit 357d7a8 named the ECO variant, so the sign-off run and every own
+check after it found no layout. Commit 388dae1 names the flow's own routed
+database (``base``), and that is the one judged below. ``signoff
 run signoff/denc.toml -D layout=base`` ran on it in the clone, where the
 lock check has no locked copy to compare and reports N/A.
 

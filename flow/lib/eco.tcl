@@ -75,7 +75,17 @@ repair_timing -setup -setup_margin 5 -hold_margin 5 -repair_tns 100
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
 denc_with_hold_cells {repair_timing -hold -setup_margin 5 -hold_margin 5}
 
+# A resized cell may now overlap its neighbours, so it moves with the new
+# ones. With every old cell locked, the placement check after run 015's ECO
+# route found 242 overlaps, and the check now runs before routing.
+foreach name [dict keys $before] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement -verbose
 foreach name [dict keys $before] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
