@@ -94,3 +94,26 @@ remains the fix, and it needs the RTL.
 
 .. image:: 015_final.png
    :width: 480
+
+Own checks and views
+====================
+
+The own checks ran on the same database from the working copy (commit
+388dae1), with ``FINAL_ODB`` and ``TREE_ODB`` set to the run's results.
+
+.. code-block:: text
+
+   views              PASS   GDS, LEF, models at SS and FF, netlists, SPEF, SDC of both modes
+   model-check        FAIL   28 of 28 port rows outside 10 ps, model optimistic by 25 to 103 ps in setup
+   power-units        PASS   92.52 mW over the units, 0.0 mW of logic unattributed
+   lint, xcheck       PASS
+   scan-sim           PASS   12 chains, 11,904 flops
+   check-slvt         PASS   6.4 %
+   check-outline      PASS
+   check-utilization  PASS   56.04 % at the tree stage without hold buffers, 57.22 % final
+   check-clock-slew   FAIL   61.8 ps at SS on 11 pins (leaf buffer inputs), 59.1 ps at FF on 4
+   timing-report      PASS   4 reports
+   clock-layers       FAIL   820 um of trunk wire on M2 to M5 away from pins, 235 segments
+
+The partition buffers' clock pins, which failed clock slew in run 013 behind
+a BUFx12f, see 33 to 38 ps behind the BUFx24.

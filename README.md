@@ -27,15 +27,15 @@ Figures are from run 015 (layout built at commit 357d7a8, flow variant
 | Hold at SS, func and shift | >= 0 ps | -8.1 ps, 5 endpoints | no | 015 |
 | Hold at FF, func and shift | >= 0 ps | -1.6 ps, 3 endpoints | no | 015 |
 | Data slew at SS | <= 75 ps | 172.3 ps, 393 pins over (1161 in run 013) | no | 015 |
-| Clock slew at SS | <= 50 ps | 64.1 ps on 10 pins; not yet measured on run 015 | no | 013 |
+| Clock slew at SS | <= 50 ps | 61.8 ps on 11 pins, at the inputs of leaf buffers (64.1 ps in run 013) | no | 015 |
 | Port registers near the mean arrival | <= 50 ps | 79.1 ps at SS, 59.8 ps at TT | no | 015 |
-| Clock trunk layers | M6, M7 | 780 um on M4 and M5 away from pins; not yet measured on run 015 | no | 013 |
+| Clock trunk layers | M6, M7 | 13,335 of 16,536 um on M6 and M7, 2,381 um pin access, 820 um on M2 to M5 away from pins | no | 015 |
 | Port budgets (sdc check) | the specification's | as specified | yes | 015 |
-| SLVT share | <= 35% | 6.4% at the flow's final stage | yes | 015 |
-| Scan chains | 12, every scan flop | 12 chains, 11,904 flops; scan-sim passed on run 013 | yes | 013 |
+| SLVT share | <= 35% | 6.4%, check-slvt passed | yes | 015 |
+| Scan chains | 12, every scan flop | 12 chains, 11,904 flops, scan-sim passed | yes | 015 |
 | Outline | <= 76,246 um2 | 73,057 um2 | yes | 015 |
 | Aspect | 1.295 to 1.305 | 1.300 | yes | 015 |
-| Utilization at the tree stage, no hold buffers | 56% +- 1 | 55.98% (final 56.73% with hold buffers) | yes | 013 |
+| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.04% (final 57.22% with hold buffers) | yes | 015 |
 | Pin sides | rows west, lines and dictionary east, rest south | as specified | yes | 015 |
 | Signal layers | M1 to M7, supply M9 | routing check passed | yes | 015 |
 | IR drop, each rail | <= 2% | VDD 2.52%, VSS 2.09% | no | 015 |
@@ -56,9 +56,9 @@ placement, macros, grid, routing, DRC, LVS, corners, parasitics, constraints
 Open (`signoff/pending`): setup on the dictionary outputs and on the
 `m_dict_ready` input path, a few ps of hold, data slew on 393 pins,
 port-register skew of the window entries, static IR drop at the partition
-buffers (2.52% against 2%), clock slew and clock wire below M6 (own checks,
-measured on run 013), the ECO stage's route, and the Liberty models, which
-`write_timing_model` writes without derates. The causes and next steps are
+buffers (2.52% against 2%), clock slew at 11 leaf-buffer inputs and clock
+wire below M6 (own checks), the ECO stage, and the Liberty models, which
+`write_timing_model` writes without derates (`make model-check`). The causes and next steps are
 in run records 013 to 015.
 
 ## Test command
