@@ -67,7 +67,12 @@ lock check has no locked copy to compare and reports N/A.
    ir           VDD 2.52 %, VSS 2.09 % (limit 2 %) at repacker.buffer[1]
    record       cell_area_um2 11766 against 11412 recorded
 
-Passed: size, structure, placement, design, grid, crossings, equiv, lvs,
+A second whole run from the working copy of commit 388dae1, where the lock
+check compares with the locked limits, with ``--record``, ended in SIGNOFF
+OPEN: 24 checks pass (the lock check among them), ir, slack, clocks and
+electrical stay open, and ``runs/signoff.csv`` holds its figures.
+
+Passed in the clone: size, structure, placement, design, grid, crossings, equiv, lvs,
 bench, parasitics, corners, coverage, power, routing, macros, exceptions,
 constrained, sdc, gatesim, mutants, drc, rtl and goals (23 checks).
 

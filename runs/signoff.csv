@@ -3,17 +3,17 @@ denc,aspect_ratio,1.3
 denc,bench_cycles,12506
 denc,bench_new_keys,907
 denc,bench_rows,11601
-denc,cell_area_um2,11411.7
+denc,cell_area_um2,11766
 denc,core_area_um2,71883.6
 denc,die_area_um2,73056.7
 denc,excepted_endpoints,16
 denc,exceptions,4
 denc,excess_cycles,-2
-denc,hold_slack_ns,-0.004619
+denc,hold_slack_ns,-0.008114
 denc,max_delays_ns,1
 denc,period_ns,1
-denc,power_mw,139.984
-denc,setup_slack_ns,-0.088402
+denc,power_mw,140.521
+denc,setup_slack_ns,-0.091175
 denc,synth_cells,48237
 denc,timed_endpoints,56221
-denc,wire_length_um,814934
+denc,wire_length_um,825001
