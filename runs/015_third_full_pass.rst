@@ -122,3 +122,17 @@ The own checks ran on the same database from the working copy (commit
 
 The partition buffers' clock pins, which failed clock slew in run 013 behind
 a BUFx12f, see 33 to 38 ps behind the BUFx24.
+
+Release run
+===========
+
+``signoff run signoff/denc.toml --release`` on the same layout from the
+working copy of commit 0fd2434 ended as the release bars require while
+anything is pending::
+
+   SIGNOFF FAIL denc (not signed off): 25 passed; failed: ir, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed against the figures written just before, so the
+four open groups of ``signoff/pending`` are the whole difference between
+release 1.0 and sign-off.

@@ -82,4 +82,6 @@ both modes, the flow with its floorplan, clock, power, repair and ECO
 scripts, and the views that `make views` builds from the judged layout. The
 release run is `make signoff` from a fresh clone (run 015) followed by
 `signoff run signoff/denc.toml --release`, which fails while anything is
-pending. Its outcome is in run record 015.
+pending. On the run 015 layout it ended in SIGNOFF FAIL with 25 checks
+passed and ir, slack, clocks and electrical failed, the four open groups of
+`signoff/pending` (run record 015).
