@@ -13,9 +13,10 @@ estimate_parasitics -global_routing
 
 # The port budgets count from a register whose arrival was the mean when the
 # constraints were read after the tree. With global-route parasitics that
-# register lay 54 ps after the mean (run 014 preview), which left the output
-# paths 54 ps short at sign-off, so the constraints are read again here and
-# the parasitics estimated once more for the port loads.
+# register lay 54 ps after the mean (run 014), so repair judged the ports
+# against a reference that sign-off, which picks it afresh, does not use. The
+# constraints are read again here and the parasitics estimated once more for
+# the port loads.
 set ::clock_tree_built 1
 source $::env(DENC_SDC_FILE)
 estimate_parasitics -global_routing
