@@ -6,8 +6,10 @@ Run 015: third full pass and the release run
 During detailed routing, before the ECO stage began, the clone was brought to
 419404a, which changes only the ECO script. The flow ran with 4 threads, 8 in
 detailed routing. An earlier start of the same pass at 947e815 was stopped at
-global route, because its clock gate moves overshot (6,028 hold buffers and
--69.7 ps at the tree stage); commit 357d7a8 tightened the rule.
+global route after its tree stage placed 6,028 hold buffers and reached
+-69.7 ps, which was taken for an overshoot of the clock gate moves; commit
+357d7a8 tightened the rule. The trial below shows that the hold buffers have
+another cause.
 
 Flow
 ====

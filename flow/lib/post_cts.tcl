@@ -122,8 +122,7 @@ set taps [denc_taps]
 # at the window entries in run 013). A gate whose registers arrive more than
 # 15 ps after the mean moves to an earlier tap near it, and the buffers that
 # only fed it are removed. The new tap must bring the registers within 10 ps
-# of the mean: a looser choice left gates early, which took 6,028 hold
-# buffers and cost setup into the window.
+# of the mean, so that no gate ends up early.
 proc denc_branch_sinks {net} {
   set sinks {}
   if {$net eq "NULL"} {
