@@ -6,8 +6,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(DENC_ECO_SOURCE)
-set ::clock_tree_built 1
-source $::env(DENC_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
@@ -18,36 +16,29 @@ set block [ord::get_db_block]
 # Sign-off's own extraction when a run left one, else the router's wires
 set spef_dir [expr {[info exists ::env(DENC_ECO_SPEF_DIR)] ? $::env(DENC_ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne "" && [file exists $spef_dir/SS.spef]} {
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner $spef_dir/$name.spef
-  }
+  set spefs [list slow $spef_dir/SS.spef fast $spef_dir/FF.spef]
 } else {
   # The kit has one set of rules, and the extraction is annotated to both
   # corners through a SPEF, since extract_parasitics alone fills only one.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_eco_input.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+  set spefs [list slow $::env(RESULTS_DIR)/6_eco_input.spef fast $::env(RESULTS_DIR)/6_eco_input.spef]
+}
+
+proc denc_read_parasitics {spefs} {
+  foreach {corner file} $spefs {
+    read_spef -corner $corner $file
   }
 }
 
 # The port budgets count from the register nearest the mean arrival, which
-# only the extracted clock tree gives, and the port loads need the
-# parasitics read once more after the constraints.
-proc denc_read_parasitics {spef_dir} {
-  if {$spef_dir ne ""} {
-    foreach {corner name} {slow SS fast FF} {
-      read_spef -corner $corner $spef_dir/$name.spef
-    }
-  } else {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
-    }
-  }
-}
+# only the extracted clock tree gives, so the constraints follow the first
+# read, and the port loads need the parasitics read once more after them.
+denc_read_parasitics $spefs
+set ::clock_tree_built 1
 source $::env(DENC_SDC_FILE)
-denc_read_parasitics [expr {$spef_dir ne "" && [file exists $spef_dir/SS.spef] ? $spef_dir : ""}]
+denc_read_parasitics $spefs
 
 report_worst_slack -max
 report_worst_slack -min
@@ -58,12 +49,12 @@ report_check_types -max_slew -max_capacitance -violators
 # -----------------------------------------------------------------------------
 
 # Cells in place before the repair stay where they are, so that only new and
-# resized cells move and the rest of the routing holds.
+# resized cells move.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
     $inst setPlacementStatus LOCKED
   }
 }
@@ -80,7 +71,7 @@ denc_with_hold_cells {repair_timing -hold -setup_margin 5 -hold_margin 5}
 # route found 242 overlaps, and the check now runs before routing.
 foreach name [dict keys $before] {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $before $name]} {
     $inst setPlacementStatus PLACED
   }
 }
