@@ -101,6 +101,7 @@ module denc #(
   wire line_ready;
   wire dict_valid;
   wire dict_ready;
+  wire dict_taken;
 
   assign row_in_valid  = s_row_tvalid & ~core_blocked;
   assign s_row_tready  = row_in_ready & ~core_blocked;
@@ -431,6 +432,9 @@ module denc #(
   wire         insert;
   wire [10:0]  insert_code;
   wire [1:0]   insert_way;
+  wire         entry_valid;
+  wire         entry_ready;
+  wire [271:0] entry_data;
 
   denc_window #(
     .DEPTH (WINDOW_DEPTH)
@@ -457,9 +461,22 @@ module denc #(
     .key_write      (key_write),
     .key_write_key  (key_write_key),
     .key_write_code (key_write_code),
-    .dict_valid     (dict_valid),
-    .dict_ready     (dict_ready),
-    .dict_data      (m_dict_data)
+    .dict_valid     (entry_valid),
+    .dict_ready     (entry_ready),
+    .dict_data      (entry_data),
+    .dict_taken     (dict_taken)
+  );
+
+  denc_dict_output dict_output (
+    .clk         (core_clk),
+    .reset       (core_reset),
+    .entry_valid (entry_valid),
+    .entry_ready (entry_ready),
+    .entry_data  (entry_data),
+    .dict_valid  (dict_valid),
+    .dict_ready  (dict_ready),
+    .dict_data   (m_dict_data),
+    .taken       (dict_taken)
   );
 
   // Decision, admission and clear

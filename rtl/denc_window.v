@@ -34,7 +34,8 @@ module denc_window #(
 
   output reg          dict_valid,
   input  wire         dict_ready,
-  output reg  [271:0] dict_data
+  output reg  [271:0] dict_data,
+  input  wire         dict_taken
 );
 
   // --------------------------------------------------------------------------
@@ -140,6 +141,8 @@ module denc_window #(
   wire [DEPTH-1:0]   retiring;
   wire               retire;
   wire               dict_accept;
+  wire [DEPTH-1:0]   waiting;
+  wire [DEPTH-1:0]   oldest_waiting;
   reg  [DEPTH-1:0]   kept_valid;
   reg  [DEPTH-1:0]   kept_accepted;
   reg  [4*DEPTH-1:0] kept_age;
@@ -152,11 +155,16 @@ module denc_window #(
   assign retire      = |retiring;
   assign dict_accept = dict_valid & dict_ready;
 
+  // The output registers accept in order, so a transfer on the port marks
+  // the oldest entry whose dictionary entry is still waiting.
+  assign waiting        = valid & ~accepted;
+  assign oldest_waiting = waiting & ~{1'b0, waiting[DEPTH-1:1]};
+
   always @(*) begin
     for (i = 0; i < DEPTH; i = i + 1) begin
       aged[i]            = age[4*i+3];
       kept_valid[i]      = valid[i] & ~retiring[i];
-      kept_accepted[i]   = accepted[i] | (dict_accept & head[i]);
+      kept_accepted[i]   = accepted[i] | (dict_taken & oldest_waiting[i]);
       kept_age[4*i +: 4] = {age[4*i +: 3], 1'b1};
     end
   end
@@ -336,11 +344,11 @@ module denc_window #(
   // Dictionary head
   // --------------------------------------------------------------------------
 
-  // The head marks the oldest entry not yet accepted. The entries below it
-  // are all waiting, so an accept passes the head to the next younger entry,
-  // and an insert moves it up with its entry. m_dict_ready thereby reaches
-  // only the head, the accepted bits and the valid flip-flop, and the data
-  // leaves straight from the entries.
+  // The head marks the oldest entry not yet sent to the output registers.
+  // The entries below it are all unsent, so a send passes the head to the
+  // next younger entry, and an insert moves it up with its entry. An entry
+  // stays valid until the port has accepted it, which keeps WINDOW_DEPTH the
+  // number of new keys that can wait on a stalled stream.
   reg  [DEPTH-1:0] passed_head;
   reg              head_free;
 

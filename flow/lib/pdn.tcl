@@ -47,7 +47,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 straps cross the macros' M4 supply rails, M6 joins them to the M7 straps
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells {fakeram_256x128 fakeram7_256x256 fakeregfile_128x64} \
+  -cells {fakeram_256x128 fakeram7_256x256} \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.000
@@ -56,3 +56,21 @@ add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -o
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+
+# Partition buffers
+# Each 8.36 um wide buffer draws about 7 mW, which the drop analysis feeds in
+# at the macro's centre. At the SRAMs' strap pitch that node lay 2.5% below
+# the supply (run 015), so these macros get four times the M5 straps, twice
+# the M6 straps and their own M7 straps down to the M8 grid.
+define_pdn_grid -name buffers -macro -voltage_domains CORE \
+  -cells {fakeregfile_128x64} \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+
+add_pdn_stripe -grid buffers -layer M5 -width 0.120 -spacing 0.072 -pitch 0.675 -offset 0.300
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 2.70  -offset 0.513
+add_pdn_stripe -grid buffers -layer M7 -width 0.544 -spacing 0.800 -pitch 2.70  -offset 0.300
+
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid buffers -layers {M7 M8}
