@@ -48,25 +48,25 @@ module denc_window #(
   //
   // Entry DEPTH-1 is valid only while no lookup row resolves, because
   // admission reserves an entry for every row that may still insert. It is
-  // never compared and keeps no tag or way.
+  // never compared, and by then its dictionary entry has gone to the output
+  // registers, so it keeps only its state.
   localparam COMPARED = DEPTH - 1;
-  localparam KEPT     = 273;  // key, length, code
-  localparam FULL     = 299;  // and tag, way
+  localparam FULL     = 299;  // key, length, code, tag, way
   localparam SLICE    = 64;
 
   reg  [DEPTH-1:0]         valid;
   reg  [4*DEPTH-1:0]       age;
   reg  [DEPTH-1:0]         accepted;
 
-  wire [256*DEPTH-1:0]     keys;
-  wire [6*DEPTH-1:0]       lengths;
-  wire [11*DEPTH-1:0]      codes;
+  wire [256*COMPARED-1:0]  keys;
+  wire [6*COMPARED-1:0]    lengths;
+  wire [11*COMPARED-1:0]   codes;
   wire [24*COMPARED-1:0]   tags;
   wire [2*COMPARED-1:0]    ways;
-  wire [FULL*(COMPARED-1)+KEPT-1:0] contents;
-  wire [DEPTH-1:0]         shift;
+  wire [FULL*(COMPARED-1)-1:0] contents;
+  wire [COMPARED-1:0]          shift;
 
-  assign shift = {valid[DEPTH-2:0], 1'b1} & {DEPTH{insert}};
+  assign shift = {valid[COMPARED-2:0], 1'b1} & {COMPARED{insert}};
 
   // Each entry is clocked through gates of at most SLICE flip-flops, so that
   // every gate is placed among its registers and its enable, the late insert
@@ -74,8 +74,8 @@ module denc_window #(
   genvar k;
   genvar s;
   generate
-    for (k = 0; k < DEPTH; k = k + 1) begin : entry
-      localparam WIDTH  = (k < COMPARED) ? FULL : KEPT;
+    for (k = 0; k < COMPARED; k = k + 1) begin : entry
+      localparam WIDTH  = FULL;
       localparam SLICES = (WIDTH + SLICE - 1) / SLICE;
       localparam PART   = (WIDTH + SLICES - 1) / SLICES;
 
@@ -114,17 +114,11 @@ module denc_window #(
       assign keys[256*k +: 256] = content[255:0];
       assign lengths[6*k +: 6]  = content[261:256];
       assign codes[11*k +: 11]  = content[272:262];
+      assign tags[24*k +: 24]   = content[296:273];
+      assign ways[2*k +: 2]     = content[298:297];
 
-      if (k < COMPARED) begin : compared
-        assign tags[24*k +: 24] = content[296:273];
-        assign ways[2*k +: 2]   = content[298:297];
-      end
-
-      // The last entry takes no tag or way from the one below it
       if (k < COMPARED - 1) begin : passed
         assign contents[FULL*k +: FULL] = content;
-      end else if (k == COMPARED - 1) begin : passed_last
-        assign contents[FULL*k +: KEPT] = content[KEPT-1:0];
       end
     end
   endgenerate
@@ -146,7 +140,6 @@ module denc_window #(
   reg  [DEPTH-1:0]   kept_valid;
   reg  [DEPTH-1:0]   kept_accepted;
   reg  [4*DEPTH-1:0] kept_age;
-  reg  [DEPTH-1:0]   head;
   integer i;
   integer w;
 
@@ -349,12 +342,19 @@ module denc_window #(
   // next younger entry, and an insert moves it up with its entry. An entry
   // stays valid until the port has accepted it, which keeps WINDOW_DEPTH the
   // number of new keys that can wait on a stalled stream.
-  reg  [DEPTH-1:0] passed_head;
+  //
+  // The head never passes entry DEPTH-3. It stops only while both output
+  // registers are full, and their two entries are older and still valid, so
+  // an insert, which needs a free top entry, cannot move it further.
+  localparam HEADS = DEPTH - 2;
+
+  reg  [HEADS-1:0] head;
+  reg  [HEADS-1:0] passed_head;
   reg              head_free;
 
   always @(*) begin
     if (dict_accept) begin
-      passed_head = {1'b0, head[DEPTH-1:1]};
+      passed_head = {1'b0, head[HEADS-1:1]};
       head_free   = head[0];
     end else begin
       passed_head = head;
@@ -364,10 +364,10 @@ module denc_window #(
 
   always @(posedge clk) begin
     if (reset) begin
-      head       <= {DEPTH{1'b0}};
+      head       <= {HEADS{1'b0}};
       dict_valid <= 1'b0;
     end else if (insert) begin
-      head       <= {passed_head[DEPTH-2:0], head_free};
+      head       <= {passed_head[HEADS-2:0], head_free};
       dict_valid <= 1'b1;
     end else begin
       head       <= passed_head;
@@ -383,7 +383,7 @@ module denc_window #(
     head_key    = 256'd0;
     head_code   = 11'd0;
     head_length = 6'd0;
-    for (i = 0; i < DEPTH; i = i + 1) begin
+    for (i = 0; i < HEADS; i = i + 1) begin
       head_key    = head_key | (keys[256*i +: 256] & {256{head[i]}});
       head_code   = head_code | (codes[11*i +: 11] & {11{head[i]}});
       head_length = head_length | (lengths[6*i +: 6] & {6{head[i]}});
