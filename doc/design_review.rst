@@ -4,8 +4,10 @@ DENC design review
 
 The plan was reviewed against the requirements before design work, and the
 faults found are listed below. Findings R1 to R11 come from the review of the
-plan, S1 to S5 from a second review of the corrected plan, and C1 to C3
-from the reports of the first routed pass (run record 009). Each row gives
+plan, S1 to S5 from a second review of the corrected plan, C1 to C3
+from the reports of the first routed pass (run record 009), and C13 from the
+third full pass (run record 015). C4 to C12 changed the flow only and are
+recorded in the run records. Each row gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Tests are testbench runs, named by their ``test=``
 argument.
@@ -215,7 +217,23 @@ argument.
        keeps no tag or way and has no compare. A row that resolved while it
        was valid would miss its key, which the bench sees at the ports: with
        the admission credit loosened by one entry, test=stalls fails on
-       NEW_KEYS and on the dictionary stream.
+       NEW_KEYS and on the dictionary stream. Since C13 the two oldest
+       waiting keys leave from the output registers, and the top entry keeps
+       only its state.
      - test=stalls (its first phase fills the window), mutation of
-       ``window.entry[7]`` in the sign-off run
-
+       the window's top entry in the sign-off run of run record 015
+   * - C13
+     - After the freeze, ``m_dict_data`` was still selected from the window
+       entries by the head, in the middle of the die and 200 µm from the east
+       pins: output setup missed by 91.2 ps on 266 outputs, ``m_dict_ready``
+       to the head by 65.5 ps, and the gated window entries were port
+       registers whose clock arrived 79 ps from the mean.
+     - high
+     - Two 272-bit output registers at the east edge, written in turn from
+       registered state; ``m_dict_ready`` reaches only their read pointer,
+       count, valid and a registered accept (specification, section 4.2).
+       The window keeps an entry until the port accepts it, so exactly
+       ``WINDOW_DEPTH`` keys still wait on a stalled stream, and the top
+       entry, whose key has then always been sent, keeps no key.
+     - test=stalls, every bench run; setup, port skew and mutants in the
+       sign-off run of run record 016

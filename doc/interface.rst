@@ -8,8 +8,8 @@ DENC interface
 The ports of ``denc`` are listed below. Each port other than the clocks and
 resets is sampled or driven on the rising edge of the clock named. Outputs come
 from flip-flops, apart from the reset gating of the handshake outputs
-(section 6.3) and ``m_dict_data``, which a one-hot register selects from the
-window registers and which therefore changes only after a clock edge.
+(section 6.3) and ``m_dict_data``, which a registered pointer selects from two
+output registers and which therefore changes only after a clock edge.
 
 .. list-table:: Ports
    :header-rows: 1

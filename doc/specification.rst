@@ -297,8 +297,8 @@ reserve no entry.
 ----------
 
 Each window entry holds valid, key, length, code, bucket, way and
-fingerprint. The last entry, ``WINDOW_DEPTH`` - 1, holds only valid, key,
-length and code. At KEY_CMP the row's key, length, fingerprint and bucket are
+fingerprint. The last entry, ``WINDOW_DEPTH`` - 1, holds only its valid,
+accepted and age bits. At KEY_CMP the row's key, length, fingerprint and bucket are
 compared with every other entry and with the row at RESOLVE, which is the only
 row that can insert at the end of that cycle. The entries that remain after
 the retirement of that cycle are reduced at once to a hit, the code of the
@@ -331,16 +331,31 @@ on the NEW_KEYS count and on the dictionary stream.
 An entry inserted at the end of cycle 6 is needed by the rows that resolve in
 cycles 7 to 10 (section 3.1). It therefore stays until it is four cycles old,
 in cycle 10. The entries also form the dictionary output queue. A one-hot head
-register marks the oldest entry whose dictionary entry has not been accepted,
-and ``m_dict_data`` is selected from the entries by the head. The head moves
-up with its entry on an insert and passes to the next younger entry on an
-accept. ``m_dict_ready`` therefore reaches only the head, the accepted bits
-and the ``m_dict_valid`` flip-flop, and never a clock gate or a wide select. A
-new key is offered on ``m_dict_data`` from cycle 7, and with ``m_dict_ready``
-high it is accepted in that cycle. An entry retires, in insertion order, at
-the end of the cycle in which it is four cycles old and its dictionary entry
-has been accepted. Its place can be reserved again in the next cycle. With
-``m_dict_ready`` high the age alone sets the retirement.
+register marks the oldest entry whose dictionary entry has not been sent to
+the output registers, and that entry is written into whichever of the two
+272-bit output registers is free. The head moves up with its entry on an
+insert and passes to the next younger entry on a send. ``m_dict_data`` leaves
+from the output registers through a select by a registered read pointer.
+``m_dict_ready`` reaches only that pointer, the count of full output
+registers, the ``m_dict_valid`` flip-flop and a registered accept, and never a
+clock gate or a wide select or enable. The registered accept marks the oldest
+waiting entry as accepted in the next cycle. A new key is sent at the end of
+cycle 7 and offered on ``m_dict_data`` from cycle 8. With ``m_dict_ready``
+high it is accepted in that cycle and marked in cycle 9. An entry retires, in
+insertion order, at the end of the cycle in which it is four cycles old and
+its dictionary entry has been marked as accepted. Its place can be reserved
+again in the next cycle. With ``m_dict_ready`` high the age alone sets the
+retirement.
+
+An entry stays in the window until the port has accepted its dictionary
+entry, so the output registers add no room, and exactly ``WINDOW_DEPTH`` new
+keys can wait on a stalled stream. The head stops only while both output
+registers are full, and their entries are the two oldest waiting ones, so the
+head never passes entry ``WINDOW_DEPTH`` - 3. Any entry above it has been
+sent, and the last entry therefore keeps no key, length or code. The output
+registers were added after the first freeze of the RTL (change C13 in the
+design review), when the select from the window in the middle of the die
+missed output setup by 91 ps.
 
 4.3 Throughput
 --------------
@@ -889,8 +904,8 @@ below.
        the east edge
      - 970
      - 970
-   * - Dictionary output: 550 outside, 420 inside for the entry registers,
-       the head select and the wire to the east edge
+   * - Dictionary output: 550 outside, 420 inside for the output registers,
+       the read-pointer select and the wire to the east edge
      - 970
      - 970
    * - AXI4-Lite: 1,000 outside each way
@@ -922,7 +937,8 @@ arrival cycle the input ports reach only the narrow state listed below.
      - line queue head, upper and occupancy pointers, line valid, line
        credits, LINES and FLAGGED event flags
    * - ``m_dict_ready``
-     - dictionary head, accepted bits, ``m_dict_valid``
+     - read pointer and count of the dictionary output registers,
+       ``m_dict_valid``, registered accept
    * - ``s_axil_awvalid``, ``s_axil_awaddr``
      - write address flag and the 6-bit write word register
    * - ``s_axil_wvalid``, ``s_axil_wdata``, ``s_axil_wstrb``
@@ -1030,8 +1046,8 @@ The widths across the block are derived below.
      - KS2 and KS3 (KS6 and KS7 below), bank mux and compare
    * - East strip
      - 40
-     - partition buffers, repacker, line queue and output select, dictionary head
-       select
+     - partition buffers, repacker, line queue and output select, dictionary
+       output registers
    * - Total
      - 295
      -
