@@ -88,8 +88,9 @@ set_output_delay {*}$cfg_outside -min 0    $axil_outputs
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock cfg_clk  [get_ports cfg_rst_n]
 # The reset pins are asynchronous. Their assertion reaches the synchronizers'
-# set and reset pins and the handshake gates without a clock, so each path
-# from them is bounded to one functional core_clk period instead of an edge.
+# set and reset pins without a clock, so each path to them is bounded to one
+# functional core_clk period instead of an edge. The handshake gates follow
+# through the set and clear arcs of those flops, which are not timed.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # Asynchronous assertion has no hold requirement against either clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

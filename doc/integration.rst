@@ -238,4 +238,5 @@ bump map.
 The block has 12 scan chains, from ``scan_in[11:0]`` to ``scan_out[11:0]``.
 Shift runs at 100 MHz on both clocks with ``scan_en`` high. ``scan_en`` must
 be low in functional operation, because it holds all clock gates open. In
-functional operation the scan ports are idle, and only their hold is timed.
+functional operation the scan ports are idle, and they are timed against a
+token 100 ps outside at the functional period.

@@ -914,7 +914,8 @@ below.
 
 Port delays count from the mean clock arrival at the registers, and the
 insertion delay therefore does not come out of the inside budgets. Port
-registers must lie within 30 ps of that mean.
+registers must lie within 50 ps of that mean, the bar of the sign-off clocks
+check.
 
 No input port reaches a clock-gate enable, or a select or register enable
 of tens of bits or more, in the cycle in which it arrives. A clock-gate

@@ -342,6 +342,11 @@ foreach port {scan_in scan_out} {
 # word of their messages.
 set sections {outline utilization keep-out taps pins macros layers scan}
 if {[info exists ::env(DENC_CHECK_SECTIONS)]} {
+  foreach section $::env(DENC_CHECK_SECTIONS) {
+    if {$section ni $sections} {
+      error "check_floorplan: unknown section $section"
+    }
+  }
   set sections $::env(DENC_CHECK_SECTIONS)
 }
 set selected {}

@@ -145,8 +145,10 @@ export PRE_CTS_TCL            = $(DENC_FLOW_LIB)/clock.tcl
 export POST_CTS_TCL           = $(DENC_FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
-# Small leaf clusters of strong LVT buffers keep every clock pin within the
-# 50 ps transition limit at SS.
+# Small leaf clusters of strong LVT buffers are meant to keep every clock pin
+# within the 50 ps transition limit at SS (61.8 ps at 11 leaf-buffer inputs
+# in run 015). The flow's own clock-net repair is left out, since the hook
+# repairs clock slew after the gate moves (post_cts.tcl).
 # The clock gates count as macro sinks, which the builder clusters four at a
 # time over up to 168 um unless told otherwise.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 \

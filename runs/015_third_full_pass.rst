@@ -70,7 +70,8 @@ lock check has no locked copy to compare and reports N/A.
    record       cell_area_um2 11766 against 11412 recorded
 
 A second whole run from the working copy of commit 388dae1, where the lock
-check compares with the locked limits, with ``--record``, ended in SIGNOFF
+check compares with the locked limits, with ``--record -D flow=r15 -D
+layout=r15`` (the same database through a link), ended in SIGNOFF
 OPEN: 24 checks pass (the lock check among them), ir, slack, clocks and
 electrical stay open, and ``runs/signoff.csv`` holds its figures.
 
@@ -128,8 +129,10 @@ a BUFx12f, see 33 to 38 ps behind the BUFx24.
 Release run
 ===========
 
-``signoff run signoff/denc.toml --release`` on the same layout from the
-working copy of commit 0fd2434 ended as the release bars require while
+``signoff run signoff/denc.toml --release -D flow=r15 -D layout=r15`` on the
+same layout from the working copy of commit 0fd2434, where
+``build/flow/results/asap7/denc/r15`` is a link to the clone's ``base``
+results, ended as the release bars require while
 anything is pending::
 
    SIGNOFF FAIL denc (not signed off): 25 passed; failed: ir, slack, clocks,

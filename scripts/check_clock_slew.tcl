@@ -23,26 +23,33 @@ foreach lib $libs {
 }
 read_db $odb
 
+# The port budgets count from the register nearest the mean arrival, which
+# only the extracted clock tree gives, so the parasitics come before the
+# constraints, and once more after them for the port loads. Placement
+# estimates serve only while the layout is not routed yet, and the report
+# then says so in its first line.
+proc denc_read_parasitics {} {
+  if {[info exists ::env(DENC_SPEF)] && $::env(DENC_SPEF) ne ""} {
+    read_spef $::env(DENC_SPEF)
+    set ::parasitics "extracted ([file tail $::env(DENC_SPEF)])"
+  } elseif {[info exists ::env(DENC_ESTIMATE)] && $::env(DENC_ESTIMATE)} {
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+    set ::parasitics "placement estimate, not for sign-off"
+  } else {
+    error "clock_slew: no parasitics given"
+  }
+}
+
+denc_read_parasitics
 set ::clock_tree_built 1
 set sdc constraints/denc_$mode.sdc
 if {[info exists ::env(DENC_SDC)]} {
   set sdc $::env(DENC_SDC)
 }
 read_sdc $sdc
+denc_read_parasitics
 set limit $grade_clock_transition
-
-# Placement estimates serve only while the layout is not routed yet, and the
-# report then says so in its first line.
-if {[info exists ::env(DENC_SPEF)] && $::env(DENC_SPEF) ne ""} {
-  read_spef $::env(DENC_SPEF)
-  set parasitics "extracted ([file tail $::env(DENC_SPEF)])"
-} elseif {[info exists ::env(DENC_ESTIMATE)] && $::env(DENC_ESTIMATE)} {
-  source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
-  set parasitics "placement estimate, not for sign-off"
-} else {
-  error "clock_slew: no parasitics given"
-}
 
 # -----------------------------------------------------------------------------
 # Clock tree pins
@@ -116,7 +123,7 @@ foreach entry $slews {
 }
 
 set out [open $report w]
-puts $out "parasitics  $parasitics"
+puts $out "parasitics  $::parasitics"
 puts $out [format "summary     mode %s corner %s nets %d pins %d sinks %d worst %.1f ps limit %s ps over %d unreached %d unannotated %d" \
   $mode $corner [llength $nets] [llength $slews] $sinks $worst $limit $over [llength $missed] [llength $unannotated]]
 foreach pin $missed {

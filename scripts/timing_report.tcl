@@ -21,6 +21,24 @@ foreach lib $libs {
 }
 read_db $odb
 
+# The port budgets count from the register nearest the mean arrival, which
+# only the extracted clock tree gives, so the parasitics come before the
+# constraints, and once more after them for the port loads.
+proc denc_read_parasitics {} {
+  if {[info exists ::env(DENC_SPEF)] && $::env(DENC_SPEF) ne ""} {
+    read_spef $::env(DENC_SPEF)
+    set ::parasitics "extracted by OpenRCX ([file tail $::env(DENC_SPEF)])"
+  } elseif {[info exists ::env(DENC_ESTIMATE)] && $::env(DENC_ESTIMATE)} {
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+    set ::parasitics "placement estimate, not for sign-off"
+  } else {
+    error "timing_report: no parasitics given"
+  }
+}
+
+denc_read_parasitics
+
 # The mode's constraints carry the grade's derates and the built tree's
 # port budgets.
 set ::clock_tree_built 1
@@ -29,17 +47,7 @@ if {[info exists ::env(DENC_SDC)]} {
   set sdc $::env(DENC_SDC)
 }
 read_sdc $sdc
-
-if {[info exists ::env(DENC_SPEF)] && $::env(DENC_SPEF) ne ""} {
-  read_spef $::env(DENC_SPEF)
-  set parasitics "extracted by OpenRCX ([file tail $::env(DENC_SPEF)])"
-} elseif {[info exists ::env(DENC_ESTIMATE)] && $::env(DENC_ESTIMATE)} {
-  source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
-  set parasitics "placement estimate, not for sign-off"
-} else {
-  error "timing_report: no parasitics given"
-}
+denc_read_parasitics
 
 # -----------------------------------------------------------------------------
 # Path groups
@@ -98,7 +106,7 @@ puts $out [format "%-24s %s" design     [[ord::get_db_block] getName]]
 puts $out [format "%-24s %s" database   $odb]
 puts $out [format "%-24s %s" mode       $mode]
 puts $out [format "%-24s %s" corner     "$corner ([llength $libs] Liberty files)"]
-puts $out [format "%-24s %s" parasitics $parasitics]
+puts $out [format "%-24s %s" parasitics $::parasitics]
 puts $out [format "%-24s %s" clocks     "propagated"]
 puts $out [format "%-24s late %.4f early %.4f" "cell derate"  $grade_cell_late  $grade_cell_early]
 puts $out [format "%-24s late %.4f early %.4f" "net derate"   $grade_net_late   $grade_net_early]

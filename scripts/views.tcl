@@ -23,10 +23,14 @@ foreach lib $libs {
 read_db $odb
 set ::clock_tree_built 1
 
+# The port budgets count from the register nearest the mean arrival, which
+# only the extracted clock tree gives, so the parasitics are read before the
+# constraints in each view.
 switch -glob $view {
   model_* {
     # write_timing_model would count the driving cell into every arc
     set ::denc_no_driving_cell 1
+    read_spef $::env(DENC_SPEF)
     read_sdc constraints/denc_func.sdc
     read_spef $::env(DENC_SPEF)
     set_clock_latency -source 0 [all_clocks]
@@ -39,6 +43,7 @@ switch -glob $view {
   }
   sdc_* {
     set mode [string range $view 4 end]
+    read_spef $::env(DENC_SPEF)
     read_sdc constraints/denc_$mode.sdc
     write_sdc -no_timestamp $views/denc_$mode.sdc
   }

@@ -58,8 +58,9 @@ add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 
 # Partition buffers
-# Each 8.36 um wide buffer draws about 7 mW, which the drop analysis feeds in
-# at the macro's centre. At the SRAMs' strap pitch that node lay 2.5% below
+# The sign-off drop analysis counts about 7 mW for each 8.36 um wide buffer
+# (its Liberty power and the stated macro power) and feeds it in at the
+# macro's centre. At the SRAMs' strap pitch that node lay 2.5% below
 # the supply (run 015), so these macros get four times the M5 straps, twice
 # the M6 straps and their own M7 straps down to the M8 grid.
 define_pdn_grid -name buffers -macro -voltage_domains CORE \

@@ -2,7 +2,7 @@
 # post_cts.tcl  Tree completion, constraints and timing repair
 # =============================================================================
 
-# The constraints are read again once the tree is complete
+# Sign-off's SDC procedures, propagated clocks and placement parasitics
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -107,7 +107,8 @@ proc denc_nearest_tap {taps wanted x y {reach 50.0}} {
 # Clock slew
 # -----------------------------------------------------------------------------
 
-# 40 ps at placement leaves room for the routed wires under the 50 ps limit
+# A 40 ps target at placement is meant to leave room for the routed wires
+# under the 50 ps limit
 source $::env(DENC_FLOW_LIB)/clock_slew.tcl
 denc_repair_clock_slew 40 30
 
