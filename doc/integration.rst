@@ -110,13 +110,26 @@ Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
      - 1.0 ns
      - func
    * - ``scan_*``
-     - both
+     - ``core_clk``
      - 2.0 ns
      - 2.0 ns
      - shift
+   * - ``scan_*``
+     - ``core_clk``
+     - 100 ps (token)
+     - 100 ps (token)
+     - func
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - own clock
+     - 0, at most 1.0 ns to the synchronizers
+     -
+     - both
 
-The row source adjoins the west edge. The dictionary consumer lies across the
-die, which is why its budget outside is the largest.
+In shift the functional ports keep their functional budgets. The row source
+adjoins the west edge. The dictionary consumer lies across the die, which is
+why its budget outside is the largest. The budgets assume the 5 fF load, so a
+consumer farther than the neighbouring cells must be reached through the
+parent's own repeaters, whose delay counts against the budget outside.
 
 The Liberty models are written from the final layout with its extracted
 parasitics, one corner a session, without the port driver, which the parent's

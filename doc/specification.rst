@@ -818,7 +818,9 @@ edge to the last buffer stage, use M6 and M7 only. Every cell pin lies below
 M6, so a trunk leaves M6 at each of its pins, and ``make clock-layers``
 counts wire below M6 as pin access only where both ends of a segment lie
 within 3 µm of a pin of the same net. Clock transitions are limited to 50 ps
-and data transitions to 75 ps at the slow corner.
+and data transitions to 75 ps. The sign-off command judges the clock limit at
+the typical corner and the data limit at every corner, and ``make
+check-clock-slew`` holds the clock limit at the slow and fast corners too.
 
 9.1 SRAM clocks
 ---------------
@@ -1059,7 +1061,8 @@ holds the bank mux and a 256-bit compare for the two macros facing it. Only
 single-bit results leave the channels, and no 256-bit read bus crosses the
 block. The row's key is carried to the four channels instead. The partition
 buffers are placed in the east strip with their pin edges facing west towards
-the repacker. Stacked in one column they take 134.4 µm of the height and
+the repacker. Stacked in one column, 2.16 µm apart so that the grid straps
+over each one reach its end rails, they take 140.88 µm of the height and
 8.36 µm of the 40 µm width. The register file lies in the band
 near the south pins, which reach it over the south macros on M5 and M7.
 

@@ -5,7 +5,9 @@ DENC run log
 Every run that decided something has a row in the table below and a short
 record of its own. Slacks are at the slow corner (SS, 0.63 V, 100 C) with the
 end-of-life derates and 5% OCV, in the ``func`` mode. Hold is at the fast
-corner. A dash marks a figure that the stage does not give.
+corner unless the row names both. WNS is the sign-off figure where a sign-off
+run judged the layout, and TNS is the flow's own. A dash marks a figure that
+the stage does not give.
 
 .. list-table:: Runs of the DENC flow
    :header-rows: 1

@@ -2,7 +2,7 @@
 # =============================================================================
 # cell_models.sh  Simulation models of the ASAP7 cells in every flavour
 # =============================================================================
-# Writes build/cells/asap7_cells.v from the platform's RVT models, with the
+# Writes the given file (build/checks/cells/asap7_cells.v) from the platform's RVT models, with the
 # LVT and SLVT names added, since the kit ships Verilog for RVT only.
 set -euo pipefail
 source_dir="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell"

@@ -10,7 +10,7 @@ import re
 import sys
 import tomllib
 
-# Grade definition (DENC specification, sections Grade and Targets)
+# Grade definition (DENC specification, section 10)
 SLOW_VOLTS = 0.63
 SLOW_CELSIUS = 100.0
 OCV = 0.05

@@ -13,7 +13,9 @@ set block [ord::get_db_block]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# Sign-off's own extraction when a run left one, else the router's wires
+# Sign-off's own extraction when a run left one (DENC_ECO_SPEF_DIR, the
+# parasitics folder of a sign-off run on the same layout), else the router's
+# wires
 set spef_dir [expr {[info exists ::env(DENC_ECO_SPEF_DIR)] ? $::env(DENC_ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne "" && [file exists $spef_dir/SS.spef]} {
   set spefs [list slow $spef_dir/SS.spef fast $spef_dir/FF.spef]
@@ -59,6 +61,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The margins are half the flow's 10 ps, since these parasitics are the
+# extracted ones that sign-off reads.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
@@ -98,13 +102,19 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 720 "$touched nets to route again."
+# Overflow left by the incremental route is the detailed router's to clear
 global_route -end_incremental -allow_congestion
 
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  error "eco: the route left violations, see $drc_report"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
