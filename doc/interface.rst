@@ -6,10 +6,14 @@ DENC interface
 =======
 
 The ports of ``denc`` are listed below. Each port other than the clocks and
-resets is sampled or driven on the rising edge of the clock named. Outputs come
-from flip-flops, apart from the reset gating of the handshake outputs
-(section 6.3) and ``m_dict_data``, which a registered pointer selects from two
-output registers and which therefore changes only after a clock edge.
+resets is sampled or driven on the rising edge of the clock named. Apart from
+the reset pins, which gate the handshake outputs (section 6.3), no input
+reaches an output through logic alone. Outputs are driven from flip-flops,
+either directly or through logic that only flip-flops feed, and otherwise
+change only after a clock edge. ``m_dict_data`` is selected from two output
+registers by a registered read pointer, and the line outputs other than
+``m_line_tvalid`` from the entries of the line queue by registered head and
+upper pointers.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -32,7 +36,8 @@ output registers and which therefore changes only after a clock edge.
      - 1
      -
      - south
-     - register clock, 500 MHz, aligned with ``core_clk``
+     - register clock, 500 MHz, rising with every other rising edge of
+       ``core_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -290,7 +295,8 @@ A line carries the records of one partition and one page, as listed below.
      - ``64'hFFFF_FFFF_FFFF_FFFF`` for a full line,
        ``64'h0000_0000_FFFF_FFFF`` for a half line
    * - ``m_line_tdest``
-     - partition, ``hash[31:28]`` of the rows
+     - partition, ``hash[31:28]`` of the rows (DENC specification,
+       section 2.1)
    * - ``m_line_tlast``
      - 1 on the last line of a page, 0 on other lines
    * - ``m_line_tuser``
@@ -345,6 +351,15 @@ One entry leaves on ``m_dict_data`` for each new key, with the fields below.
 Entries leave in code order, counting from 0 after reset and again after each
 clear. A key that is left uncoded produces no entry.
 
+Cycle 1 is the cycle after the rising edge that accepts a row on ``s_row``. A
+row that is admitted in cycle 2 (DENC specification, section 3) and inserts a
+new key has its entry offered on ``m_dict_data`` from cycle 8, when no earlier
+entry is still waiting on the port. Each cycle that the row waits for
+admission delays the entry by one cycle. The entry leaves from one of two
+output registers at the east edge, but the key keeps its window entry until
+the port has accepted the entry, so the output registers add no room for new
+keys on a stalled stream (section 8).
+
 6 Handshakes
 ============
 
@@ -356,16 +371,21 @@ same valid and ready rules. A transfer completes on a rising edge with valid
 and ready both high. Once the block raises ``m_line_tvalid`` or
 ``m_dict_valid``, it holds the valid and the data steady until the transfer
 completes, unless its reset pin falls. No valid output of the block waits for
-ready, and ``s_row_tready`` does not depend on ``s_row_tvalid``.
+ready, and ``s_row_tready`` does not depend on ``s_row_tvalid``. The data
+outputs of a stream carry no meaning while its valid is low.
 
-``s_row_tready`` is low during the 256-cycle sweep after a core reset, during
-a clear (DENC specification, section 7), and while admission credits are held.
-After ``core_rst_n`` rises, ``s_row_tready`` rises on the 261st rising edge of
-``core_clk``, so the first row can be accepted on the 262nd. The count is four
-edges to leave reset, 256 sweep cycles and one for the ready flip-flop.
+``s_row_tready`` is low from reset until the 256-cycle sweep that follows a
+core reset has ended. After ``core_rst_n`` rises, ``s_row_tready`` rises on
+the 261st rising edge of ``core_clk``, so the first row can be accepted on the
+262nd. The count is four edges to leave reset, 256 sweep cycles and one for
+the ready flip-flop.
 
-While admission is held, the block accepts three more rows, one waiting in the
-TAG_RD register and two in the ingest, and then holds ``s_row_tready`` low.
+After the sweep, ``s_row_tready`` is low exactly in the cycles in which three
+accepted rows wait for admission, one in the TAG_RD register and two in the
+ingest. Rows wait during table-write cycles, during a clear (DENC
+specification, section 7) and while an admission credit is held (DENC
+specification, section 4.1). The block therefore accepts three rows beyond the
+last admitted row before it holds ``s_row_tready`` low.
 
 6.2 AXI4-Lite
 -------------
@@ -379,6 +399,9 @@ address until the write response has been accepted, and the same holds for
 write data. ``s_axil_arready`` stays low from an accepted read address until
 the read response has been accepted. BVALID and RVALID stay high until they
 are accepted.
+
+A write takes effect, and ``s_axil_bvalid`` rises, on the first rising edge of
+``cfg_clk`` after both its address and its data have been accepted.
 
 The read address is decoded in the ``cfg_clk`` cycle after the edge that
 accepts it, and ``s_axil_rvalid`` rises on the next edge. The read returns
@@ -411,14 +434,19 @@ WSTRB is ignored, except that a write of CTRL.CLEAR needs ``wstrb[0]`` high.
 While a reset pin is low, and until its domain is out of reset, all
 handshake outputs of that domain are low and the matching inputs are ignored. A
 valid or ready output falls as soon as the pin falls, between clock edges if
-need be, and no transfer completes. The minimum length of a reset and its
-effect on the other domain are given in the DENC specification, section 8.
+need be, and no transfer completes. A domain is out of reset from the fourth
+rising edge of its clock after its pin rises. ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` rise on that edge, so the first
+register transfer can complete on the fifth. The minimum length of a reset and
+its effect on the other domain are given in the DENC specification, section 8.
 
 7 Registers
 ===========
 
 The register map is listed below. Counters are 32 bits wide, wrap, count in
-the core domain and are reset by the core reset only.
+the core domain and are reset by the core reset only. CTRL and STATUS show
+state of the core domain as well, so a configuration reset leaves every
+register value unchanged.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -495,7 +523,11 @@ the page whose end let the clear start.
 A counter read counts the events that took place on or before the second
 rising ``core_clk`` edge ahead of the edge that accepts the read address, and
 all 32 bits come from one edge. For ROWS an event is a row accepted on
-``s_row``.
+``s_row``, for LINES a line accepted on ``m_line``, and for FLAGGED such a
+line that ends its page with a nonzero ``m_line_tuser``. Each takes place on
+the edge that completes the transfer. A read of STATUS or CTRL
+returns the core state of the ``core_clk`` cycle that ends on the edge that
+accepts the read address.
 
 Writing 1 to CTRL bit 0 with ``wstrb[0]`` high requests a clear. Writing 0
 has no effect. The bit reads 1 from the request until the clear sweep has
@@ -555,28 +587,37 @@ address or resource.
    * - CLEAR against ``m_dict_ready`` low
      - The sweep waits until all dictionary entries have been accepted, and
        rows wait with it.
+   * - CLEAR against ``m_line_tready`` low
+     - The clear does not wait for lines. Lines of pages admitted before it
+       leave when the port accepts them, during or after the sweep.
    * - CLEAR written while a clear is pending or running
-     - The write joins that clear. One sweep runs and CLEAR_PAGES is
-       latched once.
+     - The write joins that clear if the clear is still pending or its sweep
+       still running in the ``core_clk`` cycle after the edge that raises the
+       write's BVALID. One sweep runs and CLEAR_PAGES is latched once. A write
+       whose BVALID rises on or after the edge that ends the sweep starts a new
+       clear.
    * - CLEAR written during the reset sweep
      - The clear stays pending and runs after the reset sweep.
    * - CLEAR written while the core is in reset
      - The request is lost, or runs once after the reset sweep if its pulse
        reaches the core as the core leaves reset. Both leave an empty
        dictionary.
-   * - Write and read of CTRL in the same cycle
-     - A read of CTRL whose address is accepted on or before the edge that
-       raises BVALID for a CLEAR write returns the value from before the
-       write, 0 if no clear was pending. A read accepted on a later edge
-       returns 1 until the clear sweep has ended.
+   * - CLEAR write against a read of CTRL or STATUS
+     - A read whose address is accepted on or before the edge that raises
+       BVALID for the write returns the value from before the write, a CTRL
+       value of 0 if no clear was pending or running. A read accepted on a
+       later edge finds CTRL at 1, and CLEAR_PENDING or CLEAR_BUSY set, until
+       the clear sweep has ended.
    * - CLEAR write cut by ``cfg_rst_n``
      - A clear follows exactly when both the write address and the write data
        were accepted before the pin fell, with or without a write response.
-   * - Write and read of different registers in the same cycle
-     - Independent.
+   * - Any other write and read in the same cycle
+     - Independent. The read returns what it would return alone, also when
+       both reach one register, and a write of a read-only register changes
+       nothing.
    * - Write address and write data in different cycles
      - The write takes effect once both have been accepted, with one
-       response.
+       response (section 6.2).
    * - New key against a row of the same key one to four cycles behind
      - The later row finds the key in the window and gets the same code. One
        dictionary entry leaves. Rows further behind find the key in the
@@ -589,6 +630,9 @@ address or resource.
        uncoded, with flag bit 1.
    * - Known key after the dictionary is full
      - Hit, with its code.
+   * - Line and dictionary entry that carry one new key
+     - The order is free. The two streams are not ordered against each
+       other.
    * - Page end against a stalled line output
      - The lines of the page wait, and later pages are admitted until the
        slots or the 31 page-end entries run out. No line of a later page
@@ -596,20 +640,35 @@ address or resource.
        accepted.
    * - New keys against a stalled dictionary stream
      - Exactly ``WINDOW_DEPTH`` new keys are admitted and wait in the window,
-       the oldest on ``m_dict_data``. The next row with a valid length waits
-       for admission until an entry has been accepted and retires.
+       the oldest on ``m_dict_data``. The two output registers hold the two
+       oldest of them and add no room. The next row with a valid length waits
+       for admission until an entry has been accepted and retires. Until
+       that row arrives, rows with an invalid length are still admitted, and
+       lines keep leaving.
    * - Counter read while the counter increments
      - The read returns the count at a fixed point before the read address is
        accepted (section 7).
-   * - Read during a core reset
-     - The read completes with OKAY. From the fourth rising ``core_clk``
-       edge after ``core_rst_n`` falls until the reset sweep ends, counters,
-       CODES and CLEAR_PAGES read 0, INIT_BUSY reads 1, and CLEAR_PENDING
-       and CLEAR_BUSY read 0. Before that edge the values from before the
-       reset can be read.
+   * - Register access during a core reset
+     - The access completes with OKAY, or SLVERR for an unmapped address. A
+       read whose address is accepted from the fifth rising ``core_clk``
+       edge after ``core_rst_n`` falls until the reset sweep ends finds ROWS
+       to CLEAR_PAGES at 0, STATUS at 0x00000001 and CTRL at 0, unless a
+       clear has been requested since the core left reset. A read accepted
+       on an earlier edge can return the values from before the reset.
+   * - Core reset against stream traffic
+     - Rows whose records have not left in an accepted line, and dictionary
+       entries not yet accepted, are lost. After the reset the first row
+       accepted starts a page with row index 0, and codes count again
+       from 0.
    * - Access during a configuration reset
      - No transfer completes. An access in progress is dropped without a
        response.
+   * - Configuration reset against core activity
+     - No effect. Rows, lines, counters and a pending or running clear go
+       on. Both resets together act as each alone, and the pins may rise in
+       either order.
    * - Access in the first cycle after a reset ends
-     - Served normally. After a core reset the first row is accepted when
-       the reset sweep ends.
+     - Served normally. After a configuration reset the first register
+       transfer can complete on the fifth rising ``cfg_clk`` edge after
+       ``cfg_rst_n`` rises (section 6.3). After a core reset the first row is
+       accepted on the 262nd rising ``core_clk`` edge (section 6.1).
