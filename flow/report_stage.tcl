@@ -8,18 +8,24 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(DENC_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
-source $::env(DENC_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
+
+# The port budgets count from the register nearest the mean arrival, which
+# depends on the tree's wires, so the parasitics come before the constraints
+# and once more after them for the port loads.
 if {$stage eq "4_cts"} {
-  estimate_parasitics -placement
+  set parasitics {estimate_parasitics -placement}
 } elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+  set parasitics [list read_spef $::env(RESULTS_DIR)/$stage.spef]
 } else {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   global_route -end_incremental
-  estimate_parasitics -global_routing
+  set parasitics {estimate_parasitics -global_routing}
 }
+{*}$parasitics
+source $::env(DENC_SDC_FILE)
+{*}$parasitics
 
 set block  [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/${stage}_summary.rpt w]
