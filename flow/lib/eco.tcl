@@ -61,6 +61,106 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Output ports
+# repair_design leaves the nets of output ports alone, and the placer had
+# drawn the ports' buffers back to their drivers, so m_dict_data ran up to
+# 124 um of bare wire to the pins (192 ps of slew at SS in run 016). A buffer
+# at each far port turns that wire into an internal net, which the repair
+# below then buffers.
+set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set core        [$block getCoreArea]
+set port_reach  [ord::microns_to_dbu 30]
+set port_count  0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$found || abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < $port_reach} {
+    continue
+  }
+  incr port_count
+  set buffer   [odb::dbInst_create $block $port_master port_buffer_$port_count]
+  set port_net [odb::dbNet_create $block port_net_$port_count]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 721 "$port_count output ports buffered at their pins."
+
+# Early port registers
+# The east strip's output registers hang on short branches, and in run 016
+# the dictionary output registers and the line queue's records took the clock
+# 48 to 55 ps before the mean, where sign-off allows 50 ps. A buffer between
+# the leaf net and those registers alone delays them by one stage.
+proc denc_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk slow]} {
+    return ""
+  }
+  sta::time_sta_ui [dict get $times core_clk slow]
+}
+
+sta::worst_slack_cmd max
+set register_mean [mean_clock_arrival core_clk slow]
+set early [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {dict_output.slot*} $name] && ![string match {repacker.lines.record*} $name]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq ""} {
+    error "eco: no clock pin found for $name"
+  }
+  set arrival [denc_arrival $pin]
+  if {$arrival ne "" && $register_mean - $arrival > 35.0} {
+    dict lappend early [[$clock_pin getNet] getName] $pin
+  }
+}
+set delay_count 0
+dict for {net_name pins} $early {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  incr delay_count
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net_name] \
+    -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_clock_delay_$delay_count -net_name port_clock_delay_net_$delay_count
+}
+utl::info FLW 722 [format "%d leaf nets of early port registers delayed, register mean %.1f ps" \
+  $delay_count $register_mean]
+
 # The margins are half the flow's 10 ps, since these parasitics are the
 # extracted ones that sign-off reads.
 global_route -start_incremental
