@@ -64,13 +64,15 @@ foreach inst [$block getInsts] {
 # Output ports
 # repair_design leaves the nets of output ports alone, and the placer had
 # drawn the ports' buffers back to their drivers, so m_dict_data ran up to
-# 124 um of bare wire to the pins (192 ps of slew at SS in run 016). A buffer
-# at each far port turns that wire into an internal net, which the repair
-# below then buffers.
+# 124 um of bare wire to the pins (192 ps of slew at SS in run 016). A far
+# port gets a chain of repeaters, one every 35 um along the way and the last
+# at the pin. An edited net loses its extracted parasitics, so the repair
+# below would not see the long wire that one buffer at the pin leaves.
 set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set core        [$block getCoreArea]
-set port_reach  [ord::microns_to_dbu 30]
+set port_step   [ord::microns_to_dbu 35]
 set port_count  0
+set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -89,22 +91,31 @@ foreach bterm [$block getBTerms] {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   lassign [$driver getAvgXY] found driver_x driver_y
-  if {!$found || abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < $port_reach} {
+  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  if {!$found || $distance < $port_step} {
     continue
   }
   incr port_count
-  set buffer   [odb::dbInst_create $block $port_master port_buffer_$port_count]
-  set port_net [odb::dbNet_create $block port_net_$port_count]
+  set stages [expr {int(ceil(double($distance) / $port_step))}]
   $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set upstream $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    incr port_buffers
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
+    set output [odb::dbNet_create $block port_net_$port_buffers]
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $output
+    set x [expr {$driver_x + ($pin_x - $driver_x) * $stage / $stages}]
+    set y [expr {$driver_y + ($pin_y - $driver_y) * $stage / $stages}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set upstream $output
+  }
+  $bterm connect $upstream
 }
-utl::info FLW 721 "$port_count output ports buffered at their pins."
+utl::info FLW 721 "$port_count output ports buffered with $port_buffers repeaters."
 
 # Early port registers
 # The east strip's output registers hang on short branches, and in run 016
