@@ -237,11 +237,12 @@ centre and at its two edges. ``make feed-points`` writes these points from the
 final layout into the sign-off configuration.
 
 The limit of 2% static drop on each rail is the block's share of the supply
-budget, counted from these feed points. Release 1.0 does not meet it: the
-drop is 2.52% on VDD and 2.09% on VSS in run record 015, worst at the
-partition buffer ``repacker.buffer[1]`` in the east strip, whose supply
-reaches its M4 pins through the macro grid's M5 and M6 straps. The drop in
-the parent's grid up to the bumps belongs to the parent's budget. A parent
+budget, counted from these feed points. In run record 016 the drop is 1.85%
+on VDD and 1.75% on VSS, worst among the east strip's cells beside the
+partition buffers. The partition buffers draw the most power for their area
+and have their own straps (M5 at 0.675 µm, M6 and M7 at 2.7 µm), without
+which the drop at them was 2.52% (run record 015). The drop in the parent's
+grid up to the bumps belongs to the parent's budget. A parent
 whose bumps do not fall on this pattern must repeat the analysis with its
 bump map.
 

@@ -1015,6 +1015,10 @@ wide. The die is 308.18 × 237.06 µm, 73,057 µm². ``make check-utilization``
 judges the 56% ± 1 point at the clock tree stage and reports the final
 utilization beside it.
 
+Change C13 after the freeze adds the dictionary output registers, about 1,600
+cells, and drops the key of the top window entry. The outline was kept, and
+run record 016 measures its utilization again.
+
 11.2 Macro rows and strips
 --------------------------
 
@@ -1075,8 +1079,11 @@ channels and the band. The outline at freeze gives channels of 21.5 µm.
 ========
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
-rails, M5 and M6 straps that also meet the M4 supply pins of the macros, and
-an M8 and M9 mesh whose M9 straps are the supply pins of the block.
+rails, M5 and M6 straps that also meet the M4 supply pins of the macros, M7
+straps, and an M8 and M9 mesh whose M9 straps are the supply pins of the
+block. The partition buffers, which draw the most power for their area, get
+four times the M5 straps, twice the M6 straps and M7 straps of their own at
+2.7 µm.
 
 Static IR drop is at most 2% on each rail, VDD and VSS, which is 14 mV at the
 0.7 V typical supply of the analysis. The analysis feeds each net at the feed
@@ -1109,7 +1116,7 @@ are counted at the powers below.
      -
      - 48.0
 
-The sign-off command's power figure for run record 015 is 140.5 mW at the
+The sign-off command's power figure for run record 016 is 140.0 mW at the
 typical corner on test=workload with extracted parasitics. That figure adds
 the stated macro powers above (48.0 mW) to the power of every instance,
 macros included by their Liberty views, so the macros count twice in it. The
@@ -1119,10 +1126,10 @@ they and the totals are estimates.
 ``make power-units`` divides the command's per-instance power among the
 units. A cell without a register name belongs to the unit of the registers
 that its fan-out reaches, or of those that drive it where it reaches only
-ports. The table below is from the layout of run record 015. No logic power
-was left unattributed.
+ports. The table below is from the flow's layout of run record 016. No logic
+power was left unattributed.
 
-.. list-table:: Power by unit on the sustained workload, run record 015 (mW)
+.. list-table:: Power by unit on the sustained workload, run record 016 (mW)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -1132,62 +1139,69 @@ was left unattributed.
      - Clock gates and their subtrees
      - Total
    * - ingest
-     - 4.78
+     - 4.59
      - -
-     - 0.91
-     - 5.70
+     - 0.79
+     - 5.38
    * - window
-     - 3.17
+     - 2.43
      - -
-     - 0.14
-     - 3.31
+     - 0.13
+     - 2.56
+   * - dictionary output
+     - 0.92
+     - -
+     - -
+     - 0.92
    * - tag_table
-     - 0.16
+     - 0.17
      - 11.34
      - -
      - 11.51
    * - key_store
-     - 5.34
+     - 5.26
      - 22.68
      - -
-     - 28.02
+     - 27.94
    * - resolve
-     - 0.19
+     - 0.20
      - -
      - 0.02
-     - 0.21
+     - 0.23
    * - repacker
-     - 5.29
+     - 5.31
      - 22.23
-     - 1.05
-     - 28.57
+     - 1.01
+     - 28.55
    * - regs
-     - 0.42
+     - 0.41
      - -
      - -
-     - 0.42
+     - 0.41
    * - top-level pipeline registers
-     - 7.45
+     - 7.15
      - -
-     - 3.53
-     - 10.98
+     - 3.19
+     - 10.34
    * - shared clock tree
      - -
      - -
-     - 3.81
-     - 3.81
+     - 4.18
+     - 4.18
    * - total
-     - 26.80
+     - 26.44
      - 56.25
-     - 9.47
-     - 92.52
+     - 9.32
+     - 92.00
 
-Leakage is 2.3 mW of the total. With the stated macro powers in place of the
-macros' Liberty power, the block draws 84.3 mW.
+Leakage is 2.2 mW of the total. With the stated macro powers in place of the
+macros' Liberty power, the block draws 83.8 mW.
 
 The static drop at these powers, fed at the bumps of the integration notes,
-is 2.52% on VDD and 2.09% on VSS in run record 015, worst at the partition
-buffer ``repacker.buffer[1]`` in the east strip, so the 2% limit is not met.
+is 1.85% on VDD and 1.75% on VSS in run record 016, within the 2% limit. The
+worst points lie among the east strip's cells beside the partition buffers.
+With the SRAMs' strap pitch over the partition buffers the drop there was
+2.52% (run record 015).
 
 13 Size
 =======
@@ -1209,56 +1223,63 @@ ASAP7 cells with buffers and ties left out.
    * - ``denc``
      - top, pipeline registers for columns and row number
      - 4,000
-     - 6,297
+     - 6,259
    * - ``denc_ingest``
      - skid buffer, padding, CRC32C
      - 4,500
-     - 5,892
+     - 5,773
    * - ``denc_tag_table``
      - four tag banks, way compare, write port
      - 2,500
-     - 1,357
+     - 1,293
    * - ``denc_key_store``
      - eight key banks, four channel compares, write port
      - 3,500
-     - 3,755
+     - 3,671
    * - ``denc_window``
      - entries, compare, priority pick, bucket match, dictionary head
      - 7,000
-     - 10,818
+     - 9,525
+   * - ``denc_dict_output``
+     - two dictionary output registers and their pointers (C13, after the
+       freeze)
+     - (not planned)
+     - 2,483
    * - ``denc_resolve``
      - admission credits, decision, code counter, bucket merge, sweep
      - 3,000
-     - 1,095
+     - 1,041
    * - ``denc_repacker``
      - slot pool and partition lists, flush arbitration, page-end queue
      - 8,500
-     - 12,881
+     - 12,350
    * - ``denc_line_buffer``
      - read data queue of six entries and the line output select (part of
        the repacker)
      - (in repacker)
-     - 4,190
+     - 4,059
    * - ``denc_regs``
      - AXI4-Lite register file and core counters
      - 3,500
-     - 1,566
+     - 1,503
    * - wrappers
      - SRAMs, clock gates, reset synchronizers
      - 500
-     - 582
+     - 572
    * - Total
      -
      - 37,000
-     - 48,433
+     - 48,529
 
-The unit counts are from a hierarchical synthesis of the frozen RTL (run
-record 010), in which each module is mapped alone. Wrappers count every
-instance of the clock gate, SRAM and reset synchronizer wrappers, 281 clock
-gates among them, and the 16 macros. The hierarchical total is about 3,200
-cells above the flat synthesis that the flow uses, because logic is not merged
-across module boundaries there. The flat synthesis of the frozen RTL gives
-45,202 logic cells, against 45,914 for the first synthesis at
-``WINDOW_DEPTH`` = 8. No legal depth reaches 50,000, so the planned size is
-corrected to 46,000 cells, buffers and ties aside. The sign-off ceiling of
+The unit counts are from a hierarchical synthesis of the RTL after change
+C13 (commit 804bb10, run record 016), in which each module is mapped alone,
+and leave out buffers. Wrappers count every instance of the clock gate, SRAM
+and reset synchronizer wrappers, 276 clock gates among them, and the 16
+macros. The hierarchical total is about 1,700 cells above the flat synthesis
+that the flow uses, because logic is not merged across module boundaries
+there. The flat synthesis gives 46,802 logic cells, against 45,202 for the
+RTL at its first freeze (run record 010) and 45,914 for the first synthesis
+at ``WINDOW_DEPTH`` = 8. No legal depth reaches 50,000, so the planned size
+is corrected to 46,000 cells, buffers and ties aside, and C13 adds the 1,600
+cells of the dictionary output registers to it. The sign-off ceiling of
 twice the planned 50,000 is unchanged. No logic was added to reach a size.

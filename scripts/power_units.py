@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-UNITS = ["ingest", "window", "tag_table", "key_store", "resolve", "repacker", "regs", "top"]
+UNITS = ["ingest", "window", "dict_output", "tag_table", "key_store", "resolve", "repacker", "regs", "top"]
 CLOCK_PORTS = ["core_clk", "cfg_clk"]
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "rd_out", "rdata_out"}
