@@ -34,7 +34,7 @@ ORFS_ROUTE    = $(ORFS_CALL) NUM_CORES=$(ROUTE_CORES)
 
 REPORT        = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl
 
-.PHONY: grade synth floorplan place cts route final flow eco ci-flow check-floorplan clean
+.PHONY: grade synth floorplan place cts route final flow eco eco-vt ci-flow check-floorplan clean
 
 # -----------------------------------------------------------------------------
 # Grade
@@ -86,6 +86,15 @@ eco: VARIANT := eco
 eco: $(GRADE)
 	DENC_ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ROUTE) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) do-6_report do-gds
+	DENC_STAGE=6_final $(REPORT) RUN_LOG_NAME_STEM=6_summary
+
+# Slow clock drivers swapped to SLVT on the ECO's routed database, in place
+eco-vt: VARIANT := ecovt
+eco-vt: $(GRADE)
+	mkdir -p $(FLOW_WORK)/results/asap7/denc/ecovt
+	DENC_ECO_SOURCE=$(FLOW_WORK)/results/asap7/denc/eco/6_final.odb $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_clock_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	$(ORFS) do-6_report do-gds
 	DENC_STAGE=6_final $(REPORT) RUN_LOG_NAME_STEM=6_summary
 
