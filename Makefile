@@ -34,7 +34,7 @@ ORFS_ROUTE    = $(ORFS_CALL) NUM_CORES=$(ROUTE_CORES)
 
 REPORT        = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl
 
-.PHONY: grade synth floorplan place cts route final flow eco eco-vt ci-flow check-floorplan clean
+.PHONY: grade synth floorplan place cts route final flow eco-parasitics eco eco-vt ci-flow check-floorplan clean
 
 # -----------------------------------------------------------------------------
 # Grade
@@ -79,13 +79,22 @@ final: $(GRADE)
 	$(ORFS) finish
 	DENC_STAGE=6_final $(REPORT) RUN_LOG_NAME_STEM=6_summary
 
-# Repair on the routed database, written as its own variant
-ECO_SOURCE    = $(FLOW_WORK)/results/asap7/denc/$(FLOW_VARIANT)/6_final.odb
+# Repair on the routed database, written as its own variant. It reads
+# sign-off's own extraction of that database, so the command's parasitics
+# check runs first.
+ECO_SOURCE     = $(FLOW_WORK)/results/asap7/denc/$(FLOW_VARIANT)/6_final.odb
+ECO_PARASITICS = build/signoff/eco_source
+
+eco-parasitics:
+	signoff run signoff/denc.toml --only parasitics --out $(ECO_PARASITICS) \
+	  -D flow=$(FLOW_VARIANT) -D layout=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS)
+	test -s $(ECO_PARASITICS)/parasitics/SS.spef
+	test -s $(ECO_PARASITICS)/parasitics/FF.spef
 
 eco: VARIANT := eco
 eco: $(GRADE)
-	DENC_ECO_SOURCE=$(ECO_SOURCE) $(ORFS_ROUTE) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	DENC_ECO_SOURCE=$(ECO_SOURCE) DENC_ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS) do-6_report do-gds
 	DENC_STAGE=6_final $(REPORT) RUN_LOG_NAME_STEM=6_summary
 
@@ -105,7 +114,9 @@ flow:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) final
+	$(MAKE) eco-parasitics
 	$(MAKE) eco
+	$(MAKE) eco-vt
 
 # Synthesis through detailed placement, then the landing checks
 ci-flow: $(GRADE)

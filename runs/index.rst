@@ -157,3 +157,13 @@ the stage does not give.
      - 0
      - 0 judged
      - 11,766
+   * - 016
+     - full pass with the dictionary output registers (C13), full sign-off
+       run on the flow's layout
+     - 804bb10
+     - -19.3
+     - -181.2 (flow)
+     - +3.1 (SS), +0.9 (FF)
+     - 0
+     - 0 judged
+     - 11,537

@@ -13,11 +13,16 @@ set block [ord::get_db_block]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# Sign-off's own extraction when a run left one (DENC_ECO_SPEF_DIR, the
-# parasitics folder of a sign-off run on the same layout), else the router's
+# Sign-off's own extraction of the same layout (DENC_ECO_SPEF_DIR, the
+# parasitics folder of a sign-off run, make eco-parasitics), else the router's
 # wires
 set spef_dir [expr {[info exists ::env(DENC_ECO_SPEF_DIR)] ? $::env(DENC_ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/SS.spef]} {
+if {$spef_dir ne ""} {
+  foreach corner {SS FF} {
+    if {![file exists $spef_dir/$corner.spef]} {
+      error "eco: no $corner.spef in $spef_dir"
+    }
+  }
   set spefs [list slow $spef_dir/SS.spef fast $spef_dir/FF.spef]
 } else {
   # The kit has one set of rules, and the extraction is annotated to both
