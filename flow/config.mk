@@ -101,6 +101,7 @@ export PDN_TCL             = $(DENC_FLOW_LIB)/pdn.tcl
 # Pins
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
+export PRE_IO_PLACEMENT_TCL = $(DENC_FLOW_LIB)/pin_exclude.tcl
 
 # Layers
 export MIN_ROUTING_LAYER   = M2
@@ -131,6 +132,10 @@ export SLEW_MARGIN            = 10
 export TNS_END_PERCENT        = 100
 
 export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
+
+# Port buffers go to their pins ahead of placement repair, so that the long
+# wire of a far port lies inside, where repair_design buffers it
+export PRE_RESIZE_TCL         = $(DENC_FLOW_LIB)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
 
 # -----------------------------------------------------------------------------

@@ -66,6 +66,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The incremental route records every net that changes from here on. In run
+# 016 it was started after the port repeaters and the clock delay stage were
+# made, and their 123 new nets stayed without wires in the routed database.
+global_route -start_incremental
+
 # Output ports
 # repair_design leaves the nets of output ports alone, and the placer had
 # drawn the ports' buffers back to their drivers, so m_dict_data ran up to
@@ -179,7 +184,6 @@ utl::info FLW 722 [format "%d leaf nets of early port registers delayed, registe
 
 # The margins are half the flow's 10 ps, since these parasitics are the
 # extracted ones that sign-off reads.
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -setup_margin 5 -hold_margin 5 -repair_tns 100
@@ -231,6 +235,20 @@ detailed_route -output_drc $drc_report -verbose 1
 if {![file exists $drc_report] || [file size $drc_report] > 0} {
   error "eco: the route left violations, see $drc_report"
 }
+# A net that the incremental route did not know gets no guide and so no
+# wire, while the router reports no violation (run 016: 123 nets)
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco: [llength $unrouted] nets have no wires after the route, first [lrange $unrouted 0 9]"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,0 +1,62 @@
+# =============================================================================
+# port_buffers.tcl  Port buffers moved to their pins before placement repair
+# =============================================================================
+
+# Global placement draws each port's buffer towards the logic that it serves:
+# in run 016 the buffer of m_dict_data[199] stood at x = 183.8 um and drove
+# 124 um of bare wire to its pin on the east edge (192 ps of slew at SS), and
+# repair_design does not repair a net that reaches a port. With the buffer at
+# its pin, the long wire lies between the buffer and the logic, where the
+# repair that follows in this stage puts repeaters on it.
+source $::env(DENC_FLOW_LIB)/macro_keepout.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+# The one buffer on a port's net, or "" where the net has another cell
+proc denc_port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return ""
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst isFixed]} {
+    return ""
+  }
+  return $inst
+}
+
+set moved 0
+set far 0
+foreach bterm [$block getBTerms] {
+  set inst [denc_port_buffer $bterm]
+  if {$inst eq ""} continue
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+
+  # The core point nearest the pin's centre
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+  if {$distance > [ord::microns_to_dbu 20]} {
+    incr far
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+utl::info FLW 740 "$moved port buffers moved to their pins, $far of them more than 20 um."
+
+# A pin beside a macro puts its buffer on the macro's keep-out, which the
+# detailed placer cannot always leave
+denc_cells_off_macros
