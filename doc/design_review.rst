@@ -105,7 +105,8 @@ argument.
      - medium
      - The SRAM clocks are scheduled early (S2), and buffers fix any
        remaining hold.
-     - hold at both corners in the sign-off run's timing check, not yet run
+     - hold at SS and FF in the sign-off run of run record 016 (+3.1 ps,
+       +0.9 ps)
    * - R10
      - Two new keys resolve back to back while a later row waits for
        admission. It meets two table-write cycles and lands in cycle 10,
@@ -144,8 +145,8 @@ argument.
      - The SRAM clocks are scheduled about 40 ps before the mean flip-flop
        arrival, with the clock tree. Setup into the macros keeps 672 ps of
        slack, and the read paths gain 40 ps.
-     - clock-tree stage, not yet run. Hold at both corners in the sign-off
-       run's timing check, not yet run
+     - clock-tree stage of run record 016, whose SRAM clock arrivals
+       (FLW 711) are not yet measured in a run record. Hold as R9
    * - S3
      - With the synchronizer output resetting internal state directly, a
        configuration reset alone clears the clear-pulse flip-flop at any
@@ -158,7 +159,7 @@ argument.
        synchronizer output after two plain flip-flops on the domain's clock,
        so assertion is synchronous inside. The port gating still acts from
        the pin at once, and the neighbours on each clock must share its
-       reset (DENC integration notes, section 3).
+       reset (DENC integration notes, section 5).
      - test=reset_core, test=reset_cfg, test=reset_both, ``make xcheck``
    * - S4
      - A clear meets the next page boundary, which depends on when the write
@@ -177,8 +178,8 @@ argument.
      - A skew of at most 10 ps between the clock pins at any corner is an
        integration requirement. It is added to the uncertainty of paths
        between the clocks, 40 ps for setup and 18 ps for hold.
-     - timing check of the paths between the clocks in the sign-off run,
-       not yet run
+     - paths between the clocks, among the timing checks of the sign-off
+       run of run record 016, without a separate figure
    * - C1
      - ``m_dict_ready`` spends 550 ps outside and reached the clock-gate
        enable of the 272-bit dictionary output register, which is checked a
@@ -196,8 +197,9 @@ argument.
        registered address. The window's entry gates serve at most 64
        flip-flops each and their enable comes from registered compare
        results. The sweep enable comes from registers only.
-     - every bench run, ``make lint``; setup in the sign-off run's timing
-       check
+     - every bench run, ``make lint`` and setup in the sign-off run's
+       timing check. No path from an input port is among the setup misses
+       of run record 016.
    * - C2
      - One-row and two-row pages that follow a page end with many half
        lines meet page-end holds, because the read-port backlog delays the
@@ -220,8 +222,7 @@ argument.
        NEW_KEYS and on the dictionary stream. Since C13 the two oldest
        waiting keys leave from the output registers, and the top entry keeps
        only its state.
-     - test=stalls (its first phase fills the window), mutation of
-       the window's top entry in the sign-off run of run record 015
+     - test=stalls (its first phase fills the window)
    * - C13
      - After the freeze, ``m_dict_data`` was still selected from the window
        entries by the head, in the middle of the die and 200 µm from the east
@@ -230,10 +231,11 @@ argument.
        registers whose clock arrived 79 ps from the mean.
      - high
      - Two 272-bit output registers at the east edge, written in turn from
-       registered state; ``m_dict_ready`` reaches only their read pointer,
+       registered state. ``m_dict_ready`` reaches only their read pointer,
        count, valid and a registered accept (specification, section 4.2).
        The window keeps an entry until the port accepts it, so exactly
        ``WINDOW_DEPTH`` keys still wait on a stalled stream, and the top
        entry, whose key has then always been sent, keeps no key.
-     - test=stalls, every bench run; setup, port skew and mutants in the
-       sign-off run of run record 016
+     - test=stalls, every bench run, and mutants in run record 016. Output
+       setup improved from -91.2 to -3.0 ps and port skew from 79.1 to
+       54.8 ps, and both are still open items of sign-off.

@@ -23,14 +23,17 @@ sign-off configuration names, into ``build/views``:
    * - ``denc.gds``
      - layout, merged with the layouts of the kit's SRAM macros. The
        two-port ``fakeregfile_128x64`` has no layout in the kit, so its four
-       instances are empty cells in the GDS and the parent must take them
-       from the kit's abstract.
+       instances are empty cells in the GDS, and chip-level DRC and LVS see
+       empty cells there.
    * - ``denc.lef``
-     - abstract: outline, pins with their layers, obstructions on M1 to M7,
-       supply pins on M9
+     - abstract written by ``write_abstract_lef -bloat_occupied_layers``,
+       with the outline, the pins and their layers, an obstruction over each
+       layer that the block's layout uses, and supply pins on M9. The parent
+       must not route on M8 or M9 over the block, which carry its grid.
    * - ``denc_slow.lib``, ``denc_fast.lib``
-     - timing models at SS and FF, without the end-of-life derates, which
-       the tool leaves out (section 3)
+     - timing models at SS and FF in the func mode, without the end-of-life
+       derates, which the tool leaves out (section 3). No shift-mode model
+       is provided.
    * - ``denc.v``, ``denc_physical.v``
      - final netlist without and with the physical cells and supplies
    * - ``denc.spef``
@@ -74,10 +77,16 @@ no signal over the block: M1 to M7 carry the block's signals and M8 and M9
 its supply mesh. The block needs no keep-out beyond its outline, since its
 rows, taps and supply rails end inside the core margin.
 
+The ASAP7 kit has no antenna rules and no diode cell, so the block's pins
+carry no diodes and the block's sign-off does not check antennas (not
+applicable in run record 015). The parent must check antennas on its own nets
+to the M4 and M5 pins with the rules of its process.
+
 3 Port timing and the timing model
 ==================================
 
-Port budgets count from the mean clock arrival at the block's registers.
+Port budgets count from the mean clock arrival at the block's registers
+(DENC specification, section 10).
 Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
 
 .. list-table:: Port budgets outside the block
@@ -114,10 +123,15 @@ Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
      - 2.0 ns
      - 2.0 ns
      - shift
-   * - ``scan_*``
+   * - ``scan_in``, ``scan_out``
      - ``core_clk``
      - 100 ps (token)
      - 100 ps (token)
+     - func
+   * - ``scan_en``
+     -
+     - held at 0
+     -
      - func
    * - ``core_rst_n``, ``cfg_rst_n``
      - own clock
@@ -222,7 +236,10 @@ The row source, the line consumer and the dictionary consumer share
 ``core_rst_n``, and the AXI4-Lite manager shares ``cfg_rst_n``. The block
 forces its handshake outputs low as soon as a reset pin falls, between clock
 edges if need be, so that no transfer completes during reset. Only logic that
-is itself being reset may see a valid output fall without a transfer.
+is itself being reset may see a valid output fall without a transfer. The
+delay from a reset pin to the handshake outputs is not characterised, because
+the path runs through the set and clear arcs of the synchronizer flip-flops,
+which are not timed.
 
 6 Power
 =======
@@ -250,7 +267,26 @@ bump map.
 ======
 
 The block has 12 scan chains, from ``scan_in[11:0]`` to ``scan_out[11:0]``.
-Shift runs at 100 MHz on both clocks with ``scan_en`` high. ``scan_en`` must
-be low in functional operation, because it holds all clock gates open. In
-functional operation the scan ports are idle, and they are timed against a
-token 100 ps outside at the functional period.
+Shift runs at 100 MHz on both clocks with ``scan_en`` high. The tester must
+drive both clock pins from one edge in shift, because the shift mode times
+both clocks from the same edge. ``scan_en`` must be low in functional
+operation, because it holds all clock gates open. In functional operation the
+scan ports are idle, and they are timed against a token 100 ps outside at the
+functional period.
+
+The scan flip-flops are stitched by location into chains of equal length,
+with the ``cfg_clk`` flip-flops first in the scan order. At most one chain
+passes from ``cfg_clk`` to ``core_clk``, and it does so through a lockup latch
+(``scan_lockup_*``) on the clock net of the ``cfg_clk`` flip-flop ahead of it.
+The chains of run record 016 are given below.
+
+.. list-table:: Scan chains, run record 016
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Chains
+     - Scan flip-flops
+     - Flip-flops per chain
+   * - 12
+     - 12,180
+     - 1,015

@@ -814,8 +814,8 @@ The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz with ``scan_en`` high through 12 chains. Clock gates are instantiated
 in the RTL through one wrapper around the ASAP7 integrated clock gate, whose
 test enable is ``scan_en``. The clock trunks, from the root near the south
-edge to the last buffer stage, use M6 and M7 only. Every cell pin lies below
-M6, so a trunk leaves M6 at each of its pins, and ``make clock-layers``
+edge to the last buffer stage, must use M6 and M7 only. Every cell pin lies
+below M6, so a trunk leaves M6 at each of its pins, and ``make clock-layers``
 counts wire below M6 as pin access only where both ends of a segment lie
 within 3 µm of a pin of the same net. Clock transitions are limited to 50 ps
 and data transitions to 75 ps. The sign-off command judges the clock limit at
@@ -915,9 +915,14 @@ below.
      - 1,970
 
 Port delays count from the mean clock arrival at the registers, and the
-insertion delay therefore does not come out of the inside budgets. Port
-registers must lie within 50 ps of that mean, the bar of the sign-off clocks
-check.
+insertion delay therefore does not come out of the inside budgets. The mean
+is taken over the clock pins of the flip-flops, with the SRAM macros left
+out. Sign-off's ``at_mean_arrival`` turns it into a ``-reference_pin`` on the
+register whose arrival is nearest that mean at each corner, and the
+interface budgets of that clock count from that pin. The register is chosen
+again whenever the constraints are read on a built tree. Before the tree the
+budgets count from the ideal clock edge. Port registers must lie within
+50 ps of the mean, the bar of the sign-off clocks check.
 
 No input port reaches a clock-gate enable, or a select or register enable
 of tens of bits or more, in the cycle in which it arrives. A clock-gate
@@ -1023,7 +1028,8 @@ run record 016 measures its utilization again.
 --------------------------
 
 The macros sit in a north row and a south row, each 84 µm tall, with a band of
-227 - 2 × 84 = 59 µm between them that carries the data from west to east.
+about 234.9 - 2 × 84 = 66.9 µm between them that carries the data from west
+to east. The north row is snapped down to the M4 track grid.
 Each macro has its pins on one vertical edge. The macros are therefore placed
 in facing pairs, one mirrored (MY) beside one unmirrored (R0), around a
 vertical channel, and back edges abut. The north row reads from west to east
@@ -1043,24 +1049,24 @@ The widths across the block are derived below.
      - 35
      - row pins, ingest and CRC
    * - Tag pair
-     - 16.72 + 17.85 + 16.72
+     - 16.72 + 21.53 + 16.72
      - T0 and T1 (T2 and T3 below), way compare in the channel
    * - Key pair
-     - 33.25 + 17.85 + 33.25
+     - 33.25 + 21.53 + 33.25
      - KS0 and KS1 (KS4 and KS5 below), bank mux and compare
    * - Key pair
-     - 33.25 + 17.85 + 33.25
+     - 33.25 + 21.53 + 33.25
      - KS2 and KS3 (KS6 and KS7 below), bank mux and compare
    * - East strip
      - 40
      - partition buffers, repacker, line queue and output select, dictionary
        output registers
    * - Total
-     - 295
+     - 306.02
      -
 
-The macros of one row take 166.44 µm, which leaves 53.56 µm for the three
-channels, 17.85 µm each against a minimum of 12 µm. Each key-store channel
+The macros of one row take 166.44 µm, which leaves 64.58 µm for the three
+channels, 21.53 µm each against a minimum of 12 µm. Each key-store channel
 holds the bank mux and a 256-bit compare for the two macros facing it. Only
 single-bit results leave the channels, and no 256-bit read bus crosses the
 block. The row's key is carried to the four channels instead. The partition
@@ -1087,7 +1093,7 @@ four times the M5 straps, twice the M6 straps and M7 straps of their own at
 
 Static IR drop is at most 2% on each rail, VDD and VSS, which is 14 mV at the
 0.7 V typical supply of the analysis. The analysis feeds each net at the feed
-points given in the DENC integration notes, section 4. Standard-cell power
+points given in the DENC integration notes, section 6. Standard-cell power
 comes from the activity of test=workload on the final netlist, and the macros
 are counted at the powers below.
 

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 012: first ``make signoff`` from a fresh clone
-=================================================
+==================================================
 
 ``make signoff`` ran as a new user would, in a fresh clone of commit 8ca381b
 with no build folder. The flow reached global routing and stopped in its

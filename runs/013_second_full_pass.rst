@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 013: second full pass and the full sign-off run
-==================================================
+===================================================
 
 ``make signoff`` ran in a fresh clone of commit 6e41094, with the clone
 brought to d626cda before global routing, whose hook it fixes (run 012); the

@@ -1,6 +1,6 @@
-==============================================
+=================================================
 Run 014: closure changes on the run 013 placement
-==============================================
+=================================================
 
 The tree, global route, detailed route and ECO stages ran again on the placed
 database of run 013, with the flow of commit 49bb869 and 8 threads (4 in the

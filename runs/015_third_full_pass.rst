@@ -1,6 +1,6 @@
-==========================================
+============================================
 Run 015: third full pass and the release run
-==========================================
+============================================
 
 ``make signoff`` ran in a fresh clone of commit 357d7a8 with build/ empty.
 During detailed routing, before the ECO stage began, the clone was brought to
