@@ -44,7 +44,8 @@ if {![info exists ::denc_no_driving_cell]} {
 }
 set_load 5 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers, through the
+# register whose arrival is nearest that mean at each corner
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside  [at_mean_arrival cfg_clk]
 
@@ -58,7 +59,8 @@ set_output_delay {*}$core_outside -min 0   $row_outputs
 
 # Lines out (core_clk)
 set line_inputs  [get_ports m_line_tready]
-set line_outputs [get_ports {m_line_tvalid m_line_tlast m_line_tdata[*] m_line_tkeep[*] m_line_tdest[*] m_line_tuser[*]}]
+set line_outputs [get_ports {m_line_tvalid m_line_tlast m_line_tdata[*]
+                             m_line_tkeep[*] m_line_tdest[*] m_line_tuser[*]}]
 set_input_delay  {*}$core_outside -max 450 $line_inputs
 set_input_delay  {*}$core_outside -min 0   $line_inputs
 set_output_delay {*}$core_outside -max 450 $line_outputs
@@ -73,10 +75,12 @@ set_output_delay {*}$core_outside -max 550 $dict_outputs
 set_output_delay {*}$core_outside -min 0   $dict_outputs
 
 # Registers, AXI4-Lite (cfg_clk)
-set axil_inputs  [get_ports {s_axil_awvalid s_axil_wvalid s_axil_bready s_axil_arvalid s_axil_rready
-                             s_axil_awaddr[*] s_axil_wdata[*] s_axil_wstrb[*] s_axil_araddr[*]}]
-set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid
-                             s_axil_bresp[*] s_axil_rdata[*] s_axil_rresp[*]}]
+set axil_inputs  [get_ports {s_axil_awvalid s_axil_wvalid s_axil_bready
+                             s_axil_arvalid s_axil_rready s_axil_awaddr[*]
+                             s_axil_wdata[*] s_axil_wstrb[*] s_axil_araddr[*]}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid
+                             s_axil_arready s_axil_rvalid s_axil_bresp[*]
+                             s_axil_rdata[*] s_axil_rresp[*]}]
 set_input_delay  {*}$cfg_outside -max 1000 $axil_inputs
 set_input_delay  {*}$cfg_outside -min 0    $axil_inputs
 set_output_delay {*}$cfg_outside -max 1000 $axil_outputs
@@ -92,5 +96,7 @@ set_input_delay 0 -clock cfg_clk  [get_ports cfg_rst_n]
 # functional core_clk period instead of an edge. The handshake gates follow
 # through the set and clear arcs of those flops, which are not timed.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-# Asynchronous assertion has no hold requirement against either clock.
+# Assertion is asynchronous and has no hold requirement. Release is caught
+# by the two-stage synchronizer, so its removal check at the first stage is
+# not needed either.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -24,8 +24,8 @@ source constraints/denc_common.sdc
 
 # Scan
 # scan_en has no case analysis here, so that the shift paths from QN to SI
-# are timed and get hold repair at the functional clocks. Sign-off's modes
-# hold it at 0 and 1.
+# are timed and get hold repair at the functional clocks. Sign-off's func
+# mode holds it at 0, and its shift mode holds the flops' SE pins at 1.
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_outside 0 $scan_inputs

@@ -33,10 +33,11 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/denc_common.sdc
 
 # Scan
-# The scan ports carry no data in this mode, so they take a token 100 ps
-# outside and their paths inside are timed at the functional period. scan_in reaches
-# only the scan inputs of the flops, and scan_out carries the last flop of
-# each chain. Their 2 ns budgets hold in the shift mode.
+# The scan ports carry no data in this mode, so scan_in and scan_out take a
+# token 100 ps outside and their paths inside are timed at the functional
+# period. scan_in reaches only the scan inputs of the flops, and scan_out
+# carries the last flop of each chain. The shift mode gives them their 2 ns
+# budgets, and scan_en is held at 0 above.
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_outside -max 100 $scan_inputs

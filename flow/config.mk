@@ -63,7 +63,8 @@ export SYNTH_ARGS             = -noabc
 # planned utilization, then snapped to the site and row grid. The cell area is
 # the one measured on the frozen netlist at the end of the clock tree stage,
 # hold buffers aside: 11,088 um2 of cells and taps after scan, placement
-# repair, the clock tree and setup repair (run record 011).
+# repair, the clock tree and setup repair (run record 011). C13 added about
+# 1,600 cells, and the outline was kept (run record 016 measures 55.87%).
 export DENC_UTILIZATION    = 0.56
 export DENC_ASPECT         = 1.3
 export DENC_CELL_AREA_UM2  = 11088
@@ -151,9 +152,10 @@ export POST_CTS_TCL           = $(DENC_FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # Small leaf clusters of strong LVT buffers are meant to keep every clock pin
-# within the 50 ps transition limit at SS (61.8 ps at 11 leaf-buffer inputs
-# in run 015). The flow's own clock-net repair is left out, since the hook
-# repairs clock slew after the gate moves (post_cts.tcl).
+# within the 50 ps transition limit at SS. Run 016 still had 19 pins up to
+# 99.6 ps at SS, the worst at the inputs of slew-repair buffers at the end of
+# long branch wires. The flow's own clock-net repair is left out, since the
+# hook repairs clock slew after the gate moves (post_cts.tcl).
 # The clock gates count as macro sinks, which the builder clusters four at a
 # time over up to 168 um unless told otherwise.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 \

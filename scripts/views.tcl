@@ -23,9 +23,9 @@ foreach lib $libs {
 read_db $odb
 set ::clock_tree_built 1
 
-# The port budgets count from the register nearest the mean arrival, which
-# only the extracted clock tree gives, so the parasitics are read before the
-# constraints in each view.
+# The port budgets count from the register whose arrival is nearest the mean
+# clock arrival at each corner, which only the extracted clock tree gives, so
+# the parasitics are read before the constraints in each view.
 switch -glob $view {
   model_* {
     # write_timing_model would count the driving cell into every arc

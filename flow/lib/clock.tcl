@@ -20,6 +20,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 710 "[llength $::denc_sram_clocks] SRAM clock pins taken off the tree."
-
-
-

@@ -30,7 +30,8 @@ if {$spef_dir ne ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_eco_input.spef
-  set spefs [list slow $::env(RESULTS_DIR)/6_eco_input.spef fast $::env(RESULTS_DIR)/6_eco_input.spef]
+  set spefs [list slow $::env(RESULTS_DIR)/6_eco_input.spef \
+                  fast $::env(RESULTS_DIR)/6_eco_input.spef]
 }
 
 proc denc_read_parasitics {spefs} {
@@ -39,9 +40,10 @@ proc denc_read_parasitics {spefs} {
   }
 }
 
-# The port budgets count from the register nearest the mean arrival, which
-# only the extracted clock tree gives, so the constraints follow the first
-# read, and the port loads need the parasitics read once more after them.
+# The port budgets count from the register whose arrival is nearest the mean
+# clock arrival at each corner, which only the extracted clock tree gives, so
+# the constraints follow the first read, and the port loads need the
+# parasitics read once more after them.
 denc_read_parasitics $spefs
 set ::clock_tree_built 1
 source $::env(DENC_SDC_FILE)
@@ -145,7 +147,8 @@ set register_mean [mean_clock_arrival core_clk slow]
 set early [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match {dict_output.slot*} $name] && ![string match {repacker.lines.record*} $name]} {
+  if {![string match {dict_output.slot*} $name] &&
+      ![string match {repacker.lines.record*} $name]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -179,11 +182,12 @@ dict for {net_name pins} $early {
     -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name port_clock_delay_$delay_count -net_name port_clock_delay_net_$delay_count
 }
-utl::info FLW 722 [format "%d leaf nets of early port registers delayed, register mean %.1f ps" \
+utl::info FLW 722 [format \
+  "%d leaf nets of early port registers delayed, register mean %.1f ps" \
   $delay_count $register_mean]
 
-# The margins are half the flow's 10 ps, since these parasitics are the
-# extracted ones that sign-off reads.
+# Hold repair keeps half the flow's 10 ps margin, and setup repair keeps
+# 5 ps, since these parasitics are the extracted ones that sign-off reads.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -setup_margin 5 -hold_margin 5 -repair_tns 100

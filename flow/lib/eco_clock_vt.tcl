@@ -47,14 +47,14 @@ dict for {name slew} $nets {
     if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
     replace_cell [$driver getName] $faster
     incr swapped
-    utl::info FLW 730 [format "%s %s -> %s, %.1f ps at SS" [$driver getName] $master $faster $slew]
+    utl::info FLW 733 [format "%s %s -> %s, %.1f ps at SS" [$driver getName] $master $faster $slew]
   }
 }
-utl::info FLW 731 "$swapped clock drivers swapped to SLVT."
+utl::info FLW 734 "$swapped clock drivers swapped to SLVT."
 
 sta::worst_slack_cmd max
 set left [denc_slow_clock_nets 45.0]
-utl::info FLW 732 "[dict size $left] clock nets still with a pin over 45 ps at SS."
+utl::info FLW 735 "[dict size $left] clock nets still with a pin over 45 ps at SS."
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -108,7 +108,9 @@ proc denc_nearest_tap {taps wanted x y {reach 50.0}} {
 # -----------------------------------------------------------------------------
 
 # A 40 ps target at placement is meant to leave room for the routed wires
-# under the 50 ps limit
+# under the 50 ps limit. In run 016 it did not leave room for long branch
+# wires, whose slew-repair buffer inputs read up to 99.6 ps at SS
+# (signoff/pending, check-clock-slew).
 source $::env(DENC_FLOW_LIB)/clock_slew.tcl
 denc_repair_clock_slew 40 30
 

@@ -11,12 +11,12 @@ source $::env(DENC_FLOW_LIB)/macro_keepout.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# The port budgets count from a register whose arrival was the mean when the
-# constraints were read after the tree. With global-route parasitics that
-# register lay 54 ps after the mean (run 014), so repair judged the ports
-# against a reference that sign-off, which picks it afresh, does not use. The
-# constraints are read again here and the parasitics estimated once more for
-# the port loads.
+# The port budgets count from the register whose arrival is nearest the mean
+# clock arrival at each corner, picked when the constraints are read. The one
+# picked after the tree lay 54 ps after the mean with global-route parasitics
+# (run 014), so repair judged the ports against a reference that sign-off,
+# which picks it afresh, does not use. The constraints are read again here
+# and the parasitics estimated once more for the port loads.
 set ::clock_tree_built 1
 source $::env(DENC_SDC_FILE)
 estimate_parasitics -global_routing
