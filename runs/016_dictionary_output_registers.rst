@@ -1,6 +1,6 @@
-====================================================
+======================================================
 Run 016: dictionary output registers and the ECO stage
-====================================================
+======================================================
 
 Run 015 left the dictionary stream as the cause of most open items: the
 one-hot window head selected ``m_dict_data`` from the middle of the die,
@@ -11,9 +11,9 @@ registers. Change C13 (commits e119414 and 804bb10, design review) added two
 entry until the port accepts it, so the stalled-stream behaviour of the
 interface is unchanged, and the top entry, whose key has then always been
 sent, keeps no key. The partition buffers got their own macro grid (M5 at
-0.675 um, M6 and M7 at 2.7 um). The bench, lint, xcheck and a CI run of the
-new RTL passed before the flow started (CI at 680ce15: bench, coverage and
-mutants pass, survivors 7 and 104 as before).
+0.675 um, M6 and M7 at 2.7 um). The bench, lint and xcheck of the
+new RTL passed before the flow started. CI passed later at 680ce15 (bench,
+coverage and mutants, survivors 7 and 104 as before).
 
 ``make signoff`` ran in a fresh clone of 804bb10 with build/ empty, 4
 threads and 8 in detailed routing. The clone was brought to e0a737b during
@@ -22,15 +22,15 @@ scripts and the ECO script's route check, and ORFS, which follows the
 configuration file's date, ran detailed placement and the tree stage a
 second time; both gave the same database (1,553 hold buffers, the same
 slack). The ECO stage of that ``make signoff`` was stopped, and the stage
-was run on its own after the fixes below.
+was run on its own later (section ECO stage).
 
 Flow
 ====
 
 Stage figures are from the stage report as corrected in 809b0bf, which reads
 the parasitics before the constraints. The report in the clone still read
-the constraints first and showed -33.3 ps at global route, where the repair
-had reached +0.2 ps.
+the constraints first and showed -33.3 ps at global route. The table gives
+the corrected report's figures.
 
 .. code-block:: text
 
@@ -48,9 +48,8 @@ Run 015 for comparison: -81.0 ps and 6,049 hold buffers at the tree stage,
 Sign-off on the flow's layout
 =============================
 
-``signoff run signoff/denc.toml -D flow=r16 -D layout=r16`` from the working
-copy of 09a4026 to 680ce15 (the layout is the same; the commits between
-change documents and own checks), where ``build/flow/results/asap7/denc/r16``
+``signoff run signoff/denc.toml -D flow=r16 -D layout=r16``, started from
+the working copy at 09a4026, where ``build/flow/results/asap7/denc/r16``
 links to the clone's ``base`` results:
 
 .. code-block:: text
@@ -115,8 +114,35 @@ the run's results and ``SIGNOFF_OUT`` to the sign-off run above:
    clock-layers       FAIL   630 um of trunk wire on M2 to M5 away from pins, 232 segments
                              (820 um in run 015)
 
-The clock slew at SS is worse than in run 015 (61.8 ps). The slew repair of
-the tree stage brings every clock pin under 40 ps on placement estimates, so
-the inputs of four of its buffers, at 72 to 100 ps with the extracted wires,
-were under 40 ps in that estimate. The estimate was not compared with the
-extraction net by net.
+The clock slew at SS is worse than in run 015 (61.8 ps). The tree stage's
+slew repair takes every clock pin under 40 ps on placement estimates. With
+extracted wires, the inputs of four of its buffers read 72 to 100 ps. The
+other pins over 50 ps and the gap between estimate and extraction were not
+analysed in this run.
+
+ECO stage
+=========
+
+The ECO stage ran on the flow's routed database with sign-off's own
+extraction of it (``DENC_ECO_SPEF_DIR`` set to the parasitics of the sign-off
+run above), as variant ``eco``. It buffered the far output ports with a chain
+of repeaters every 35 um, delayed the leaf nets of the early port registers
+by one buffer, and repaired slew, setup and hold. Its detailed route ended
+with 0 violations. ``signoff run --only`` on the result showed that it was
+worse than the flow's own layout and could not be judged:
+
+.. code-block:: text
+
+   parasitics  FAIL  123 nets without wires: 110 port_net_* (repeater chains)
+                     and 13 port_clock_delay_net_* (clock delay stage)
+   slack             output setup -94.7 ps (192 endpoints), setup -27.5 ps
+   electrical        282 pins over 75 ps, worst 164 ps (wire82336/A)
+
+The new nets were made before ``global_route -start_incremental``, so the
+incremental route never knew them and the detailed router had no guides for
+them. The unrouted repeater chains and clock nets also explain the output
+misses. The fix (commit 8183be5) starts the incremental route before the
+edits, and the stage now fails when a net with two or more pins has no wire
+after routing. The ``eco-vt`` stage (11 clock drivers swapped to SLVT) ran
+on this database too and inherited the unrouted nets. The layout judged
+stays the flow's own (``base``).
