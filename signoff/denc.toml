@@ -11,11 +11,11 @@ patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # The flow variant that synthesizes and routes, and the one whose layout is
-# judged. The ECO stage's route did not end clean in run 015 (signoff/pending),
-# so the flow's own routed database is judged.
+# judged: the ECO stage's database after the swap of slow clock drivers to
+# SLVT (make eco eco-vt, both part of make flow)
 [vars]
 flow   = "base"
-layout = "base"
+layout = "ecovt"
 
 [files]
 synth = "build/flow/results/asap7/denc/$flow/1_2_yosys.v"
