@@ -105,8 +105,8 @@ argument.
      - medium
      - The SRAM clocks are scheduled early (S2), and buffers fix any
        remaining hold.
-     - hold at SS and FF in the sign-off run of run record 016 (+3.1 ps,
-       +0.9 ps)
+     - hold at SS and FF in the sign-off run of run record 018 (+8.7 ps at
+       SS, -1.1 ps at FF on one scan path, an open item of sign-off)
    * - R10
      - Two new keys resolve back to back while a later row waits for
        admission. It meets two table-write cycles and lands in cycle 10,
@@ -179,7 +179,7 @@ argument.
        integration requirement. It is added to the uncertainty of paths
        between the clocks, 40 ps for setup and 18 ps for hold.
      - paths between the clocks, among the timing checks of the sign-off
-       run of run record 016, without a separate figure
+       run of run record 018, without a separate figure
    * - C1
      - ``m_dict_ready`` spends 550 ps outside and reached the clock-gate
        enable of the 272-bit dictionary output register, which is checked a
@@ -198,8 +198,9 @@ argument.
        flip-flops each and their enable comes from registered compare
        results. The sweep enable comes from registers only.
      - every bench run, ``make lint`` and setup in the sign-off run's
-       timing check. No path from an input port is among the setup misses
-       of run record 016.
+       timing check. In run record 018 the output misses start at
+       ``dict_output.read_slot`` and the worst of the five inside at
+       ``resolve_valid``. The other four were not listed.
    * - C2
      - One-row and two-row pages that follow a page end with many half
        lines meet page-end holds, because the read-port backlog delays the
@@ -236,6 +237,8 @@ argument.
        The window keeps an entry until the port accepts it, so exactly
        ``WINDOW_DEPTH`` keys still wait on a stalled stream, and the top
        entry, whose key has then always been sent, keeps no key.
-     - test=stalls, every bench run, and mutants in run record 016. Output
-       setup improved from -91.2 to -3.0 ps and port skew from 79.1 to
-       54.8 ps, and both are still open items of sign-off.
+     - test=stalls, every bench run, and mutants in run records 016 and
+       018. Output setup went from -91.2 ps (run 015) to -3.0 ps over bare
+       wire (run 016) and -56.8 ps with the slew limit met at the ports
+       (run 018), and port skew from 79.1 to 54.6 ps. Both are still open
+       items of sign-off.

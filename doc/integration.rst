@@ -79,7 +79,7 @@ rows, taps and supply rails end inside the core margin.
 
 The ASAP7 kit has no antenna rules and no diode cell, so the block's pins
 carry no diodes and the block's sign-off does not check antennas (not
-applicable in run record 015). The parent must check antennas on its own nets
+applicable in run record 018). The parent must check antennas on its own nets
 to the M4 and M5 pins with the rules of its process.
 
 3 Port timing and the timing model
@@ -156,7 +156,7 @@ uncertainty.
 
 ``make model-check`` compares the models with the flat block at both corners
 for 14 ports of the four interfaces, with the same port delays counted from
-the clock pins on both sides. On the layout of run record 015 no port agrees
+the clock pins on both sides. On the layout of run record 018 no port agrees
 within the 10 ps tolerance, and the model is optimistic in every case, for
 two reasons found in the comparison on run record 013. The models carry no
 derates, because ``write_timing_model`` sets the constraints' timing derates
@@ -164,7 +164,7 @@ aside while it builds them. With the derates removed on the flat side too,
 inputs agreed to 0.0 ps and outputs to within 5 ps. The clock-to-output arcs
 also hold only the late delay, so output hold is read from the slow path.
 
-.. list-table:: Model against flat timing, run record 015 (model minus flat, ps)
+.. list-table:: Model against flat timing, run record 018 (model minus flat, ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -174,30 +174,30 @@ also hold only the late delay, so output hold is read from the slow path.
      - Setup FF
      - Hold FF
    * - ``s_row_*`` inputs
-     - +44 to +56
-     - +56 to +67
-     - +26 to +31
-     - +34 to +40
+     - +47 to +48
+     - +55 to +56
+     - +27 to +28
+     - +33 to +34
    * - ``m_line_*`` outputs
-     - +87 to +90
-     - +226 to +269
-     - +51 to +52
-     - +137 to +156
+     - +82 to +89
+     - +202 to +272
+     - +49 to +51
+     - +130 to +163
    * - ``m_dict_*`` outputs
-     - +91 to +103
-     - +108 to +225
-     - +53 to +65
-     - +61 to +142
+     - +84 to +89
+     - +108 to +226
+     - +49 to +54
+     - +58 to +149
    * - ``s_axil_*`` inputs and outputs
-     - +45 to +80
-     - +52 to +102
-     - +25 to +45
-     - +27 to +51
+     - +44 to +76
+     - +52 to +87
+     - +24 to +43
+     - +27 to +46
 
 The models are therefore not for sign-off at the parent. The parent must time
 the block flat, from its netlist and SPEF, in which case the block's own
 derates apply. The models can serve for early floorplanning of the parent,
-where their setup optimism of up to 103 ps is acceptable.
+where their setup optimism of up to 89 ps is acceptable.
 
 4 Clocks
 ========
@@ -254,8 +254,8 @@ centre and at its two edges. ``make feed-points`` writes these points from the
 final layout into the sign-off configuration.
 
 The limit of 2% static drop on each rail is the block's share of the supply
-budget, counted from these feed points. In run record 016 the drop is 1.85%
-on VDD and 1.75% on VSS, worst among the east strip's cells beside the
+budget, counted from these feed points. In run record 018 the drop is 1.82%
+on VDD and 1.72% on VSS, worst among the east strip's cells beside the
 partition buffers. The partition buffers draw the most power for their area
 and have their own straps (M5 at 0.675 µm, M6 and M7 at 2.7 µm), without
 which the drop at them was 2.52% (run record 015). The drop in the parent's
@@ -278,9 +278,9 @@ The scan flip-flops are stitched by location into chains of equal length,
 with the ``cfg_clk`` flip-flops first in the scan order. At most one chain
 passes from ``cfg_clk`` to ``core_clk``, and it does so through a lockup latch
 (``scan_lockup_*``) on the clock net of the ``cfg_clk`` flip-flop ahead of it.
-The chains of run record 016 are given below.
+The chains of run record 018 are given below.
 
-.. list-table:: Scan chains, run record 016
+.. list-table:: Scan chains, run record 018
    :header-rows: 1
    :widths: 34 33 33
 

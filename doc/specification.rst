@@ -1021,8 +1021,10 @@ judges the 56% ± 1 point at the clock tree stage and reports the final
 utilization beside it.
 
 Change C13 after the freeze adds the dictionary output registers, about 1,600
-cells, and drops the key of the top window entry. The outline was kept, and
-run record 016 measures its utilization again.
+cells, and drops the key of the top window entry. The outline was kept. On
+the judged layout of run record 018 the utilization is 56.17% at the clock
+tree stage without hold buffers and 57.37% at the end, hold buffers
+included.
 
 11.2 Macro rows and strips
 --------------------------
@@ -1122,7 +1124,7 @@ are counted at the powers below.
      -
      - 48.0
 
-The sign-off command's power figure for run record 016 is 140.0 mW at the
+The sign-off command's power figure for run record 018 is 141.2 mW at the
 typical corner on test=workload with extracted parasitics. That figure adds
 the stated macro powers above (48.0 mW) to the power of every instance,
 macros included by their Liberty views, so the macros count twice in it. The
@@ -1132,10 +1134,10 @@ they and the totals are estimates.
 ``make power-units`` divides the command's per-instance power among the
 units. A cell without a register name belongs to the unit of the registers
 that its fan-out reaches, or of those that drive it where it reaches only
-ports. The table below is from the flow's layout of run record 016. No logic
+ports. The table below is from the judged layout of run record 018. No logic
 power was left unattributed.
 
-.. list-table:: Power by unit on the sustained workload, run record 016 (mW)
+.. list-table:: Power by unit on the sustained workload, run record 018 (mW)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -1145,39 +1147,39 @@ power was left unattributed.
      - Clock gates and their subtrees
      - Total
    * - ingest
-     - 4.59
+     - 4.52
      - -
-     - 0.79
-     - 5.38
+     - 0.82
+     - 5.34
    * - window
-     - 2.43
+     - 2.57
      - -
      - 0.13
-     - 2.56
+     - 2.71
    * - dictionary output
-     - 0.92
+     - 1.09
      - -
      - -
-     - 0.92
+     - 1.09
    * - tag_table
      - 0.17
      - 11.34
      - -
      - 11.51
    * - key_store
-     - 5.26
+     - 5.54
      - 22.68
      - -
-     - 27.94
+     - 28.22
    * - resolve
-     - 0.20
+     - 0.19
      - -
      - 0.02
-     - 0.23
+     - 0.22
    * - repacker
-     - 5.31
+     - 5.27
      - 22.23
-     - 1.01
+     - 1.05
      - 28.55
    * - regs
      - 0.41
@@ -1185,26 +1187,27 @@ power was left unattributed.
      - -
      - 0.41
    * - top-level pipeline registers
-     - 7.15
+     - 7.38
      - -
-     - 3.19
-     - 10.34
+     - 3.28
+     - 10.65
    * - shared clock tree
      - -
      - -
-     - 4.18
-     - 4.18
+     - 4.54
+     - 4.54
    * - total
-     - 26.44
+     - 27.15
      - 56.25
-     - 9.32
-     - 92.00
+     - 9.84
+     - 93.24
 
-Leakage is 2.2 mW of the total. With the stated macro powers in place of the
-macros' Liberty power, the block draws 83.8 mW.
+Leakage is 2.3 mW of the total (the command's leakage figure). With the
+stated macro powers in place of the macros' Liberty power, the block draws
+about 85.0 mW (93.24 - 56.25 + 48.0).
 
 The static drop at these powers, fed at the bumps of the integration notes,
-is 1.85% on VDD and 1.75% on VSS in run record 016, within the 2% limit. The
+is 1.82% on VDD and 1.72% on VSS in run record 018, within the 2% limit. The
 worst points lie among the east strip's cells beside the partition buffers.
 With the SRAMs' strap pitch over the partition buffers the drop there was
 2.52% (run record 015).

@@ -80,3 +80,82 @@ The ECO stage read sign-off's extraction of the flow's layout.
    detailed route  82,707 nets, 0 violations; every net wired
    eco-vt          13 clock drivers swapped to SLVT, 5 nets still with a pin
                    over 45 ps at SS
+
+Sign-off
+========
+
+The ``make signoff`` in the clone ran the whole sign-off command on the
+judged layout (``ecovt``). The clone has no lock folder beside it, so lock
+was not applicable there. The record was then renewed by
+``signoff run signoff/denc.toml --record`` from the working copy at 5546e3e,
+whose build/ links to the clone's results, in which lock passed as well:
+
+.. code-block:: text
+
+   SIGNOFF OPEN denc (not signed off): 25 passed; open: slack, clocks, electrical
+
+   slack       output setup -56.8 ps at SS (read_slot -> m_dict_data[214], 139 of 878)
+               setup -9.5 ps inside (resolve_valid -> ingest.spare_gate enable, 5 endpoints)
+               hold +8.7 ps SS, -1.1 ps FF on one scan path (record[2].data[141] -> data[137]/SI)
+   clocks      port skew 54.6 ps at SS on 2 of 3092 registers (key_compare_columns[120]),
+               39.3 ps TT, 30.5 ps FF; clock slew 54.3 ps at TT on resolve_key[101]/CLK
+   electrical  303 pins over 75 ps at SS, worst 148.0 ps at wire74623/A; 68 at TT, 20 at FF
+   ir          VDD 1.82 %, VSS 1.72 %
+   drc         passed on 149 of 744 windows; 117,094 markers in 16 stock rules
+   power       141.2 mW (macros counted by Liberty and by their stated power)
+
+No port is among the slew misses (the max_slew report of func at SS), and 214
+of the 304 pins in it belong to wire repeaters. A separate
+``signoff run --only parasitics,slack,clocks,electrical`` on the flow's own
+layout (``base``) gave output setup -51.4 ps (214 endpoints), -42.9 ps inside
+(27 endpoints, key_read_code to the key store's addresses), 350 slew pins
+at SS and port skew of 80.0 ps on 256 registers (the line queue's records),
+so the ECO stage improved every figure except the worst output, by 5 ps, and
+hold at FF, by 1.1 ps on one scan path.
+
+.. code-block:: text
+
+   figure                        run 016 base   run 018 base   run 018 ecovt
+   output setup SS (ps)              -3.0          -51.4          -56.8
+   setup inside SS (ps)             -19.3          -42.9           -9.5
+   hold FF (ps)                      +0.9           met            -1.1
+   slew pins over, SS                 488            350            303
+   worst data slew SS (ps)          192.1          116.6          148.0
+   port skew SS (ps)                 54.8           80.0           54.6
+   port registers over                375            256              2
+   clock slew TT (ps)                52.3           54.7           54.3
+
+Own checks
+==========
+
+From the same ``make signoff``:
+
+.. code-block:: text
+
+   views              PASS   GDS, LEF, models at SS and FF, netlists, SPEF, SDC of both modes
+   model-check        FAIL   28 of 28 port rows outside 10 ps (model optimistic by 24 to 89 ps
+                             in setup, up to 272 ps in output hold)
+   power-units        PASS   93.24 mW over the units, 0.0 mW of logic unattributed
+   lint, xcheck       PASS
+   scan-sim           PASS   12 chains of 1,015 flops
+   check-slvt         PASS   7.1 %
+   check-outline      PASS
+   check-utilization  PASS   56.17 % at the tree stage without hold buffers, 57.37 % final
+   check-clock-slew   FAIL   60.1 ps at SS on 3 pins of one leaf net (resolve_key[101]/CLK),
+                             52.0 ps at FF on 1 (run 016: 99.6 ps on 19)
+   timing-report      PASS   4 reports
+   clock-layers       FAIL   714 um of trunk wire on M2 to M5 away from pins, 241 segments
+
+The ``make signoff`` therefore ended in FAIL, on the sign-off run (its record
+check, before the renewal) and on the four own checks above.
+
+Next steps
+==========
+
+The dictionary outputs cannot meet their 420 ps inside with legal slew while
+one ``read_slot`` register selects all 272 muxes. The fix is in the RTL: a
+copy of the select register for each group of about 34 outputs, kept apart in
+synthesis, with the output registers and muxes held beside the east pins.
+The inner slew misses are wire repeaters whose nets the ECO's reroute made
+longer than its repair saw, so a second repair round on the routed result is
+the next flow change.

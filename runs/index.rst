@@ -167,3 +167,23 @@ the stage does not give.
      - 0
      - 0 judged
      - 11,537
+   * - 017
+     - run 016's flow again on a new machine, ECO repeater chains (not
+       judged)
+     - 2bc5f9a
+     - -86.8 (flow)
+     - -5415.7 (flow)
+     - +10.0 (SS), -0.9 (FF), flow
+     - 0
+     - 0
+     - 11,975
+   * - 018
+     - port buffers at their pins, ECO stage and SLVT clock drivers,
+       make signoff from a fresh clone, full sign-off run (release run)
+     - 8183be5
+     - -56.8
+     - -2881.5 (flow)
+     - +8.7 (SS), -1.1 (FF)
+     - 0
+     - 0 judged
+     - 11,874
