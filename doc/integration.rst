@@ -209,12 +209,30 @@ exceed 10 ps at any corner. The block times all paths between the two clocks
 as a synchronous path, with this skew in its uncertainty, and has no
 synchronizer between them.
 
-Inside the block the ``cfg_clk`` tree is about 360 ps shorter than the
-``core_clk`` tree at SS and is delayed at its pin by a chain of buffers. The
+Inside the block the ``cfg_clk`` tree is much shorter than the
+``core_clk`` tree and is delayed at its pin by a chain of buffers. The
 chain scales with the corner more than the larger tree, so the mean arrivals
-of the two trees differ by a few tens of ps, of opposite sign at SS and FF
-(run record 011). The parent sees none of this: both clock pins take the
-same edge.
+of the two trees differ by a few tens of ps, of opposite sign at SS and FF.
+The parent sees none of this: both clock pins take the same edge.
+
+The mean arrivals at the flip-flops from the clock pins, as the flow's final
+report gives them for the judged layout of run record 018, are given below.
+The port budgets count from the register nearest each mean (DENC
+specification, section 10).
+
+.. list-table:: Mean clock arrival at the flip-flops, run record 018 (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 474.4
+     - 290.4
+   * - ``cfg_clk``
+     - 492.8
+     - 277.1
 
 5 Resets
 ========

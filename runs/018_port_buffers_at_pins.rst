@@ -146,6 +146,16 @@ From the same ``make signoff``:
    timing-report      PASS   4 reports
    clock-layers       FAIL   714 um of trunk wire on M2 to M5 away from pins, 241 segments
 
+The summary of the end-of-life timing report (``make timing-report``, ps):
+
+.. code-block:: text
+
+   mode     corner      setup WNS    setup TNS     hold WNS     hold TNS
+   func     slow            -56.8      -3240.2          8.7          0.0
+   func     fast            100.8          0.0         -1.1         -1.1
+   shift    slow            921.0          0.0          8.7          0.0
+   shift    fast            953.9          0.0         -1.1         -1.1
+
 The ``make signoff`` therefore ended in FAIL, on the sign-off run (its record
 check, before the renewal) and on the four own checks above.
 
