@@ -125,6 +125,20 @@ hold at FF, by 1.1 ps on one scan path.
    port registers over                375            256              2
    clock slew TT (ps)                52.3           54.7           54.3
 
+Release run
+===========
+
+``signoff run signoff/denc.toml --release`` from the working copy at dd4d962
+(after the renewed record was committed), on the same layout:
+
+.. code-block:: text
+
+   SIGNOFF FAIL denc (not signed off): 26 passed; failed: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars turn the three open groups into failures, as they must while
+anything is pending.
+
 Own checks
 ==========
 

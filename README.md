@@ -13,14 +13,16 @@ and 804bb10, run record 016).
 
 Release 1.0 is **not signed off**. The judged layout is run 018's, built by
 `make signoff` in a fresh clone of 8183be5 with the ECO stage and the SLVT
-clock-driver swap (variant `ecovt`). The full sign-off run on it passes 24
-checks and leaves slack, clocks and electrical open. Those misses stand in
+clock-driver swap (variant `ecovt`). The whole sign-off run on it that
+renewed `runs/signoff.csv` passes 25 checks and leaves slack, clocks and
+electrical open. Those misses stand in
 `signoff/pending` with their figures, beside the own checks that miss.
 
 ## Targets and measured results
 
 Figures are from run 018 (layout built from 8183be5, judged variant `ecovt`,
-sign-off run in that `make signoff`) unless the row names another run.
+sign-off run with `--record` from commit 5546e3e) unless the row names another
+run.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
@@ -80,7 +82,8 @@ The causes, the attempts and the next steps are in run records 013 to 018.
 and the SLVT swap included, runs the sign-off command in full, builds the
 hand-off views (`make views`) and runs the own checks. On 4 threads (8 in
 detailed routing) the flow took 8,720 s in run 018 and the sign-off run
-1,494 s.
+1,494 s. Its step `make feed-points` writes `signoff/denc.feed.toml` from the
+layout's straps, and in run 018 it wrote the committed file unchanged.
 
 ## Tools
 
@@ -95,4 +98,7 @@ modes, the flow with its floorplan, clock, power, repair and ECO scripts,
 and the views that `make views` builds from the judged layout. The release
 run is `make signoff` from a fresh clone (run 018) followed by
 `signoff run signoff/denc.toml --release`, which fails while anything is
-pending. RELEASE_RESULT
+pending. On the run 018 layout, from commit dd4d962, it ended in SIGNOFF FAIL
+with 26 checks passed (the renewed record among them) and slack, clocks and
+electrical failed, the three open groups of `signoff/pending` (run record
+018).
