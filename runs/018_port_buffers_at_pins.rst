@@ -128,8 +128,9 @@ hold at FF, by 1.1 ps on one scan path.
 Release run
 ===========
 
-``signoff run signoff/denc.toml --release`` from the working copy at dd4d962
-(after the renewed record was committed), on the same layout:
+``signoff run signoff/denc.toml --release`` on the same layout, started from
+the working copy at 5546e3e with the renewed ``runs/signoff.csv`` in place
+(committed in dd4d962, together with document changes made while it ran):
 
 .. code-block:: text
 

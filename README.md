@@ -98,7 +98,7 @@ modes, the flow with its floorplan, clock, power, repair and ECO scripts,
 and the views that `make views` builds from the judged layout. The release
 run is `make signoff` from a fresh clone (run 018) followed by
 `signoff run signoff/denc.toml --release`, which fails while anything is
-pending. On the run 018 layout, from commit dd4d962, it ended in SIGNOFF FAIL
+pending. On the run 018 layout it ended in SIGNOFF FAIL
 with 26 checks passed (the renewed record among them) and slack, clocks and
 electrical failed, the three open groups of `signoff/pending` (run record
 018).
