@@ -698,7 +698,7 @@ while the wrapper output or the synchronous reset is high. The matching inputs
 are masked in the same way before use. No transfer completes from the moment
 the pin falls until the domain is fully out of reset. A handshake output can
 therefore fall between clock edges, which is safe because the neighbours on
-that clock are reset by the same pin (DENC integration notes, section 3).
+that clock are reset by the same pin (DENC integration notes, section 5).
 
 8.2 Minimum length
 ------------------
