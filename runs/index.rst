@@ -176,7 +176,7 @@ the stage does not give.
      - +10.0 (SS), -0.9 (FF), flow
      - 0
      - 0
-     - 11,975
+     - 11,975 (flow, with taps)
    * - 018
      - port buffers at their pins, ECO stage and SLVT clock drivers,
        make signoff from a fresh clone, full sign-off run (release run)
