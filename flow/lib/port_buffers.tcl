@@ -58,5 +58,6 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 740 "$moved port buffers moved to their pins, $far of them more than 20 um."
 
 # A pin beside a macro puts its buffer on the macro's keep-out, which the
-# detailed placer cannot always leave
+# detailed placer cannot always leave. The move takes every cell on a
+# keep-out, not only the port buffers.
 denc_cells_off_macros
