@@ -27,6 +27,7 @@ BENCH_RUN     = status=0; \
 BENCH_MAIN    = build/tb/denc
 
 bench:
+	mkdir -p $(BENCH_MAIN)
 	$(BENCH_BUILD) --Mdir $(BENCH_MAIN) --top-module denc_tb -o bench tb/denc_tb.sv $(BENCH_SOURCES)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(BENCH_MAIN)/runs.txt
@@ -49,6 +50,7 @@ bench:
 BENCH_DEPTH4  = build/tb/depth4
 
 bench-depth4:
+	mkdir -p $(BENCH_DEPTH4)
 	$(BENCH_BUILD) --Mdir $(BENCH_DEPTH4) --top-module denc_depth4_tb -o bench tb/denc_depth4_tb.sv $(BENCH_SOURCES)
 	if $(call BENCH_RUN,$(BENCH_DEPTH4)/bench,$(BENCH_DEPTH4)/workload.log,+test=workload +seed=1); then \
 	  grep '^FIGURE' $(BENCH_DEPTH4)/workload.log; \

@@ -19,9 +19,11 @@ module denc_dict_output (
   // Two output registers in turn, written only from registered state, so
   // that m_dict_ready reaches the pointers and flags alone and never the
   // enables of the 272-bit registers
+  localparam integer SELECT_COPIES = 8;
+  localparam integer SLICE_BITS    = 272 / SELECT_COPIES;
+
   reg  [1:0]   count;
   reg          write_slot;
-  reg          read_slot;
   reg  [271:0] slot0;
   reg  [271:0] slot1;
   wire         write;
@@ -36,13 +38,11 @@ module denc_dict_output (
       count      <= 2'd0;
       dict_valid <= 1'b0;
       write_slot <= 1'b0;
-      read_slot  <= 1'b0;
       taken      <= 1'b0;
     end else begin
       count      <= count + {1'b0, write} - {1'b0, read};
       dict_valid <= write | count[1] | (count[0] & ~read);
       write_slot <= write_slot ^ write;
-      read_slot  <= read_slot ^ read;
       taken      <= read;
     end
   end
@@ -56,6 +56,27 @@ module denc_dict_output (
     end
   end
 
-  assign dict_data = read_slot ? slot1 : slot0;
+  // The read pointer is held in SELECT_COPIES equal registers, each of which
+  // selects one 34-bit slice of the output, so that no register drives all
+  // 272 output multiplexers. The copies carry keep, since synthesis would
+  // otherwise merge equal registers into one.
+  genvar k;
+  generate
+    for (k = 0; k < SELECT_COPIES; k = k + 1) begin : select
+      (* keep *) reg read_slot;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          read_slot <= 1'b0;
+        end else begin
+          read_slot <= read_slot ^ read;
+        end
+      end
+
+      assign dict_data[k * SLICE_BITS +: SLICE_BITS] =
+        read_slot ? slot1[k * SLICE_BITS +: SLICE_BITS]
+                  : slot0[k * SLICE_BITS +: SLICE_BITS];
+    end
+  endgenerate
 
 endmodule
