@@ -237,8 +237,12 @@ argument.
        The window keeps an entry until the port accepts it, so exactly
        ``WINDOW_DEPTH`` keys still wait on a stalled stream, and the top
        entry, whose key has then always been sent, keeps no key.
+       After run 018 the read pointer was copied eight times, one copy a
+       34-bit slice (commit 47f0556), since its fanout to 272 multiplexers
+       took 190 ps of the 420 ps inside.
      - test=stalls, every bench run, and mutants in run records 016 and
        018. Output setup went from -91.2 ps (run 015) to -3.0 ps over bare
        wire (run 016) and -56.8 ps with the slew limit met at the ports
-       (run 018), and port skew from 79.1 to 54.6 ps. Both are still open
-       items of sign-off.
+       (run 018), and port skew from 79.1 to 54.6 ps. With the copied
+       pointer the bench's 12 runs passed and the command's mutants kept
+       the survivors 7 and 104 of run 018; its layout is run 019.

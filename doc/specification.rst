@@ -335,7 +335,10 @@ register marks the oldest entry whose dictionary entry has not been sent to
 the output registers, and that entry is written into whichever of the two
 272-bit output registers is free. The head moves up with its entry on an
 insert and passes to the next younger entry on a send. ``m_dict_data`` leaves
-from the output registers through a select by a registered read pointer.
+from the output registers through a select by a registered read pointer. The
+pointer is held in eight equal registers, each of which selects one 34-bit
+slice of ``m_dict_data``, so that no register drives more than 34 of the 272
+output multiplexers; synthesis keeps the copies.
 ``m_dict_ready`` reaches only that pointer, the count of full output
 registers, the ``m_dict_valid`` flip-flop and a registered accept, and never a
 clock gate or a wide select or enable. The registered accept marks the oldest
@@ -945,7 +948,8 @@ arrival cycle the input ports reach only the narrow state listed below.
      - line queue head, upper and occupancy pointers, line valid, line
        credits, LINES and FLAGGED event flags
    * - ``m_dict_ready``
-     - read pointer and count of the dictionary output registers,
+     - read pointer (its eight copies) and count of the dictionary output
+       registers,
        ``m_dict_valid``, registered accept
    * - ``s_axil_awvalid``, ``s_axil_awaddr``
      - write address flag and the 6-bit write word register

@@ -73,61 +73,10 @@ foreach inst [$block getInsts] {
 # made, and their 123 new nets stayed without wires in the routed database.
 global_route -start_incremental
 
-# Output ports
-# repair_design leaves the nets of output ports alone, and the placer had
-# drawn the ports' buffers back to their drivers, so m_dict_data ran up to
-# 124 um of bare wire to the pins (192 ps of slew at SS in run 016). A far
-# port gets a chain of repeaters, one every 35 um along the way and the last
-# at the pin. An edited net loses its extracted parasitics, so the repair
-# below would not see the long wire that one buffer at the pin leaves.
-set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set core        [$block getCoreArea]
-set port_step   [ord::microns_to_dbu 35]
-set port_count  0
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  set pin_box [$bterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
-  if {!$found || $distance < $port_step} {
-    continue
-  }
-  incr port_count
-  set stages [expr {int(ceil(double($distance) / $port_step))}]
-  $bterm disconnect
-  set upstream $net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    incr port_buffers
-    set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
-    set output [odb::dbNet_create $block port_net_$port_buffers]
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $output
-    set x [expr {$driver_x + ($pin_x - $driver_x) * $stage / $stages}]
-    set y [expr {$driver_y + ($pin_y - $driver_y) * $stage / $stages}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set upstream $output
-  }
-  $bterm connect $upstream
-}
-utl::info FLW 721 "$port_count output ports buffered with $port_buffers repeaters."
+# The output-port repeater chains that run 017 added here were taken out:
+# they cost 40 to 80 ps on m_dict_data against bare wire, and since the flow
+# places port buffers at their pins (port_buffers.tcl) run 018 found no port
+# to buffer.
 
 # Early port registers
 # The east strip's output registers hang on short branches, and in run 016
@@ -148,6 +97,7 @@ set early [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match {dict_output.slot*} $name] &&
+      ![string match {dict_output.select*} $name] &&
       ![string match {repacker.lines.record*} $name]} {
     continue
   }
@@ -185,6 +135,86 @@ dict for {net_name pins} $early {
 utl::info FLW 722 [format \
   "%d leaf nets of early port registers delayed, register mean %.1f ps" \
   $delay_count $register_mean]
+
+# Weak drivers of slow nets
+# repair_design splits a slow net with a buffer at a point of its Steiner
+# tree. Over a macro that point is no legal site, and legalization then puts
+# the buffer beside the driver. In run 018 the ECO so left BUFx2 cells
+# driving 71 um across the pair of key-store macros that a 66.5 um span
+# cannot avoid, 148 ps at sign-off, where the flow's BUFx4f had driven it at
+# about 110 ps. The buffers and inverters that drive a slow net are therefore
+# sized up first, one step of their ladder a round. The net keeps its wires,
+# so the extracted parasitics judge the new size exactly, and repair_design
+# takes what is left.
+set denc_ladders {
+  BUF {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
+}
+
+# Pins over the data slew limit at SS, from the tool's own violator list
+proc denc_slow_data_pins {} {
+  set file $::env(REPORTS_DIR)/eco_slew_violators.rpt
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set in [open $file r]
+  set pins {}
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      close $in
+      error "eco: unparsed slew violator line: $line"
+    }
+  }
+  close $in
+  lsort -unique $pins
+}
+
+# The next larger cell of a buffer's or inverter's ladder, or ""
+proc denc_next_size {master} {
+  global denc_ladders
+  if {![regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_(?:L|SL|R))$} $master -> kind size flavour]} {
+    return ""
+  }
+  foreach cell [dict get $denc_ladders $kind] {
+    regexp {x([0-9]+)} $cell -> step
+    regexp {^([0-9]+)} $size -> now
+    if {$step > $now || ($step == $now && [string match *f $cell] && ![string match *f $size])} {
+      return ${cell}_$flavour
+    }
+  }
+  return ""
+}
+
+set sized_total 0
+for {set round 0} {$round < 4} {incr round} {
+  sta::worst_slack_cmd max
+  set drivers [dict create]
+  foreach name [denc_slow_data_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [sta::is_clock $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] $inst
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set larger [denc_next_size [get_property $inst ref_name]]
+    if {$larger eq "" || [[ord::get_db] findMaster $larger] eq "NULL"} continue
+    replace_cell $inst $larger
+    incr sized
+  }
+  utl::info FLW 723 "round $round: [dict size $drivers] drivers of slow nets, $sized buffers and inverters sized up."
+  incr sized_total $sized
+  if {$sized == 0} {
+    break
+  }
+}
+utl::info FLW 724 "$sized_total buffers and inverters sized up on slow nets."
 
 # Hold repair keeps half the flow's 10 ps margin, and setup repair keeps
 # 5 ps, since these parasitics are the extracted ones that sign-off reads.

@@ -57,6 +57,9 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 740 "$moved port buffers moved to their pins, $far of them more than 20 um."
 
+# The dictionary output stage follows its port buffers to the east edge
+source $::env(DENC_FLOW_LIB)/dict_output_stage.tcl
+
 # A pin beside a macro puts its buffer on the macro's keep-out, which the
 # detailed placer cannot always leave. The move takes every cell on a
 # keep-out, not only the port buffers.
