@@ -60,6 +60,9 @@ utl::info FLW 740 "$moved port buffers moved to their pins, $far of them more th
 # The dictionary output stage follows its port buffers to the east edge
 source $::env(DENC_FLOW_LIB)/dict_output_stage.tcl
 
+# The key banks' shared inputs get a buffer in each channel
+source $::env(DENC_FLOW_LIB)/bank_inputs.tcl
+
 # A pin beside a macro puts its buffer on the macro's keep-out, which the
 # detailed placer cannot always leave. The move takes every cell on a
 # keep-out, not only the port buffers.
