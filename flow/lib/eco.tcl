@@ -79,10 +79,14 @@ global_route -start_incremental
 # to buffer.
 
 # Early port registers
-# The east strip's output registers hang on short branches, and in run 016
-# the dictionary output registers and the line queue's records took the clock
-# 48 to 55 ps before the mean, where sign-off allows 50 ps. A buffer between
-# the leaf net and those registers alone delays them by one stage.
+# A register that an interface port of core_clk reaches, or that reaches one,
+# must take the clock within 50 ps of the mean. Short branches leave some
+# 48 to 55 ps early: in run 016 the dictionary output registers and the line
+# queue's records, in run 018 two of the key compare columns behind
+# s_row_tdata. A buffer between the leaf net and those registers alone delays
+# them by one stage. The registers are found from the ports, through the
+# timing graph, and clock gates are left out, since their branches are
+# balanced as a whole.
 proc denc_arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times core_clk slow]} {
@@ -93,27 +97,66 @@ proc denc_arrival {pin} {
 
 sta::worst_slack_cmd max
 set register_mean [mean_clock_arrival core_clk slow]
+# Registers of an interface port: the netlist is walked from each input
+# port forward and from each output port backward, through combinational
+# cells, to the first registers (the kit's flops have a CLK pin).
+proc denc_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen  [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set match 1
+      }
+    }
+    if {!$match || [$bterm getNet] eq "NULL"} continue
+    lappend queue [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}] 0]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net direction depth
+    set key "[$net getName],$direction"
+    if {[dict exists $seen $key] || $depth > 16} continue
+    dict set seen $key 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL"} continue
+        if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [list [$other getNet] $direction [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_registers [denc_port_registers {s_row_* m_line_* m_dict_*}]
 set early [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match {dict_output.slot*} $name] &&
-      ![string match {dict_output.select*} $name] &&
-      ![string match {repacker.lines.record*} $name]} {
-    continue
-  }
+dict for {name inst} $port_registers {
+  if {[string match {ICG*} [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  set pin [get_pins -quiet $name/CLK]
+  if {[$clock_pin getNet] eq "NULL"} continue
+  set pin [get_pins -quiet [$inst getName]/CLK]
   if {$pin eq ""} {
-    error "eco: no clock pin found for $name"
+    error "eco: no clock pin found for [$inst getName]"
   }
   set arrival [denc_arrival $pin]
   if {$arrival ne "" && $register_mean - $arrival > 35.0} {
     dict lappend early [[$clock_pin getNet] getName] $pin
   }
 }
+utl::info FLW 725 [format "%d port registers of core_clk, %d leaf nets with registers over 35 ps early" \
+  [dict size $port_registers] [dict size $early]]
 set delay_count 0
 dict for {net_name pins} $early {
   set net [$block findNet $net_name]
@@ -147,7 +190,7 @@ utl::info FLW 722 [format \
 # so the extracted parasitics judge the new size exactly, and repair_design
 # takes what is left.
 set denc_ladders {
-  BUF {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  BUF {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
 }
 
@@ -188,7 +231,7 @@ proc denc_next_size {master} {
 }
 
 set sized_total 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   sta::worst_slack_cmd max
   set drivers [dict create]
   foreach name [denc_slow_data_pins] {
@@ -216,13 +259,15 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 724 "$sized_total buffers and inverters sized up on slow nets."
 
-# Hold repair keeps half the flow's 10 ps margin, and setup repair keeps
-# 5 ps, since these parasitics are the extracted ones that sign-off reads.
+# Setup repair keeps a 5 ps margin, since these parasitics are the extracted
+# ones that sign-off reads. Hold repair keeps the flow's 10 ps: after a
+# repair to 5 ps, run 018 and run 019's trial each left a scan path at -1.1
+# to -1.4 ps at FF, so the full reroute below moved it by at least 6.4 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -setup_margin 5 -hold_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -hold_margin 10 -repair_tns 100
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
-denc_with_hold_cells {repair_timing -hold -setup_margin 5 -hold_margin 5}
+denc_with_hold_cells {repair_timing -hold -setup_margin 5 -hold_margin 10}
 
 # A resized cell may now overlap its neighbours, so it moves with the new
 # ones. With every old cell locked, the placement check after run 015's ECO
