@@ -78,6 +78,36 @@ global_route -start_incremental
 # places port buffers at their pins (port_buffers.tcl) run 018 found no port
 # to buffer.
 
+# Slow clock nets
+# The tree stage judges clock slew on placement estimates, which take M6 for
+# every clock net, while leaf nets run lower. Run 018 left 60.1 ps at SS on
+# one leaf net, a BUFx12f driving 19 pins, one of them 46 um away. A clock
+# buffer or gate that drives a pin over 45 ps on the extraction becomes the
+# strongest of its kind and flavour (BUFx24, ICGx4), as at the tree stage.
+source $::env(DENC_FLOW_LIB)/clock_slew.tcl
+sta::worst_slack_cmd max
+set clock_sized 0
+dict for {name slew} [denc_slow_clock_nets 45.0] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    set stronger ""
+    if {[regexp {^ICGx[123]_} $master]} {
+      set stronger [regsub {^ICGx[123]_} $master ICGx4_]
+    } elseif {[regexp {^BUFx(2|3|4f|4|5|6f|8|10|12f|12|16f)_} $master]} {
+      set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx24_]
+    }
+    if {$stronger ne ""} {
+      replace_cell [$driver getName] $stronger
+      incr clock_sized
+      utl::info FLW 726 [format "%s %s -> %s, %.1f ps at SS" [$driver getName] $master $stronger $slew]
+    }
+  }
+}
+utl::info FLW 727 "$clock_sized drivers of slow clock nets sized up."
+
 # Early port registers
 # A register that an interface port of core_clk reaches, or that reaches one,
 # must take the clock within 50 ps of the mean. Short branches leave some
