@@ -63,6 +63,17 @@ source $::env(DENC_FLOW_LIB)/dict_output_stage.tcl
 # The key banks' shared inputs get a buffer in each channel
 source $::env(DENC_FLOW_LIB)/bank_inputs.tcl
 
+# The chains were stitched after the first global placement, and the moves
+# above left the dictionary output registers' scan neighbours in the middle
+# of the die: in run 020 each such register's output net ran there, and its
+# repair at global route put five buffers ahead of its multiplexer
+# (m_dict_data[54], -73.5 ps). The chains are stitched again from the
+# present places.
+source $::env(DENC_FLOW_LIB)/scan.tcl
+denc_scan_unstitch
+denc_scan_stitch $::env(DENC_SCAN_CHAINS)
+global_connect
+
 # A pin beside a macro puts its buffer on the macro's keep-out, which the
 # detailed placer cannot always leave. The move takes every cell on a
 # keep-out, not only the port buffers.

@@ -223,3 +223,55 @@ proc denc_scan_drop_tie {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# Undo the stitching: every scan input and scan output is let go and the
+# lockup latches are removed, so that denc_scan_stitch can order the chains
+# again from the flops' present places
+proc denc_scan_unstitch {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $name]} {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+        incr released
+      }
+    }
+  }
+  # Buffers that global placement put on the scan wires now drive nothing
+  set dropped 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} continue
+      if {[llength [$out getBTerms]] > 0 || [llength [$out getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr dropped
+      set again 1
+    }
+  }
+
+  set lockups 0
+  foreach inst [$block getInsts] {
+    if {[string match {scan_lockup_*} [$inst getName]]} {
+      set q [[$inst findITerm Q] getNet]
+      odb::dbInst_destroy $inst
+      if {$q ne "NULL" && [llength [$q getITerms]] == 0 && [llength [$q getBTerms]] == 0} {
+        odb::dbNet_destroy $q
+      }
+      incr lockups
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      $bterm disconnect
+    }
+  }
+  utl::report "scan: $released scan inputs and the scan outputs released, $dropped buffers of the old scan wires and $lockups lockup latches removed"
+}
