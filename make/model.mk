@@ -19,7 +19,7 @@ MODEL_RUN        = $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/model_check.tcl \
 # Each corner and side has a session of its own, and the last one compares.
 model-check:
 	test -s "$(FINAL_ODB)"
-	for file in denc.spef denc.lef denc_slow.lib denc_fast.lib; do \
+	for file in denc.spef denc.lef denc_slow.lib denc_slow_early.lib denc_fast.lib denc_fast_early.lib; do \
 	  test -s "$(MODEL_VIEWS)/$$file" || { echo "model-check: no $(MODEL_VIEWS)/$$file"; exit 1; }; \
 	done
 	@mkdir -p $(MODEL_CHECK)

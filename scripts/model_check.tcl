@@ -75,7 +75,7 @@ if {$step eq "compare"} {
   puts $out "Timing models against the flat block, port slacks (ps)"
   puts $out ""
   puts $out [format "%-12s %s" layout    $::env(DENC_CHECK_ODB)]
-  puts $out [format "%-12s %s" models    "$views/denc_{[join $corners ,]}.lib"]
+  puts $out [format "%-12s %s" models    "$views/denc_{[join $corners ,]}{,_early}.lib"]
   puts $out [format "%-12s %s" tolerance "$tolerance ps"]
   puts $out ""
   puts $out [format "%-18s %-6s %10s %9s %8s %10s %9s %8s  %s" \
@@ -139,7 +139,9 @@ switch $step {
   model {
     read_lef $::env(TECH_LEF)
     read_lef $views/denc.lef
-    read_liberty $views/denc_$corner.lib
+    # The late model times setup, the early model hold
+    read_liberty -max $views/denc_$corner.lib
+    read_liberty -min $views/denc_${corner}_early.lib
 
     # Wrapper around every port of the model cell
     set names {}
@@ -186,7 +188,8 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
 # Grade
-# write_timing_model sets the derates aside, so only the flat side takes them.
+# The models carry the derates in their arcs (views.tcl), so only the flat
+# side takes them.
 if {$step eq "flat"} {
   set_timing_derate -late  -cell_delay $grade_cell_late
   set_timing_derate -early -cell_delay $grade_cell_early
