@@ -151,3 +151,34 @@ channel. A fifth placement trial, on the same global placement:
    global-route demand (M2-M7)      1,340,935       1,519,735 (+13%), 0 overflow
 
 Run 021 is the full pass with both hooks.
+
+Timing models with the derates (e898ff0)
+========================================
+
+``write_timing_model`` writes its arcs without the constraints' derates: in a
+session on run 018's layout, the model written with the derates set and the
+one written after ``set_timing_derate -late 1.0 -early 1.0`` were the same
+file, and the flat arrival at ``m_dict_data[0]`` moved from 827.7 to 911.0 ps
+with the late cell derate alone. ``views.tcl`` now shifts the tool's arcs by
+each port's derated timing, read in the same session, into a late and an
+early model per corner (integration notes, section 3). ``make views`` and
+``make model-check`` on run 018's layout and its extraction:
+
+.. code-block:: text
+
+   port               corner setup flat     model     diff  hold flat     model     diff  verdict
+   s_row_tdata[0]     slow        696.0     696.0     +0.0     -349.2    -349.2     +0.0  ok
+   m_line_tdata[0]    slow       -381.5    -381.3     +0.2      527.0     526.8     -0.2  ok
+   m_dict_data[0]     slow       -496.0    -495.7     +0.3      588.4     588.1     -0.3  ok
+   s_axil_rdata[0]    slow        281.2     282.3     +1.2      552.8     552.2     -0.6  ok
+   m_dict_data[271]   fast       -150.4    -150.1     +0.3      426.0     425.7     -0.3  ok
+   s_axil_rdata[0]    fast        583.1     584.0     +0.9      311.8     311.2     -0.7  ok
+   MODEL CHECK PASS: 28 rows within 10 ps
+
+The first version measured the inputs with the block's own input budgets,
+which count from a register's clock pin; the derates move that pin's arrival
+too, and the inputs came out 48.8 to 53.6 ps pessimistic in setup and 22.0 to
+23.1 ps in hold. The inputs are now measured from their clock's edge at the
+clock pin. The same check on the tool's models had failed all 28 rows (run
+record 018). Writing the two models takes about 18 minutes a corner, most of
+it in the per-port path searches.

@@ -114,9 +114,9 @@ utl::info FLW 727 "$clock_sized drivers of slow clock nets sized up."
 # 48 to 55 ps early: in run 016 the dictionary output registers and the line
 # queue's records, in run 018 two of the key compare columns behind
 # s_row_tdata. A buffer between the leaf net and those registers alone delays
-# them by one stage. The registers are found from the ports, through the
-# timing graph, and clock gates are left out, since their branches are
-# balanced as a whole.
+# them by one stage. The registers are found from the ports through the
+# netlist, and clock gates are left out, since their branches are balanced
+# as a whole.
 proc denc_arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times core_clk slow]} {
