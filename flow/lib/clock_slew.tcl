@@ -60,6 +60,18 @@ proc denc_load_groups {iterms reach} {
          [denc_load_groups [lrange $sorted $half end] $reach]
 }
 
+# The strongest clock gate or buffer of a driver's kind and flavour, or ""
+# where it is one already or no gate or buffer
+proc denc_stronger_clock_master {master} {
+  if {[regexp {^ICGx[123]_} $master]} {
+    return [regsub {^ICGx[123]_} $master ICGx4_]
+  }
+  if {[regexp {^BUFx(2|3|4f|4|5|6f|8|10|12f|12|16f)_} $master]} {
+    return [regsub {^BUFx[0-9]+f?_} $master BUFx24_]
+  }
+  return ""
+}
+
 proc denc_repair_clock_slew {limit reach} {
   set block [ord::get_db_block]
   set sized 0
@@ -91,13 +103,7 @@ proc denc_repair_clock_slew {limit reach} {
       }
       if {$driver eq "" || ![llength $loads]} continue
       lappend work [list $name $driver $loads]
-      set master [[$driver getMaster] getName]
-      set stronger ""
-      if {[regexp {^ICGx[123]_} $master]} {
-        set stronger [regsub {^ICGx[123]_} $master ICGx4_]
-      } elseif {[regexp {^BUFx(2|3|4f|4|5|6f|8|10|12f|12|16f)_} $master]} {
-        set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx24_]
-      }
+      set stronger [denc_stronger_clock_master [[$driver getMaster] getName]]
       if {$stronger ne ""} {
         replace_cell [$driver getName] $stronger
         incr sized

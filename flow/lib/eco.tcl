@@ -93,12 +93,7 @@ dict for {name slew} [denc_slow_clock_nets 45.0] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
     set master [[$driver getMaster] getName]
-    set stronger ""
-    if {[regexp {^ICGx[123]_} $master]} {
-      set stronger [regsub {^ICGx[123]_} $master ICGx4_]
-    } elseif {[regexp {^BUFx(2|3|4f|4|5|6f|8|10|12f|12|16f)_} $master]} {
-      set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx24_]
-    }
+    set stronger [denc_stronger_clock_master $master]
     if {$stronger ne ""} {
       replace_cell [$driver getName] $stronger
       incr clock_sized
