@@ -245,4 +245,5 @@ argument.
        wire (run 016) and -56.8 ps with the slew limit met at the ports
        (run 018), and port skew from 79.1 to 54.6 ps. With the copied
        pointer the bench's 12 runs passed and the command's mutants kept
-       the survivors 7 and 104 of run 018; its layout is run 019.
+       the survivors 7 and 104 of run 018. Its first full pass with the
+       output stage beside the pins is run 022, not yet signed off.

@@ -1,6 +1,6 @@
-=============================================================
+==============================================================
 Runs 020 and 021: output stage beside the pins, stopped passes
-=============================================================
+==============================================================
 
 Run 020
 =======

@@ -187,3 +187,42 @@ the stage does not give.
      - 0
      - 0 judged
      - 11,874
+   * - 019
+     - copied read pointer (47f0556) to the tree stage; placement trials of
+       the output stage and the bank-input split; ECO trial on run 018's
+       layout; models with the derates on run 018's layout
+     - 47f0556 to e898ff0
+     - -59.2 (tree stage, flow); +11.0 (placement trial)
+     - 0.0 (placement trial)
+     - -1.4 (FF, ECO trial)
+     - 0 (placement)
+     - -
+     - 10,631 (placement trial)
+   * - 020
+     - output stage beside the pins, stopped after the flow's final stage
+     - fcb6c20
+     - -96.4 (flow)
+     - -968.9 (flow)
+     - -13.0 (SS), +2.7 (FF), flow
+     - -
+     - -
+     - 12,105 (flow, with taps)
+   * - 021
+     - bank inputs split by channel, stopped at the tree stage
+     - 45fbb06
+     - -9.6 (tree stage, flow)
+     - -45.9 (flow)
+     - -1.2 (SS), flow
+     - -
+     - -
+     - -
+   * - 022
+     - the flow at HEAD (scan chains stitched again), make signoff from a
+       fresh clone; see its record for the stage it reached
+     - be04d8d
+     - -143.8 (global route, flow)
+     - -3533.7 (flow)
+     - +12.5 (SS), +9.6 (FF), flow
+     - -
+     - -
+     - 12,657 (global route, with taps)

@@ -5,9 +5,10 @@ DENC takes one 64-byte row per 1.0 GHz cycle, gives each distinct key a dense
 partitions, which leave as 64-byte lines. New keys leave on a dictionary
 stream, and the registers sit on AXI4-Lite at 500 MHz. It is one flat block,
 `denc`, on ASAP7 with 16 kit SRAM macros, 308.18 x 237.06 um. The RTL was
-frozen at commit 2780467 (run record 010) and changed once after that, for
-the dictionary output registers of design-review item C13 (commits e119414
-and 804bb10, run record 016).
+frozen at commit 2780467 (run record 010) and changed twice after that, both
+times for the dictionary outputs of design-review item C13: the output
+registers (commits e119414 and 804bb10, run record 016) and the read pointer
+held in eight copies (commit 47f0556, run record 019).
 
 ![DENC routed layout, run 018](runs/018_final.png)
 
@@ -17,6 +18,18 @@ clock-driver swap (variant `ecovt`). The whole sign-off run on it that
 renewed `runs/signoff.csv` passes 25 checks and leaves slack, clocks and
 electrical open. Those misses stand in
 `signoff/pending` with their figures, beside the own checks that miss.
+
+**The flow at HEAD is not the one that built the judged layout.** Runs 019 to
+022 changed the RTL (copied read pointer), placement (the dictionary output
+stage beside its pins, the key banks' shared inputs split by channel, the
+scan chains stitched again after those moves), the ECO stage (driver sizing
+on the extraction, port registers found from the ports, hold margin 10 ps)
+and the views (Liberty models with the derates). Run 022, the first full pass
+of that flow, is recorded in run record 022 with its stage figures; it has
+not been signed off, and at global route it was worse than run 018 (setup
+-143.8 ps on `m_dict_ready` to `dict_output.count[1]`). `make signoff` at
+HEAD builds run 022's flow, so its figures, not this table's, are what a
+fresh clone gives today.
 
 ## Targets and measured results
 
@@ -36,6 +49,7 @@ run.
 | Port registers near the mean arrival | <= 50 ps | 54.6 ps at SS, 2 of 3,092 registers; 39.3 ps TT, 30.5 ps FF | no | 018 |
 | Clock trunk layers | M6, M7 | 12,055 um on M6 and M7, 2,289 um pin access, 714 um on M2 to M5 away from pins (241 segments) | no | 018 |
 | Port budgets (sdc check) | DENC specification, section 10 | as specified | yes | 018 |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 1.2 ps, models written by e898ff0 from run 018's layout | yes | 018 layout, run record 019 |
 | SLVT share | <= 35% | 7.1%, check-slvt passed | yes | 018 |
 | Scan chains | 12, every scan flop | 12 chains of 1,015 flops, 12,180 flops, scan-sim passed | yes | 018 |
 | Outline | <= 76,246 um2 | 73,057 um2 | yes | 018 |
@@ -58,21 +72,26 @@ equivalence, RTL against netlist, crossings, structure, size, placement,
 macros, grid, routing, DRC, LVS, IR drop, power, corners, parasitics,
 constraints (sdc, constrained, exceptions), goals, early sign-off and CI.
 
-Open (`signoff/pending`):
+Open (`signoff/pending`, each row with its cause and attempts):
 
-- Setup on the `m_dict_data` outputs. The path from `dict_output.read_slot`
-  spends about 190 ps in the select fanout of 272 muxes and 110 ps in the
-  repeated wire to the east edge, where the budget inside the block is
-  420 ps. Closing it needs a copied select register per group of outputs
-  next to the east edge, which is an RTL change (run record 018).
+- Setup on the `m_dict_data` outputs (-56.8 ps in run 018). The copied read
+  pointer and the output stage beside the pins closed them at placement and
+  at the tree stage (runs 019 and 020), but at global route the outputs lost
+  again, first through the moved registers' scan wires (run 020), then, with
+  the chains stitched again, through `m_dict_ready` to the output stage's
+  count register, which still stands 130 um from its pin (run 022). Moving
+  that control logic with its valid output's gates is the next step.
 - Setup of 9.5 ps inside and 1.1 ps of hold at FF on one scan path.
-- Data slew on 303 pins, the inputs of wire repeaters.
+- Data slew on 303 pins in run 018. The ECO's driver sizing took a trial on
+  run 018's layout to 96 pins (run 019); the shared bank inputs split by
+  channel are in run 022, not signed off.
 - Port-register skew on 2 registers and clock slew on 1 pin at TT, and the
   own checks on clock slew at SS and clock wire below M6.
-- The Liberty models, which `write_timing_model` writes without derates
-  (`make model-check`).
 
-The causes, the attempts and the next steps are in run records 013 to 018.
+Closed in this round: the Liberty models now agree with the flat block
+(`make model-check` on run 018's layout, run record 019).
+
+The causes, the attempts and the next steps are in run records 013 to 022.
 
 ## Test command
 
@@ -83,7 +102,13 @@ and the SLVT swap included, runs the sign-off command in full, builds the
 hand-off views (`make views`) and runs the own checks. On 4 threads (8 in
 detailed routing) the flow took 8,720 s in run 018 and the sign-off run
 1,494 s. Its step `make feed-points` writes `signoff/denc.feed.toml` from the
-layout's straps, and in run 018 it wrote the committed file unchanged.
+layout's straps, and in run 018 it wrote the committed file unchanged. Since
+e898ff0 `make views` writes a late and an early Liberty model per corner,
+about 18 minutes a corner on run 018's layout.
+
+`make ci` passed on a clean clone of eb8528f with an empty HOME in about
+16 minutes (layout exit 0, sign-off exit 0; mutant survivors 7 and 104 as
+before).
 
 ## Tools
 
