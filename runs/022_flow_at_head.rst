@@ -54,7 +54,23 @@ a further pass.
 Later stages
 ============
 
-The detailed route, the final stage, the ECO and the sign-off run were still
-running when this record was written. Their figures, if the run finished in
-this session, are added below; otherwise run 022 stands as a pass that
-reached global route.
+Detailed routing ended with 0 violations after 984,239 um of wire. The
+flow's final stage, on its own extraction:
+
+.. code-block:: text
+
+   stage      setup WNS SS  TNS SS     hold SS   hold FF   cells    utilization
+   6_final     -167.5      -4002.9      +6.3      -1.7     93,653   58.1%
+
+   -167.5  key_compare_key[254] -> window.early_code[8]
+   -162.8  key_compare_key[254] -> window.early_code[10]
+
+Run 018's flow ended at -48.5 ps (TNS -3459.4). The run was stopped by hand
+in its ECO stage (the sign-off command's extraction had finished, the ECO
+script was running), at 5 h 35 min into the session, so that the session
+could land; the ECO, the SLVT swap, the sign-off run, the views and the own
+checks of this layout were not run. ``runs/022_final.png`` is the flow's
+final layout picture of this run, scaled to 700 pixels wide with
+ImageMagick's ``convert``.
+
+.. image:: 022_final.png

@@ -218,11 +218,11 @@ the stage does not give.
      - -
    * - 022
      - the flow at HEAD (scan chains stitched again), make signoff from a
-       fresh clone; see its record for the stage it reached
+       fresh clone, stopped in the ECO stage (not judged)
      - be04d8d
-     - -143.8 (global route, flow)
-     - -3533.7 (flow)
-     - +12.5 (SS), +9.6 (FF), flow
-     - -
-     - -
-     - 12,657 (global route, with taps)
+     - -167.5 (flow)
+     - -4002.9 (flow)
+     - +6.3 (SS), -1.7 (FF), flow
+     - 0
+     - 0 (router)
+     - 12,657 (flow, with taps)

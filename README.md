@@ -25,9 +25,12 @@ stage beside its pins, the key banks' shared inputs split by channel, the
 scan chains stitched again after those moves), the ECO stage (driver sizing
 on the extraction, port registers found from the ports, hold margin 10 ps)
 and the views (Liberty models with the derates). Run 022, the first full pass
-of that flow, is recorded in run record 022 with its stage figures; it has
-not been signed off, and at global route it was worse than run 018 (setup
--143.8 ps on `m_dict_ready` to `dict_output.count[1]`). `make signoff` at
+of that flow, is recorded in run record 022 with its stage figures. It
+routed without violations and was stopped in its ECO stage, so it has not
+been signed off, and it was worse than run 018: at global route -143.8 ps
+(`m_dict_ready` to `dict_output.count[1]`), at the end of the flow -167.5 ps
+(TNS -4002.9 ps, `key_compare_key` to `window.early_code`) against run 018's
+-48.5 ps. `make signoff` at
 HEAD builds run 022's flow, so its figures, not this table's, are what a
 fresh clone gives today.
 
