@@ -92,7 +92,13 @@ Open (`signoff/pending`, each row with its cause and attempts):
   own checks on clock slew at SS and clock wire below M6.
 
 Closed in this round: the Liberty models now agree with the flat block
-(`make model-check` on run 018's layout, run record 019).
+(`make model-check` on run 018's layout, run record 019). The models' shifts
+are measured at the check's 5 fF load, so agreement at those conditions is by
+construction; other loads were not compared (integration notes, section 3).
+
+Run 022 also brought a new loss inside, `key_compare_key` to
+`window.early_code` at -167.5 ps after the flow; whether the bank-input split
+or the new scan stitching caused it was not separated.
 
 The causes, the attempts and the next steps are in run records 013 to 022.
 
