@@ -138,7 +138,6 @@ proc denc_split_bank_inputs {} {
       $buffer setPlacementStatus PLACED
     }
   }
-  global_connect
   utl::info FLW 742 "$nets shared key-bank nets split by channel with $added buffers."
 }
 

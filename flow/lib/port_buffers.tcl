@@ -72,6 +72,8 @@ source $::env(DENC_FLOW_LIB)/bank_inputs.tcl
 source $::env(DENC_FLOW_LIB)/scan.tcl
 denc_scan_unstitch
 denc_scan_stitch $::env(DENC_SCAN_CHAINS)
+
+# The bank-input buffers and the lockup latch get their supplies here, once
 global_connect
 
 # A pin beside a macro puts its buffer on the macro's keep-out, which the
