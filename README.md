@@ -115,7 +115,7 @@ layout's straps, and in run 018 it wrote the committed file unchanged. Since
 e898ff0 `make views` writes a late and an early Liberty model per corner,
 about 18 minutes a corner on run 018's layout.
 
-`make ci` passed on a clean clone of eb8528f with an empty HOME in about
+`make ci` passed on a clean clone of 19835c8 with an empty HOME in about
 16 minutes (layout exit 0, sign-off exit 0; mutant survivors 7 and 104 as
 before).
 
