@@ -60,9 +60,6 @@ utl::info FLW 740 "$moved port buffers moved to their pins, $far of them more th
 # The dictionary output stage follows its port buffers to the east edge
 source $::env(DENC_FLOW_LIB)/dict_output_stage.tcl
 
-# The key banks' shared inputs get a buffer in each channel
-source $::env(DENC_FLOW_LIB)/bank_inputs.tcl
-
 # The chains were stitched after the first global placement, and the moves
 # above left the dictionary output registers' scan neighbours in the middle
 # of the die: in run 020 each such register's output net ran there, and its
@@ -73,7 +70,7 @@ source $::env(DENC_FLOW_LIB)/scan.tcl
 denc_scan_unstitch
 denc_scan_stitch $::env(DENC_SCAN_CHAINS)
 
-# The bank-input buffers and the lockup latch get their supplies here, once
+# The lockup latches that the stitching adds get their supplies here
 global_connect
 
 # A pin beside a macro puts its buffer on the macro's keep-out, which the
