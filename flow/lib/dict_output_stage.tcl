@@ -19,34 +19,33 @@
 # moved takes its own input gates along. Legalization and placement repair
 # follow in this stage.
 
-# A register's own input gates go with it: the gates whose every load is the
-# register or a gate that already went, up to three levels deep. In the first
-# trial of run 019 the output registers' enable gates stayed in the middle,
-# and each register's path from its output back to its input crossed the die
-# twice (-63.8 ps after placement repair). Returns the number of gates moved.
-proc denc_take_inputs {register} {
-  lassign [$register getLocation] x y
-  set group [dict create [$register getName] 1]
-  set queue [list [list [$register findITerm D] 0]]
+# Gates whose every load is in the group, walked back from the given input
+# pins up to the given depth, go to (x, y). Returns the number moved.
+proc denc_take_own_gates {group inputs x y max_depth} {
+  upvar 1 $group members
+  set queue {}
+  foreach input $inputs {
+    lappend queue [list $input 0]
+  }
   set moved 0
   while {[llength $queue]} {
     set queue [lassign $queue item]
     lassign $item input depth
     set net [$input getNet]
-    if {$net eq "NULL" || $depth >= 3 || [llength [$net getBTerms]] > 0} continue
+    if {$net eq "NULL" || $depth >= $max_depth || [llength [$net getBTerms]] > 0} continue
     foreach source [$net getITerms] {
       if {![$source isOutputSignal]} continue
       set gate [$source getInst]
-      if {[dict exists $group [$gate getName]] || [$gate findITerm CLK] ne "NULL"
+      if {[dict exists $members [$gate getName]] || [$gate findITerm CLK] ne "NULL"
           || [$gate isFixed] || [[$gate getMaster] isBlock]} continue
       set own 1
       foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![dict exists $group [[$load getInst] getName]]} {
+        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
           set own 0
         }
       }
       if {!$own} continue
-      dict set group [$gate getName] 1
+      dict set members [$gate getName] 1
       $gate setLocation $x $y
       incr moved
       foreach gate_input [$gate getITerms] {
@@ -57,6 +56,17 @@ proc denc_take_inputs {register} {
     }
   }
   return $moved
+}
+
+# A register's own input gates go with it: the gates whose every load is the
+# register or a gate that already went, up to three levels deep. In the first
+# trial of run 019 the output registers' enable gates stayed in the middle,
+# and each register's path from its output back to its input crossed the die
+# twice (-63.8 ps after placement repair). Returns the number of gates moved.
+proc denc_take_inputs {register} {
+  lassign [$register getLocation] x y
+  set group [dict create [$register getName] 1]
+  denc_take_own_gates group [list [$register findITerm D]] $x $y 3
 }
 
 proc denc_dict_stage {} {
@@ -206,43 +216,15 @@ proc denc_dict_stage {} {
 # that both ports' paths stay at the east edge; the paths that cross the die
 # are then the window's, from registers, with the whole cycle.
 
-# Gates whose every load is in the group, walked back from the given input
-# pins up to the given depth, go to (x, y). Returns the number moved.
-proc denc_take_own_gates {group inputs x y max_depth} {
-  upvar 1 $group members
-  set queue {}
-  foreach input $inputs {
-    lappend queue [list $input 0]
-  }
-  set moved 0
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item input depth
-    set net [$input getNet]
-    if {$net eq "NULL" || $depth >= $max_depth} continue
-    foreach source [$net getITerms] {
-      if {![$source isOutputSignal]} continue
-      set gate [$source getInst]
-      if {[dict exists $members [$gate getName]] || [$gate findITerm CLK] ne "NULL"
-          || [$gate isFixed] || [[$gate getMaster] isBlock]} continue
-      set own 1
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
-          set own 0
-        }
-      }
-      if {!$own} continue
-      dict set members [$gate getName] 1
-      $gate setLocation $x $y
-      incr moved
-      foreach gate_input [$gate getITerms] {
-        if {[$gate_input isInputSignal]} {
-          lappend queue [list $gate_input [expr {$depth + 1}]]
-        }
-      }
+# The nets that a cell drives
+proc denc_output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
     }
   }
-  return $moved
+  return $nets
 }
 
 # Global placement's own buffers (named place*) that the given cells drive,
@@ -272,11 +254,7 @@ proc denc_placer_buffers {cells} {
     if {[denc_placer_buffer $inst]} {
       dict set found [$inst getName] 1
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
+    lappend queue {*}[denc_output_nets $inst]
   }
   while {[llength $queue]} {
     set queue [lassign $queue net]
@@ -306,11 +284,7 @@ proc denc_cone_of {net} {
       dict set seen $name 1
       if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
       lappend cone $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
+      lappend queue {*}[denc_output_nets $inst]
     }
   }
   return $cone
@@ -367,11 +341,7 @@ proc denc_dict_control {stage_x} {
   set driven {}
   set queue {}
   foreach inst $registers {
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
+    lappend queue {*}[denc_output_nets $inst]
   }
   set seen [dict create]
   while {[llength $queue]} {
@@ -459,11 +429,7 @@ proc denc_dict_control {stage_x} {
     set count 0
     set tree {}
     set queue {}
-    foreach gate_output [$gate getITerms] {
-      if {[$gate_output isOutputSignal] && [$gate_output getNet] ne "NULL"} {
-        lappend queue [$gate_output getNet]
-      }
-    }
+    set queue [denc_output_nets $gate]
     while {[llength $queue]} {
       set queue [lassign $queue net]
       foreach next [$net getITerms] {
