@@ -288,13 +288,14 @@ utl::info FLW 724 "$sized_total buffers and inverters sized up on slow nets."
 # ones that sign-off reads. Hold repair keeps the flow's 10 ps: after a
 # repair to 5 ps, run 018 and run 019's trial each left a scan path at -1.1
 # to -1.4 ps at FF, so the full reroute below moved it by at least 6.4 ps.
-# Hold buffers on paths that miss setup go first (hold_cells.tcl). On run
-# 023's global-route database this took setup from -57.7 to -20.6 ps (TNS
-# -403.7 to -230.9) with 9 buffers removed, and the hold repair that follows
-# put 11 back at 8 register endpoints, with the key banks' address paths at
-# +47.6 ps and hold at +10.0 ps.
+# Hold buffers on paths that miss setup become fast buffers first
+# (hold_cells.tcl). Removing them instead took run 023's global-route
+# database from -57.7 to -20.6 ps (TNS -403.7 to -230.9), and the hold
+# repair that followed put 11 buffers back at 8 register endpoints, with the
+# key banks' address paths at +47.6 ps and hold at +10.0 ps; on the routed
+# database the removal stopped the incremental router (GRT-0703).
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
-denc_remove_hold_buffers_on_setup_misses 10000
+denc_speed_hold_buffers_on_setup_misses 10000 BUFx4f_ASAP7_75t_L
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -setup_margin 5 -hold_margin 10 -repair_tns 100

@@ -21,11 +21,14 @@ proc denc_repair_hold {args} {
 # behind it. In run 023 key_read_code[5] drove the key banks' address tree and
 # key_compare_code[5], a register beside it, through a BUFx2 and an HB4xp67
 # (137 ps) ahead of that fork, and at global route its path to key bank 3
-# missed setup by 57.7 ps. The hold buffers on the failing setup paths are
-# removed, setup repair then sees those paths without them, and the hold
-# repair after it puts buffers back where the extracted wires still need them,
-# at the loads that miss hold. Returns the names removed.
-proc denc_remove_hold_buffers_on_setup_misses {max_paths} {
+# missed setup by 57.7 ps. The hold buffers on the failing setup paths become
+# fast buffers, setup repair then sees those paths without their delay, and
+# the hold repair after it puts buffers where the extracted wires still need
+# them, at the loads that miss hold. The buffers are swapped and not removed:
+# on a routed database under an incremental global route, removing one
+# changes a routed net's pins, and the router stopped on it (GRT-0703, run
+# 023's first ECO). Returns the names swapped.
+proc denc_speed_hold_buffers_on_setup_misses {max_paths fast_master} {
   set names [dict create]
   set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count $max_paths -endpoint_path_count 1]
   foreach end $ends {
@@ -34,15 +37,16 @@ proc denc_remove_hold_buffers_on_setup_misses {max_paths} {
       if {[llength $cell] != 1} continue
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {[string match {hold*} $name] && ([string match {BUF*} $master] || [string match {HB*} $master])} {
+      if {[string match {hold*} $name] && $master ne $fast_master
+          && ([string match {BUF*} $master] || [string match {HB*} $master])} {
         dict set names $name 1
       }
     }
   }
   set names [dict keys $names]
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
+  foreach name $names {
+    replace_cell $name $fast_master
   }
-  utl::info FLW 728 "[llength $names] hold buffers removed from [llength $ends] endpoints that miss setup."
+  utl::info FLW 728 "[llength $names] hold buffers on [llength $ends] endpoints that miss setup swapped to $fast_master."
   return $names
 }
