@@ -240,6 +240,17 @@ proc denc_scan_unstitch {} {
       }
     }
   }
+  # The scan outputs are let go before the sweep below, so that their port
+  # buffers, which now drive nothing, go with the old scan wires. In run 023
+  # the sweep came first, and each old port buffer stayed, driving a net that
+  # kept its port's name: the written netlist then had two drivers on every
+  # scan output (the sign-off structure check, 12 nets).
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      $bterm disconnect
+    }
+  }
+
   # Buffers that global placement put on the scan wires now drive nothing
   set dropped 0
   set again 1
@@ -266,11 +277,6 @@ proc denc_scan_unstitch {} {
         odb::dbNet_destroy $q
       }
       incr lockups
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    if {[string match {scan_out*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      $bterm disconnect
     }
   }
   utl::report "scan: $released scan inputs and the scan outputs released, $dropped buffers of the old scan wires and $lockups lockup latches removed"
