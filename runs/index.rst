@@ -226,3 +226,14 @@ the stage does not give.
      - 0
      - 0 (router)
      - 12,657 (flow, with taps)
+   * - 023
+     - output stage control beside the stage, bank split dropped, hold
+       buffers swapped in the ECO; full flow, ECO and SLVT swap, full
+       sign-off run with --record (judged layout)
+     - d947d77 to 87bcca8
+     - -58.7
+     - -501.3 (flow)
+     - +2.2 (sign-off, both corners)
+     - 0
+     - 0 judged
+     - 12,012
