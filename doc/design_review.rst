@@ -245,5 +245,6 @@ argument.
        wire (run 016) and -56.8 ps with the slew limit met at the ports
        (run 018), and port skew from 79.1 to 54.6 ps. With the copied
        pointer the bench's 12 runs passed and the command's mutants kept
-       the survivors 7 and 104 of run 018. Its first full pass with the
-       output stage beside the pins is run 022, not yet signed off.
+       the survivors 7 and 104 of run 018. With the output stage and its
+       control registers beside the pins (d947d77), run 023's sign-off run
+       read -31.2 ps on 5 of 878 output endpoints, with port skew met.

@@ -1128,8 +1128,9 @@ are counted at the powers below.
      -
      - 48.0
 
-The sign-off command's power figure for run record 018 is 141.2 mW at the
-typical corner on test=workload with extracted parasitics. That figure adds
+The sign-off command's power figure for run record 023, the judged layout,
+is 142.0 mW at the typical corner on test=workload with extracted parasitics
+(141.2 mW for run record 018). That figure adds
 the stated macro powers above (48.0 mW) to the power of every instance,
 macros included by their Liberty views, so the macros count twice in it. The
 macro figures rest on their typical-only views and on the stated powers, so
@@ -1138,8 +1139,12 @@ they and the totals are estimates.
 ``make power-units`` divides the command's per-instance power among the
 units. A cell without a register name belongs to the unit of the registers
 that its fan-out reaches, or of those that drive it where it reaches only
-ports. The table below is from the judged layout of run record 018. No logic
-power was left unattributed.
+ports. The table below is from the layout of run record 018. On the judged
+layout of run record 023 ``make power-units`` failed: the netlist that it
+reads joins each scan output to a net of another name by an ``assign``
+statement, which its reader does not take (the scan stitching's defect of
+run record 023, mended at 5149700). No logic power was left unattributed in
+run 018's table.
 
 .. list-table:: Power by unit on the sustained workload, run record 018 (mW)
    :header-rows: 1

@@ -248,3 +248,20 @@ buffers swept against 304, one driver on each scan output, and the scan
 simulation of the placed netlist (``write_verilog`` without taps, the same
 testbench and models) passed with 12 chains of 1,015 and 1,016 flops. It is
 not in a full pass.
+
+``make views`` (1,623 s) and ``make model-check`` passed: the shifted models
+agree with the flat block within 0.8 ps on all 28 rows. ``make power-units``
+failed: its netlist reader stopped at ``assign scan_out[0] =
+\scan_out[0]78425`` in the views netlist, the same scan-output defect (each
+port joined to a net of another name). The placed netlist of run 023 has 12
+such statements and the one with 5149700 has none.
+
+Times on 4 threads (8 in detailed routing, 8 in the ECO's): global placement
+262 s, placement repair 37 s, detailed placement 48 s, clock tree 791 s,
+global route with its repair 2,041 s, detailed route 1,946 s, final report
+247 s, ECO stage 40 min, SLVT swap 8 min; sign-off run 1,139 s.
+
+.. image:: 023_final.png
+
+``runs/023_final.png`` is the final layout picture of the ``ecovt`` variant,
+scaled to 700 pixels wide with 64 colours by ImageMagick's ``convert``.

@@ -50,7 +50,7 @@ Figures are from run 023 (judged variant `ecovt`, sign-off run with
 | Netlist structure (sign-off) | no fighting drivers | 12 scan outputs with two drivers in the written netlist | no | 023 |
 | Scan chains (own scan-sim) | 12, every scan flop | failed on run 023's netlist (14,814 errors, same cause); passed on a placed netlist with the fix | no | 023 |
 | Port budgets (sdc check) | DENC specification, section 10 | as specified | yes | 023 |
-| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | see run record 023 | - | 023 |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.8 ps (model-check passed) | yes | 023 |
 | SLVT share | <= 35% | 6.0% (4,959 of 82,677 standard cells), check-slvt passed | yes | 023 |
 | Outline | <= 76,246 um2 | 73,057 um2 | yes | 023 |
 | Aspect | 1.295 to 1.305 | 1.300 | yes | 023 |
@@ -62,7 +62,7 @@ Figures are from run 023 (judged variant `ecovt`, sign-off run with
 | LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 023 |
 | Throughput excess | <= 0 cycles | -2 (12,506 cycles for 11,601 rows and 907 new keys) | yes | 023 |
 | Coverage, mutants | 90%, 85% / 70% | passed; mutant survivors 7 and 104 as before | yes | 023 |
-| Power, typical, workload | stated | 142.0 mW by the command, which adds the stated macro powers to the macros' Liberty power (estimate) | - | 023 |
+| Power, typical, workload | stated | 142.0 mW by the command, which adds the stated macro powers to the macros' Liberty power (estimate); power by unit failed on run 023's netlist (own power-units, see pending) | - | 023 |
 
 ## Closed and open
 
@@ -84,9 +84,11 @@ Open (`signoff/pending`, each row with its cause and attempts):
 - Data slew on 324 pins at SS: 7 scan outputs whose pins the second scan
   stitching leaves far from the chain ends, and pins of the ECO's new
   buffers and rerouted nets, which the ECO times without parasitics.
-- Structure and the own scan simulation: the second stitching's leftover port
-  buffers give every scan output two drivers in the written netlist. The fix
-  is at HEAD and checked on a placement only.
+- Structure, the own scan simulation and the own power-by-unit check: the
+  second stitching's leftover port buffers give every scan output two
+  drivers in the written netlist, and the `assign` statements that this
+  writes stop the power-by-unit netlist reader. The fix is at HEAD and
+  checked on a placement only (no `assign` is left in the placed netlist).
 - The own checks on clock slew at SS (61.8 ps) and clock wire below M6.
 
 The key banks' input split of run 022 was dropped (d947d77): it added 13 to
@@ -100,12 +102,11 @@ in run records 013 to 023.
 
 `make signoff` rebuilds the block from a clean tree to GDS, the ECO stage
 and the SLVT swap included, runs the sign-off command in full, builds the
-hand-off views (`make views`) and runs the own checks. On 4 threads (8 in
-detailed routing) the flow took 8,720 s in run 018 and the sign-off run
-1,494 s. Its step `make feed-points` writes `signoff/denc.feed.toml` from the
-layout's straps, and in run 018 it wrote the committed file unchanged. Since
-e898ff0 `make views` writes a late and an early Liberty model per corner,
-about 18 minutes a corner on run 018's layout.
+hand-off views (`make views`) and runs the own checks. In run 023, on 4
+threads (8 in detailed routing and the ECO), the flow's stages took about
+2 h 20 min, the sign-off run 1,139 s and the views 1,623 s. Its step
+`make feed-points` writes `signoff/denc.feed.toml` from the layout's straps,
+and in run 023 it wrote the committed file unchanged.
 
 `make ci` passed on a clean clone of 19835c8 with an empty HOME in about
 16 minutes (layout exit 0, sign-off exit 0; mutant survivors 7 and 104 as
