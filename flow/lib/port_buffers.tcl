@@ -65,10 +65,11 @@ source $::env(DENC_FLOW_LIB)/dict_output_stage.tcl
 # of the die: in run 020 each such register's output net ran there, and its
 # repair at global route put five buffers ahead of its multiplexer
 # (m_dict_data[54], -73.5 ps). The chains are stitched again from the
-# present places.
+# present places, each chain towards its scan output's pin, which gets a
+# buffer of its own (scan.tcl).
 source $::env(DENC_FLOW_LIB)/scan.tcl
 denc_scan_unstitch
-denc_scan_stitch $::env(DENC_SCAN_CHAINS)
+denc_scan_stitch $::env(DENC_SCAN_CHAINS) 1
 
 # The lockup latches that the stitching adds get their supplies here
 global_connect

@@ -108,7 +108,7 @@ proc denc_scan_serpentine {flops row_height} {
 # Stitch the scan flops into equal chains. The cfg_clk flops come first, so
 # at most one chain crosses into core_clk, through a lockup latch clocked by
 # the launching flop's clock to keep the shift free of hold races.
-proc denc_scan_stitch {chain_count} {
+proc denc_scan_stitch {chain_count {to_pins 0}} {
   set block      [ord::get_db_block]
   set db         [ord::get_db]
   set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] * 8}]
@@ -161,12 +161,45 @@ proc denc_scan_stitch {chain_count} {
 
   set total [llength $sequence]
   set start 0
+  set reversed 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set stop [expr {(($chain + 1) * $total) / $chain_count}]
     set members [lrange $sequence $start [expr {$stop - 1}]]
     set start $stop
 
+    # With to_pins (the second stitching, once the pins are placed), a chain
+    # on one clock ends at whichever of its two ends lies nearer its scan
+    # output's pin. Run 023's chains ended up to 220 um from their pins, on
+    # nets into the port that placement repair leaves bare (scan_out[5] at
+    # 476.7 ps of slew at SS; run 024's placement: six near 400 ps). The
+    # chain that crosses from cfg_clk into core_clk keeps its order.
+    set out_pin ""
+    if {$to_pins} {
+      set out_pin [denc_scan_pin_point [$block findBTerm "scan_out\[$chain\]"]]
+      if {$out_pin eq ""} {
+        error "scan: scan_out\[$chain\] has no placed pin to end its chain at"
+      }
+    }
+    if {$out_pin ne "" && [denc_scan_one_clock $members]} {
+      if {[denc_scan_distance [lindex $members 0] $out_pin] <
+          [denc_scan_distance [lindex $members end] $out_pin]} {
+        set members [lreverse $members]
+        incr reversed
+      }
+    }
+
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$out_pin ne ""} {
+      # The unstitching swept the scan input's port buffer with the old
+      # scan wire, so the port gets a new one at its pin
+      set in_port [$block findBTerm "scan_in\[$chain\]"]
+      set in_pin [denc_scan_pin_point $in_port]
+      if {$in_pin eq ""} {
+        error "scan: scan_in\[$chain\] has no placed pin to start its chain at"
+      }
+      set previous_net [denc_scan_port_buffer $block $previous_net "scan_in_buffer_$chain" \
+                          "scan_in_net_$chain" $in_pin]
+    }
     set previous_clock ""
     set previous_inst ""
     set lockups 0
@@ -199,9 +232,76 @@ proc denc_scan_stitch {chain_count} {
     set old_net [$port getNet]
     $port disconnect
     denc_scan_drop_tie $old_net
-    $port connect $previous_net
+    if {$out_pin eq ""} {
+      $port connect $previous_net
+    } else {
+      # A buffer at the pin, as global placement gives every port: the wire
+      # from the chain's end to it is then a net that placement repair
+      # buffers, and only the buffer's short stub reaches the port.
+      # The net to the port takes the port's name, or the netlist writer
+      # joins the two by an assign statement
+      if {[$block findNet [$port getName]] ne "NULL"} {
+        error "scan: a net named [$port getName] is left from the old chain"
+      }
+      set port_net [denc_scan_port_buffer $block $previous_net "scan_out_buffer_$chain" \
+                      [$port getName] $out_pin]
+      $port connect $port_net
+    }
     utl::report "scan: chain $chain has [llength $members] flops and $lockups lockup latches"
   }
+  if {$reversed > 0} {
+    utl::report "scan: $reversed chains reversed to end nearer their scan output pins"
+  }
+}
+
+# The centre of a port's pin in database units, or "" while it is unplaced
+proc denc_scan_pin_point {bterm} {
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    return ""
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    return ""
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Manhattan distance from an instance's origin to a point
+proc denc_scan_distance {inst point} {
+  lassign [$inst getLocation] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+# True when every flop of the list hangs on one clock root
+proc denc_scan_one_clock {members} {
+  set roots {}
+  foreach inst $members {
+    dict set roots [denc_scan_clock_root [[$inst findITerm CLK] getNet]] 1
+  }
+  return [expr {[dict size $roots] == 1}]
+}
+
+# A port buffer at a pin: its input joins the given net, and the new net
+# that it drives is returned. Global placement's port buffers are BUFx2 (run
+# 024's placement: 1,062 of 1,078), and placement repair sizes them after.
+set ::denc_scan_port_master BUFx2_ASAP7_75t_L
+proc denc_scan_port_buffer {block net name net_name point} {
+  set master [[ord::get_db] findMaster $::denc_scan_port_master]
+  set buffer [odb::dbInst_create $block $master $name]
+  set out    [odb::dbNet_create $block $net_name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+
+  set core [$block getCoreArea]
+  lassign $point px py
+  set x [expr {$px - [$master getWidth] / 2}]
+  set y [expr {$py - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out
 }
 
 # Remove a tie cell and its net once no port or pin reads the net
