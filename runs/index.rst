@@ -237,3 +237,13 @@ the stage does not give.
      - 0
      - 0 judged
      - 12,012
+   * - 024
+     - the flow at 65c6c25 (scan outputs let go before the sweep), stopped
+       in detailed routing to free the cores (not judged)
+     - 65c6c25
+     - -26.0 (global route, flow)
+     - -341.6 (flow)
+     - +10.4 (SS), +3.9 (FF), flow
+     - 0
+     - -
+     - 12,276 (flow, with taps)
