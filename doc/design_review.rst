@@ -247,4 +247,6 @@ argument.
        pointer the bench's 12 runs passed and the command's mutants kept
        the survivors 7 and 104 of run 018. With the output stage and its
        control registers beside the pins (d947d77), run 023's sign-off run
-       read -31.2 ps on 5 of 878 output endpoints, with port skew met.
+       read -31.2 ps on 5 of 878 output endpoints, with port skew met; on
+       run 025's base layout (before the ECO stage) the sign-off run found
+       output setup met on all 878.

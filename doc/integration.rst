@@ -233,11 +233,12 @@ of the two trees differ by a few tens of ps, of opposite sign at SS and FF.
 The parent sees none of this: both clock pins take the same edge.
 
 The mean arrivals at the flip-flops from the clock pins, as the flow's final
-report gives them for the judged layout of run record 023, are given below.
+report gives them for the judged layout of run record 025 (the flow's final
+stage, variant ``base``), are given below.
 The port budgets count from the register nearest each mean (DENC
 specification, section 10).
 
-.. list-table:: Mean clock arrival at the flip-flops, run record 023 (ps)
+.. list-table:: Mean clock arrival at the flip-flops, run record 025 (ps)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -245,10 +246,10 @@ specification, section 10).
      - SS
      - FF
    * - ``core_clk``
-     - 468.3
-     - 289.5
+     - 468.8
+     - 290.9
    * - ``cfg_clk``
-     - 470.4
+     - 472.2
      - 264.2
 
 5 Resets
@@ -289,8 +290,8 @@ centre and at its two edges. ``make feed-points`` writes these points from the
 final layout into the sign-off configuration.
 
 The limit of 2% static drop on each rail is the block's share of the supply
-budget, counted from these feed points. In run record 023 the drop is 1.86%
-on VDD and 1.90% on VSS, worst among the east strip's cells beside the
+budget, counted from these feed points. In run record 025 the drop is 1.85%
+on VDD and 1.74% on VSS, worst among the east strip's cells beside the
 partition buffers. The partition buffers draw the most power for their area
 and have their own straps (M5 at 0.675 µm, M6 and M7 at 2.7 µm), without
 which the drop at them was 2.52% (run record 015). The drop in the parent's
@@ -313,13 +314,15 @@ The scan flip-flops are stitched by location into chains of equal length,
 with the ``cfg_clk`` flip-flops first in the scan order. At most one chain
 passes from ``cfg_clk`` to ``core_clk``, and it does so through a lockup latch
 (``scan_lockup_*``) on the clock net of the ``cfg_clk`` flip-flop ahead of it.
-The chains of run record 023, as its stitching reported them, are given
-below. The final netlist written from that layout joins a leftover net to
-each scan output (two drivers in the Verilog, not in the layout), so the scan
-simulation of that netlist fails; the stitching is mended at 5149700 and
-checked on a placed netlist only (run record 023).
+The chains are stitched again after placement has moved the port buffers to
+their pins: each chain on one clock then ends at whichever of its ends lies
+nearer its ``scan_out`` pin, and every scan port has a buffer at its pin
+(``scan_in_buffer_N``, ``scan_out_buffer_N``). The chains of run record 025,
+as its stitching reported them, are given below; seven of them were reversed
+to end near their pins. The scan simulation of that layout's final netlist
+is reported in run record 025.
 
-.. list-table:: Scan chains, run record 023
+.. list-table:: Scan chains, run record 025
    :header-rows: 1
    :widths: 34 33 33
 

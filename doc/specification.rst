@@ -1026,9 +1026,9 @@ utilization beside it.
 
 Change C13 after the freeze adds the dictionary output registers, about 1,600
 cells, and drops the key of the top window entry. The outline was kept. On
-the judged layout of run record 023 the utilization is 56.43% at the clock
-tree stage without hold buffers and 57.56% at the end, hold buffers
-included.
+the judged layout of run record 025 the utilization is 56.42% at the clock
+tree stage without hold buffers and 57.48% at the flow's final stage, hold
+buffers included (56.71% without them).
 
 11.2 Macro rows and strips
 --------------------------
@@ -1216,7 +1216,8 @@ stated macro powers in place of the macros' Liberty power, the block draws
 about 85.0 mW (93.24 - 56.25 + 48.0).
 
 The static drop at these powers, fed at the bumps of the integration notes,
-is 1.86% on VDD and 1.90% on VSS in run record 023, within the 2% limit. The
+is 1.85% on VDD and 1.74% on VSS in run record 025 (the flow's final stage,
+variant ``base``), within the 2% limit. The
 worst points lie among the east strip's cells beside the partition buffers.
 With the SRAMs' strap pitch over the partition buffers the drop there was
 2.52% (run record 015).

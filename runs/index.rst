@@ -247,3 +247,13 @@ the stage does not give.
      - 0
      - -
      - 12,276 (flow, with taps)
+   * - 025
+     - scan chains ended at their pins; full flow to the final stage,
+       sign-off run on the base layout (judged); ECO stage not finished
+     - 34eab1f
+     - -43.7
+     - -498.0 (flow)
+     - -0.4 (SS), -4.4 (FF), sign-off
+     - 0
+     - 0 (router)
+     - 12,231 (flow, with taps)

@@ -10,91 +10,95 @@ times for the dictionary outputs of design-review item C13: the output
 registers (commits e119414 and 804bb10, run record 016) and the read pointer
 held in eight copies (commit 47f0556, run record 019).
 
-![DENC routed layout, run 023](runs/023_final.png)
+![DENC routed layout, run 025](runs/025_final.png)
 
-Release 1.0 is **not signed off**. The judged layout is run 023's, built
-stage by stage from a clone of d947d77 that was brought to 87bcca8 before its
-ECO stage, with the ECO stage and the SLVT clock-driver swap (variant
-`ecovt`). `make signoff` at 87bcca8 runs the same flow. The whole sign-off
-run on it, with `--record` (it renewed `runs/signoff.csv`), ended in SIGNOFF
-FAIL with 23 checks passed: slack and electrical are open, structure failed
-(a defect of the second scan stitching in the written netlist, new in this
-run), and clocks failed only because its pending row had nothing left under
-it (port skew and clock slew at TT now pass; the row was removed). The
-misses stand in `signoff/pending` with their figures, beside the own checks
-that miss.
+Release 1.0 is **not signed off**. The judged layout is run 025's, built
+from a clean tree at 34eab1f (HEAD's flow): the flow's own final stage
+(variant `base`), judged with `signoff run signoff/denc.toml -D flow=base
+-D layout=base`. The configuration names the layout after the ECO stage and
+the SLVT clock-driver swap (`ecovt`), which `make signoff` builds; run 025's
+ECO stage was still in its detailed reroute when this session landed, so
+that layout has no figures. The sign-off run on the base layout ended with
+slack and electrical open, clocks failed on port skew (60.1 ps at SS, which
+the ECO stage's leaf-net delay met in run 023), structure failed only
+because its pending row had nothing left under it (the row is now removed),
+and every other group that had finished passed; DRC and the mutation groups
+had not finished when the session landed (record 025 lists the groups). The misses stand in
+`signoff/pending` with their figures, beside the own checks that miss.
 
-**HEAD's flow differs from run 023's in one place**: the scan outputs are let
-go before the second stitching's sweep (5149700), which removes
-the structure failure and the scan-simulation failure at their cause. It was
-checked on a placement from a fresh clone (scan simulation of the placed
-netlist passed, one driver per scan output), not in a full pass, so a fresh
-`make signoff` at HEAD builds a layout that differs from the judged one in
-those 24 swept buffers and whatever the placer does differently after them.
+Run 025 closes the scan defects of run 023: every scan chain ends near its
+`scan_out` pin with a buffer at each scan port, the written netlist has one
+driver on each scan output and no `assign` statement, the structure check
+passes and the own scan simulation of the final netlist passes. The
+dictionary outputs meet setup on this layout. Setup inside misses by
+43.7 ps on 17 endpoints and hold by 4.4 ps on 3; run 023's ECO stage took
+its base layout from -65.1 to -58.7 ps with hold met.
 
 ## Targets and measured results
 
-Figures are from run 023 (judged variant `ecovt`, sign-off run with
-`--record` from the clone at 87bcca8) unless the row names another run.
+Figures are from run 025 (the flow's final stage, variant `base`, sign-off
+run with `-D flow=base -D layout=base` from the clone at 34eab1f, without
+`--record`) unless the row names another run. Run 023's figures are after
+its ECO stage; run 025's are before one.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Setup at SS, end-of-life derate, func | >= 0 ps | -58.7 ps inside (23 endpoints, `row_index`), -31.2 ps on 5 `m_dict_data` outputs (run 018: -56.8 ps on 139) | no | 023 |
-| Setup at SS, end-of-life derate, shift | >= 0 ps | met (the sign-off slack check passes shift) | yes | 023 |
-| Hold at SS and FF, func and shift | >= 0 ps | +2.2 ps worst (run 018: -1.1 ps at FF) | yes | 023 |
-| Data slew at SS | <= 75 ps | 324 pins over, worst 476.7 ps at `scan_out[5]` (7 scan outputs), 380.8 ps inside; 80 pins at TT, 51 at FF | no | 023 |
-| Clock slew at TT (sign-off) | <= 50 ps | met | yes | 023 |
-| Clock slew at SS (own check) | <= 50 ps | 61.8 ps on 7 pins, 58.0 ps at FF on 6 | no | 023 |
-| Port registers near the mean arrival | <= 50 ps | met, the sign-off clocks check (run 018: 54.6 ps on 2 registers) | yes | 023 |
-| Clock trunk layers | M6, M7 | 11,926 um on M6 and M7, 2,349 um pin access, 760 um on M2 to M5 away from pins (203 segments) | no | 023 |
-| Netlist structure (sign-off) | no fighting drivers | 12 scan outputs with two drivers in the written netlist | no | 023 |
-| Scan chains (own scan-sim) | 12, every scan flop | failed on run 023's netlist (14,814 errors, same cause); passed on a placed netlist with the fix | no | 023 |
-| Port budgets (sdc check) | DENC specification, section 10 | as specified | yes | 023 |
-| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.8 ps (model-check passed) | yes | 023 |
-| SLVT share | <= 35% | 6.0% (4,959 of 82,677 standard cells), check-slvt passed | yes | 023 |
-| Outline | <= 76,246 um2 | 73,057 um2 | yes | 023 |
-| Aspect | 1.295 to 1.305 | 1.300 | yes | 023 |
-| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.43% (final 57.56% with 573 um2 of hold buffers, 56.77% without) | yes | 023 |
-| Pin sides | rows west, lines and dictionary east, rest south | as specified | yes | 023 |
-| Signal layers | M1 to M7, supply M9 | routing check passed | yes | 023 |
-| IR drop, each rail | <= 2% | VDD 1.86%, VSS 1.90% | yes | 023 |
-| DRC | no class beyond a stock block's | passed | yes | 023 |
-| LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 023 |
-| Throughput excess | <= 0 cycles | -2 (12,506 cycles for 11,601 rows and 907 new keys) | yes | 023 |
-| Coverage, mutants | 90%, 85% / 70% | passed; mutant survivors 7 and 104 as before | yes | 023 |
-| Power, typical, workload | stated | 142.0 mW by the command, which adds the stated macro powers to the macros' Liberty power (estimate); power by unit failed on run 023's netlist (own power-units, see pending) | - | 023 |
+| Setup at SS, end-of-life derate, func | >= 0 ps | -43.7 ps inside (17 endpoints, `key_compare_key` to `window.early_code`); outputs met (run 023 after its ECO: -58.7 inside, -31.2 on 5 outputs) | no | 025 |
+| Setup at SS, end-of-life derate, shift | >= 0 ps | met (the sign-off slack check passes shift setup) | yes | 025 |
+| Hold at SS and FF, func and shift | >= 0 ps | -0.4 ps at SS (1 endpoint), -4.4 ps at FF (3 endpoints, `row_index` to `tag_compare_index`); run 023 after its ECO: +2.2 ps | no | 025 |
+| Data slew at SS | <= 75 ps | 535 pins over, worst 149.7 ps; no scan output over (run 023 after its ECO: 324 pins, worst 476.7 ps at `scan_out[5]`); 46 pins at TT, 22 at FF | no | 025 |
+| Clock slew at TT (sign-off) | <= 50 ps | met (the sign-off clocks group's clock slew items passed) | yes | 025 |
+| Clock slew at SS (own check) | <= 50 ps | 55.4 ps on 7 pins, 53.1 ps at FF on 3 | no | 025 |
+| Port registers near the mean arrival | <= 50 ps | 60.1 ps on 361 of 3,097 `core_clk` port registers (the output stage's registers clocked early; run 023 after its ECO: met) | no | 025 |
+| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um pin access, 589 um on M2 to M5 away from pins (159 segments) | no | 025 |
+| Netlist structure (sign-off) | no fighting drivers | one driver on every net; the group failed only on its stale pending row, now removed | yes | 025 |
+| Scan chains (own scan-sim) | 12, every scan flop | passed on the final netlist: 12 chains of 1,015 and 1,016 flops | yes | 025 |
+| Port budgets (sdc check) | DENC specification, section 10 | as specified (sdc group passed) | yes | 025 |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | not run on run 025 (its views were still being written when the session landed); run 023: 28 of 28 rows within 0.8 ps | - | 023 |
+| SLVT share | <= 35% | 5.7% (4,667 of 82,184 standard cells), check-slvt passed | yes | 025 |
+| Outline | <= 76,246 um2 | 73,057 um2 | yes | 025 |
+| Aspect | 1.295 to 1.305 | 1.300 | yes | 025 |
+| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 025 |
+| Pin sides | rows west, lines and dictionary east, rest south | as specified (check-outline passed) | yes | 025 |
+| Signal layers | M1 to M7, supply M9 | routing check passed | yes | 025 |
+| IR drop, each rail | <= 2% | VDD 1.85%, VSS 1.74% | yes | 025 |
+| DRC | no class beyond a stock block's | not finished on run 025 when the session landed; run 023: passed | - | 023 |
+| LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 025 |
+| Throughput excess | <= 0 cycles | bench group passed (16 of 16 items) | yes | 025 |
+| Coverage, mutants | 90%, 85% / 70% | coverage group passed (3 of 3); the mutation groups had not finished on run 025 when the session landed (run 023: passed, survivors 7 and 104) | yes |  025 |
+| Power, typical, workload | stated | 93.7 mW summed from the command's per-instance table (macros by their Liberty views); with the stated macro powers added as the command adds them, 141.7 mW (estimate; run 023: 142.0 mW by the command). Power by unit not run on run 025 (it reads the views netlist) | - | 025 |
 
 ## Closed and open
 
-Closed: RTL, testbench (12 runs), coverage, mutants, gate-level simulation,
-equivalence, RTL against netlist, crossings, size, placement, macros, grid,
-routing, DRC, LVS, IR drop, power, corners, parasitics, clocks (port skew and
-clock slew at TT, closed in run 023), hold at both corners (run 023),
-constraints (sdc, constrained, exceptions), goals, early sign-off and CI.
+Closed on run 025's base layout: testbench (12 runs), coverage, gate-level
+simulation, equivalence, crossings, size, placement, macros, grid, routing,
+LVS, IR drop, power, corners, parasitics, constraints (sdc, constrained,
+exceptions), netlist structure
+(the scan outputs' two drivers of run 023 are gone), the own scan simulation
+of the final netlist, and setup on the dictionary outputs. The groups that
+the session's sign-off run had not finished when it landed are named in run
+record 025 with run 023's result.
 
 Open (`signoff/pending`, each row with its cause and attempts):
 
-- Setup inside, -58.7 ps on 23 `row_index` endpoints: the ECO's hold repair
-  put a new HB4xp67 at the output of `row_index[11]`, ahead of the fork
-  between its short path to `tag_compare_index` and the incrementer. Next:
-  hold delay at the hold endpoint's pin, not at the shared driver.
-- Setup on 5 `m_dict_data` outputs, -31.2 ps. Moving the output stage's
-  control registers beside it (d947d77) took `m_dict_ready` off the list and
-  the outputs from 139 to 5 endpoints.
-- Data slew on 324 pins at SS: 7 scan outputs whose pins the second scan
-  stitching leaves far from the chain ends, and pins of the ECO's new
-  buffers and rerouted nets, which the ECO times without parasitics.
-- Structure, the own scan simulation and the own power-by-unit check: the
-  second stitching's leftover port buffers give every scan output two
-  drivers in the written netlist, and the `assign` statements that this
-  writes stop the power-by-unit netlist reader. The fix is at HEAD and
-  checked on a placement only (no `assign` is left in the placed netlist).
-- The own checks on clock slew at SS (61.8 ps) and clock wire below M6.
+- Setup inside, -43.7 ps on 17 endpoints (`key_compare_key[45]` to the
+  window's early-code registers), and hold -4.4 ps at FF on 3
+  `row_index` to `tag_compare_index` endpoints: both are clock skew
+  (139 ps between `key_compare_key[45]` and `window.early_code[8]` at SS,
+  107 ps between `row_index` and `tag_compare_index` at FF). The ECO stage,
+  which repaired run 023's base layout from -65.1 to -58.7 ps with hold met,
+  was not finished on run 025. A delay cell at each shared hold endpoint's
+  pin was tried in two ECO copies and stopped OpenSTA both times (signal 6);
+  it is not committed.
+- Data slew on 535 pins at SS, worst 149.7 ps, none of them scan outputs:
+  the layout before the ECO stage's slew repair on extracted wires.
+- Port skew at SS, 60.1 ps on 361 `core_clk` port registers: the output
+  stage's registers are clocked early; the ECO stage's leaf-net delay met it
+  in run 023.
+- The own checks on clock slew at SS (55.4 ps) and clock wire below M6
+  (589 um).
 
-The key banks' input split of run 022 was dropped (d947d77): it added 13 to
-20% of wire and made the global router detour, which is what cost run 022
-its `key_compare_key` paths. The causes, the attempts and the next steps are
-in run records 013 to 023.
+The causes, the attempts and the next steps are in run records 013 to 025.
 
 ## Test command
 
@@ -102,15 +106,18 @@ in run records 013 to 023.
 
 `make signoff` rebuilds the block from a clean tree to GDS, the ECO stage
 and the SLVT swap included, runs the sign-off command in full, builds the
-hand-off views (`make views`) and runs the own checks. In run 023, on 4
-threads (8 in detailed routing and the ECO), the flow's stages took about
-2 h 20 min, the sign-off run 1,139 s and the views 1,623 s. Its step
-`make feed-points` writes `signoff/denc.feed.toml` from the layout's straps,
-and in run 023 it wrote the committed file unchanged.
+hand-off views (`make views`) and runs the own checks. In run 025, on 4
+threads (8 in detailed routing), the flow's stages to the final report took
+about 4 h with a second flow sharing the machine for the first 2 h 40 min
+(detailed routing alone 5,721 s; run 023's 1,946 s), and the sign-off run
+on the base layout had run 2,338 s when this session landed, with DRC and
+the mutation groups still running. Its step `make feed-points` writes
+`signoff/denc.feed.toml` from the layout's straps; it was not run on run
+025, whose sign-off run read the committed file (the floorplan and grid
+scripts are unchanged since run 023, where it wrote the file unchanged).
 
-`make ci` passed on a clean clone of 19835c8 with an empty HOME in about
-16 minutes (layout exit 0, sign-off exit 0; mutant survivors 7 and 104 as
-before).
+`make ci` passed on a clean clone of 34eab1f with an empty HOME in 23 min
+49 s (layout exit 0, sign-off exit 0), with two flows running beside it.
 
 ## Tools
 
