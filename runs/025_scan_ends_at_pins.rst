@@ -108,9 +108,9 @@ while the netlist was edited during the walk over path ends). The change
 was not committed.
 
 The ECO's reroute of all 85,001 nets started its first pass with 29,151
-violations, as run 025's detailed route had, and was still in its second
-pass when this session landed: it is not judged here, and ``make eco-vt``
-did not run. The layout judged below is therefore the flow's own final
+violations, as run 025's detailed route had, and was stopped in its second
+pass (05:28) so that the session could land: it is not judged here, and
+``make eco-vt`` did not run. The layout judged below is therefore the flow's own final
 stage (variant ``base``).
 
 Sign-off of the base layout

@@ -17,8 +17,8 @@ from a clean tree at 34eab1f (HEAD's flow): the flow's own final stage
 (variant `base`), judged with `signoff run signoff/denc.toml -D flow=base
 -D layout=base`. The configuration names the layout after the ECO stage and
 the SLVT clock-driver swap (`ecovt`), which `make signoff` builds; run 025's
-ECO stage was still in its detailed reroute when this session landed, so
-that layout has no figures. The sign-off run on the base layout ended with
+ECO stage was stopped in its detailed reroute so that this session could
+land, so that layout has no figures. The sign-off run on the base layout ended with
 slack and electrical open, clocks failed on port skew (60.1 ps at SS, which
 the ECO stage's leaf-net delay met in run 023), structure failed only
 because its pending row had nothing left under it (the row is now removed),
