@@ -125,7 +125,8 @@ checks. Groups as the run reported them:
 
    PASS  size, placement, design, grid, crossings, parasitics, equiv,
          coverage, corners, lvs, bench, power, macros, ir, routing,
-         gatesim, exceptions, constrained, sdc
+         gatesim, exceptions, constrained, sdc, mutants, drc, rtl, goals,
+         record
    FAIL  clocks      15 of 16 items passed: port_skew/func/SS/core_clk
                      60.1 ps, dict_output.slot1[179] at 408.6 ps against
                      the mean of 468.8 ps, 361 of 3,097 port registers over
@@ -142,18 +143,21 @@ checks. Groups as the run reported them:
    OPEN  electrical  slew at SS 535 pins over, worst load_slew87996/A
                      149.7 ps; TT 46, FF 22
    PASS  ir          VDD 1.85%, VSS 1.74%
-   N/A   frozen, lock (no lock folder beside the clone), rebuilt, antenna
+   N/A   frozen, lock (no lock folder beside the clone), rebuilt, antenna,
+         levels, faults
 
-DRC and the remaining groups (the mutation runs among them) had not
-reported when the session landed, 2,338 s into the run; their results on
-this layout are not known. Run 023's sign-off passed them.
+The run ended in ``SIGNOFF FAIL denc (not signed off): 24 passed; failed:
+structure, clocks; open: slack, electrical; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults`` after 3,186 s. DRC passed (the deck on 149
+of the die's 744 windows; 124,172 markers in 17 rules that stock blocks
+break too, which the command does not judge), as did mutants (survivors 7
+and 104 as before), rtl, goals and record (``power_mw=141.72``).
 
 The port-skew miss is what the ECO stage's leaf-net delay of early port
 registers repairs (run 023: met after it; this run's ECO delayed 117 leaf
 nets). The power table of the run (``power/instances.tsv``) sums to
 93.7 mW over all instances, macros by their Liberty views; the command's
-figure adds the stated macro powers (48.0 mW), which makes 141.7 mW
-(estimate). ``make views``, ``make model-check`` and ``make power-units``
+figure, 141.72 mW, adds the stated macro powers (48.0 mW) to it (estimate). ``make views``, ``make model-check`` and ``make power-units``
 were still running or waiting on the views when the session landed.
 
 The worst setup path launches from ``key_compare_key[45]`` at 535.2 ps of

@@ -22,8 +22,8 @@ land, so that layout has no figures. The sign-off run on the base layout ended w
 slack and electrical open, clocks failed on port skew (60.1 ps at SS, which
 the ECO stage's leaf-net delay met in run 023), structure failed only
 because its pending row had nothing left under it (the row is now removed),
-and every other group that had finished passed; DRC and the mutation groups
-had not finished when the session landed (record 025 lists the groups). The misses stand in
+and the other 24 groups passed, DRC and LVS among them (SIGNOFF FAIL, 24
+passed; record 025 lists the groups). The misses stand in
 `signoff/pending` with their figures, beside the own checks that miss.
 
 Run 025 closes the scan defects of run 023: every scan chain ends near its
@@ -62,11 +62,11 @@ its ECO stage; run 025's are before one.
 | Pin sides | rows west, lines and dictionary east, rest south | as specified (check-outline passed) | yes | 025 |
 | Signal layers | M1 to M7, supply M9 | routing check passed | yes | 025 |
 | IR drop, each rail | <= 2% | VDD 1.85%, VSS 1.74% | yes | 025 |
-| DRC | no class beyond a stock block's | not finished on run 025 when the session landed; run 023: passed | - | 023 |
+| DRC | no class beyond a stock block's | passed (the deck on 149 of 744 windows; 124,172 markers in 17 rules that stock blocks break too, not judged by the command) | yes | 025 |
 | LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 025 |
 | Throughput excess | <= 0 cycles | bench group passed (16 of 16 items) | yes | 025 |
-| Coverage, mutants | 90%, 85% / 70% | coverage group passed (3 of 3); the mutation groups had not finished on run 025 when the session landed (run 023: passed, survivors 7 and 104) | yes |  025 |
-| Power, typical, workload | stated | 93.7 mW summed from the command's per-instance table (macros by their Liberty views); with the stated macro powers added as the command adds them, 141.7 mW (estimate; run 023: 142.0 mW by the command). Power by unit not run on run 025 (it reads the views netlist) | - | 025 |
+| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; mutant survivors 7 and 104 as before | yes | 025 |
+| Power, typical, workload | stated | 141.7 mW by the command, which adds the stated macro powers (48.0 mW) to the macros' Liberty power (estimate; run 023: 142.0 mW). Power by unit not run on run 025 (it reads the views netlist) | - | 025 |
 
 ## Closed and open
 
@@ -75,9 +75,8 @@ simulation, equivalence, crossings, size, placement, macros, grid, routing,
 LVS, IR drop, power, corners, parasitics, constraints (sdc, constrained,
 exceptions), netlist structure
 (the scan outputs' two drivers of run 023 are gone), the own scan simulation
-of the final netlist, and setup on the dictionary outputs. The groups that
-the session's sign-off run had not finished when it landed are named in run
-record 025 with run 023's result.
+of the final netlist, setup on the dictionary outputs, DRC, mutants, RTL
+against netlist, goals and the record group.
 
 Open (`signoff/pending`, each row with its cause and attempts):
 
@@ -110,8 +109,8 @@ hand-off views (`make views`) and runs the own checks. In run 025, on 4
 threads (8 in detailed routing), the flow's stages to the final report took
 about 4 h with a second flow sharing the machine for the first 2 h 40 min
 (detailed routing alone 5,721 s; run 023's 1,946 s), and the sign-off run
-on the base layout had run 2,338 s when this session landed, with DRC and
-the mutation groups still running. Its step `make feed-points` writes
+on the base layout took 3,186 s at six jobs beside the ECO stage, the views
+and the own checks. Its step `make feed-points` writes
 `signoff/denc.feed.toml` from the layout's straps; it was not run on run
 025, whose sign-off run read the committed file (the floorplan and grid
 scripts are unchanged since run 023, where it wrote the file unchanged).
