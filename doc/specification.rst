@@ -1128,9 +1128,9 @@ are counted at the powers below.
      -
      - 48.0
 
-The sign-off command's power figure for run record 023, the judged layout,
-is 142.0 mW at the typical corner on test=workload with extracted parasitics
-(141.2 mW for run record 018). That figure adds
+The sign-off command's power figure for run record 025, the judged layout,
+is 141.7 mW at the typical corner on test=workload with extracted parasitics
+(142.0 mW for run record 023). That figure adds
 the stated macro powers above (48.0 mW) to the power of every instance,
 macros included by their Liberty views, so the macros count twice in it. The
 macro figures rest on their typical-only views and on the stated powers, so
@@ -1139,14 +1139,12 @@ they and the totals are estimates.
 ``make power-units`` divides the command's per-instance power among the
 units. A cell without a register name belongs to the unit of the registers
 that its fan-out reaches, or of those that drive it where it reaches only
-ports. The table below is from the layout of run record 018. On the judged
-layout of run record 023 ``make power-units`` failed: the netlist that it
-reads joins each scan output to a net of another name by an ``assign``
-statement, which its reader does not take (the scan stitching's defect of
-run record 023, mended at 5149700). No logic power was left unattributed in
-run 018's table.
+ports. The table below is from the base layout of run record 025 (the flow's
+final stage), where the check passed with no logic power unattributed; on
+run record 023 it had failed on the views netlist's ``assign`` statements,
+which run 025's netlist no longer has.
 
-.. list-table:: Power by unit on the sustained workload, run record 018 (mW)
+.. list-table:: Power by unit on the sustained workload, run record 025 (mW)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -1156,64 +1154,64 @@ run 018's table.
      - Clock gates and their subtrees
      - Total
    * - ingest
-     - 4.52
+     - 4.61
      - -
-     - 0.82
-     - 5.34
+     - 0.83
+     - 5.44
    * - window
-     - 2.57
+     - 2.69
      - -
      - 0.13
-     - 2.71
+     - 2.82
    * - dictionary output
-     - 1.09
+     - 1.08
      - -
      - -
-     - 1.09
+     - 1.08
    * - tag_table
      - 0.17
      - 11.34
      - -
      - 11.51
    * - key_store
-     - 5.54
+     - 5.42
      - 22.68
      - -
-     - 28.22
+     - 28.10
    * - resolve
      - 0.19
      - -
-     - 0.02
+     - 0.03
      - 0.22
    * - repacker
-     - 5.27
-     - 22.23
+     - 5.43
+     - 22.24
      - 1.05
-     - 28.55
+     - 28.71
    * - regs
-     - 0.41
+     - 0.42
      - -
      - -
-     - 0.41
+     - 0.42
    * - top-level pipeline registers
-     - 7.38
+     - 7.70
      - -
-     - 3.28
-     - 10.65
+     - 3.45
+     - 11.15
    * - shared clock tree
      - -
      - -
-     - 4.54
-     - 4.54
+     - 4.28
+     - 4.28
    * - total
-     - 27.15
-     - 56.25
-     - 9.84
-     - 93.24
+     - 27.70
+     - 56.26
+     - 9.77
+     - 93.72
 
-Leakage is 2.3 mW of the total (the command's leakage figure). With the
-stated macro powers in place of the macros' Liberty power, the block draws
-about 85.0 mW (93.24 - 56.25 + 48.0).
+Leakage is 2.2 mW of the total (the leakage column of the command's
+per-instance table, summed). With the stated macro powers in place of the
+macros' Liberty power, the block draws about 85.5 mW (93.72 - 56.26 + 48.0).
 
 The static drop at these powers, fed at the bumps of the integration notes,
 is 1.85% on VDD and 1.74% on VSS in run record 025 (the flow's final stage,

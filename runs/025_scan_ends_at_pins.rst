@@ -157,8 +157,10 @@ The port-skew miss is what the ECO stage's leaf-net delay of early port
 registers repairs (run 023: met after it; this run's ECO delayed 117 leaf
 nets). The power table of the run (``power/instances.tsv``) sums to
 93.7 mW over all instances, macros by their Liberty views; the command's
-figure, 141.72 mW, adds the stated macro powers (48.0 mW) to it (estimate). ``make views``, ``make model-check`` and ``make power-units``
-were still running or waiting on the views when the session landed.
+figure, 141.72 mW, adds the stated macro powers (48.0 mW) to it (estimate). ``make views`` (base layout, own folder), ``make model-check`` and ``make
+power-units`` finished after the sign-off run: the models agree with the
+flat block within 0.4 ps on all 28 rows, and the power-by-unit check passed
+with no logic power unattributed (93.72 mW; specification, section 12).
 
 The worst setup path launches from ``key_compare_key[45]`` at 535.2 ps of
 clock and is captured at ``window.early_code[8]`` at 396.1 ps: 139 ps of

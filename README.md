@@ -54,7 +54,7 @@ its ECO stage; run 025's are before one.
 | Netlist structure (sign-off) | no fighting drivers | one driver on every net; the group failed only on its stale pending row, now removed | yes | 025 |
 | Scan chains (own scan-sim) | 12, every scan flop | passed on the final netlist: 12 chains of 1,015 and 1,016 flops | yes | 025 |
 | Port budgets (sdc check) | DENC specification, section 10 | as specified (sdc group passed) | yes | 025 |
-| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | not run on run 025 (its views were still being written when the session landed); run 023: 28 of 28 rows within 0.8 ps | - | 023 |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps (model-check passed on the base layout's views) | yes | 025 |
 | SLVT share | <= 35% | 5.7% (4,667 of 82,184 standard cells), check-slvt passed | yes | 025 |
 | Outline | <= 76,246 um2 | 73,057 um2 | yes | 025 |
 | Aspect | 1.295 to 1.305 | 1.300 | yes | 025 |
@@ -66,7 +66,7 @@ its ECO stage; run 025's are before one.
 | LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 025 |
 | Throughput excess | <= 0 cycles | bench group passed (16 of 16 items) | yes | 025 |
 | Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; mutant survivors 7 and 104 as before | yes | 025 |
-| Power, typical, workload | stated | 141.7 mW by the command, which adds the stated macro powers (48.0 mW) to the macros' Liberty power (estimate; run 023: 142.0 mW). Power by unit not run on run 025 (it reads the views netlist) | - | 025 |
+| Power, typical, workload | stated | 141.7 mW by the command, which adds the stated macro powers (48.0 mW) to the macros' Liberty power (estimate; run 023: 142.0 mW). Power by unit passed (specification, section 12) | - | 025 |
 
 ## Closed and open
 
@@ -76,7 +76,8 @@ LVS, IR drop, power, corners, parasitics, constraints (sdc, constrained,
 exceptions), netlist structure
 (the scan outputs' two drivers of run 023 are gone), the own scan simulation
 of the final netlist, setup on the dictionary outputs, DRC, mutants, RTL
-against netlist, goals and the record group.
+against netlist, goals and the record group, and the own model check and
+power-by-unit check on the base layout's views.
 
 Open (`signoff/pending`, each row with its cause and attempts):
 
@@ -115,8 +116,9 @@ and the own checks. Its step `make feed-points` writes
 025, whose sign-off run read the committed file (the floorplan and grid
 scripts are unchanged since run 023, where it wrote the file unchanged).
 
-`make ci` passed on a clean clone of 34eab1f with an empty HOME in 23 min
-49 s (layout exit 0, sign-off exit 0), with two flows running beside it.
+`make ci` passed on clean clones of 34eab1f (23 min 49 s) and 3749506
+(23 min 26 s; the commits after it change only documents) with an empty HOME (layout exit 0, sign-off exit 0), with flows
+running beside it.
 
 ## Tools
 
