@@ -9,9 +9,9 @@
 # its pin, the long wire lies between the buffer and the logic, where the
 # repair that follows in this stage puts repeaters on it.
 source $::env(DENC_FLOW_LIB)/macro_keepout.tcl
+source $::env(DENC_FLOW_LIB)/scan.tcl
 
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
 
 # The one buffer on a port's net, or "" where the net has another cell
 proc denc_port_buffer {bterm} {
@@ -36,16 +36,8 @@ set far 0
 foreach bterm [$block getBTerms] {
   set inst [denc_port_buffer $bterm]
   if {$inst eq ""} continue
-  set master [$inst getMaster]
-  set width  [$master getWidth]
-  set height [$master getHeight]
-
-  # The core point nearest the pin's centre
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  # The core point nearest the pin's centre (scan.tcl)
+  lassign [denc_pin_origin $bterm [$inst getMaster]] x y
 
   lassign [$inst getLocation] old_x old_y
   set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
@@ -67,7 +59,6 @@ source $::env(DENC_FLOW_LIB)/dict_output_stage.tcl
 # (m_dict_data[54], -73.5 ps). The chains are stitched again from the
 # present places, each chain towards its scan output's pin, which gets a
 # buffer of its own (scan.tcl).
-source $::env(DENC_FLOW_LIB)/scan.tcl
 denc_scan_unstitch
 denc_scan_stitch $::env(DENC_SCAN_CHAINS) 1
 

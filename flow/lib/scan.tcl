@@ -193,12 +193,11 @@ proc denc_scan_stitch {chain_count {to_pins 0}} {
       # The unstitching swept the scan input's port buffer with the old
       # scan wire, so the port gets a new one at its pin
       set in_port [$block findBTerm "scan_in\[$chain\]"]
-      set in_pin [denc_scan_pin_point $in_port]
-      if {$in_pin eq ""} {
+      if {[denc_scan_pin_point $in_port] eq ""} {
         error "scan: scan_in\[$chain\] has no placed pin to start its chain at"
       }
       set previous_net [denc_scan_port_buffer $block $previous_net "scan_in_buffer_$chain" \
-                          "scan_in_net_$chain" $in_pin]
+                          "scan_in_net_$chain" $in_port]
     }
     set previous_clock ""
     set previous_inst ""
@@ -244,7 +243,7 @@ proc denc_scan_stitch {chain_count {to_pins 0}} {
         error "scan: a net named [$port getName] is left from the old chain"
       }
       set port_net [denc_scan_port_buffer $block $previous_net "scan_out_buffer_$chain" \
-                      [$port getName] $out_pin]
+                      [$port getName] $port]
       $port connect $port_net
     }
     utl::report "scan: chain $chain has [llength $members] flops and $lockups lockup latches"
@@ -282,26 +281,33 @@ proc denc_scan_one_clock {members} {
   return [expr {[dict size $roots] == 1}]
 }
 
-# A port buffer at a pin: its input joins the given net, and the new net
+# A port buffer at a port's pin: its input joins the given net, and the new net
 # that it drives is returned. Global placement's port buffers are BUFx2 (run
 # 024's placement: 1,062 of 1,078), and placement repair sizes them after.
 set ::denc_scan_port_master BUFx2_ASAP7_75t_L
-proc denc_scan_port_buffer {block net name net_name point} {
+proc denc_scan_port_buffer {block net name net_name bterm} {
   set master [[ord::get_db] findMaster $::denc_scan_port_master]
   set buffer [odb::dbInst_create $block $master $name]
   set out    [odb::dbNet_create $block $net_name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out
 
-  set core [$block getCoreArea]
-  lassign $point px py
-  set x [expr {$px - [$master getWidth] / 2}]
-  set y [expr {$py - [$master getHeight] / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[denc_pin_origin $bterm $master]
   $buffer setPlacementStatus PLACED
   return $out
+}
+
+# The origin that puts a cell of the given master on the core point nearest
+# a port pin's centre; port_buffers.tcl moves the placer's port buffers there
+proc denc_pin_origin {bterm master} {
+  set core   [[ord::get_db_block] getCoreArea]
+  set pin    [$bterm getBBox]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+  list [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+       [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
 }
 
 # Remove a tie cell and its net once no port or pin reads the net
