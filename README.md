@@ -117,7 +117,10 @@ and the own checks. Its step `make feed-points` writes
 scripts are unchanged since run 023, where it wrote the file unchanged).
 
 `make ci` passed on clean clones of 34eab1f (23 min 49 s) and 3749506
-(23 min 26 s; the commits after it change only documents) with an empty HOME (layout exit 0, sign-off exit 0), with flows
+(23 min 26 s), and on 3749506 with the two flow files of the refactoring
+commit after it in place (22 min 29 s; placement databases identical to
+34eab1f's); the other commits after 3749506 change only documents. Each
+ran with an empty HOME (layout exit 0, sign-off exit 0), with flows
 running beside it.
 
 ## Tools
