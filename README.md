@@ -120,8 +120,8 @@ scripts are unchanged since run 023, where it wrote the file unchanged).
 (23 min 26 s), and on 3749506 with the two flow files of the refactoring
 commit after it in place (22 min 29 s; placement databases identical to
 34eab1f's); the other commits after 3749506 change only documents. Each
-ran with an empty HOME (layout exit 0, sign-off exit 0), with flows
-running beside it.
+ran with an empty HOME (layout exit 0, sign-off exit 0); the first two
+shared the machine with flow runs.
 
 ## Tools
 
