@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: lint xcheck scan-sim check-slvt check-outline check-utilization \
         check-clock-slew timing-report clock-layers checks signoff feed-points views \
-        signoff-run ci ci-signoff ci-layout FORCE
+        spef signoff-run ci ci-signoff ci-layout FORCE
 
 FORCE:
 
@@ -169,12 +169,17 @@ feed-points:
 VIEWS         = build/views
 VIEW_KINDS    = model_slow model_fast lef sdc_func sdc_shift
 
+# Each view has a session of its own, and the sessions run side by side: they
+# read the same database and SPEF and write files of their own names. Run 029
+# spent 30 minutes on each timing model one after the other.
 views: $(SPEF)
 	@mkdir -p $(VIEWS)
-	for view in $(VIEW_KINDS); do \
+	jobs=""; for view in $(VIEW_KINDS); do \
 	  $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$view \
-	    DENC_VIEW=$$view DENC_VIEWS=$(CURDIR)/$(VIEWS) DENC_SPEF=$(CURDIR)/$(SPEF) || exit 1; \
-	done
+	    DENC_VIEW=$$view DENC_VIEWS=$(CURDIR)/$(VIEWS) DENC_SPEF=$(CURDIR)/$(SPEF) & jobs="$$jobs $$!"; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=$$((failed + 1)); done; \
+	[ $$failed -eq 0 ] || { echo "views: $$failed of $(words $(VIEW_KINDS)) view sessions failed"; exit 1; }
 	cp $(FINAL_ODB:.odb=.gds) $(VIEWS)/denc.gds
 	cp $(SPEF) $(VIEWS)/denc.spef
 	ls -l $(VIEWS)
@@ -185,12 +190,25 @@ checks:
 
 # The whole block from a clean tree to GDS, then the command, the views and
 # the checks. The flow runs without -j, which the ORFS sub-make does not take.
+# Once the own extraction is made, the command, the views with their model
+# check, and the own checks run side by side, since none reads what another
+# writes; power by unit reads both the command's instance table and the
+# views' netlist, so it comes last. Each group has a summary of its own.
 signoff:
 	$(MAKE) clean
 	rm -rf $(CHECKS) build/signoff/denc
-	CHECK_JOBS=1 scripts/run_checks.sh $(CHECKS)/flow_summary.txt flow feed-points; flow=$$?; \
-	scripts/run_checks.sh $(CHECKS)/summary.txt signoff-run views model-check power-units $(OWN_CHECKS); checks=$$?; \
-	[ $$flow -eq 0 ] && [ $$checks -eq 0 ]
+	CHECK_JOBS=1 scripts/run_checks.sh $(CHECKS)/flow_summary.txt flow feed-points spef; flow=$$?; \
+	scripts/run_checks.sh $(CHECKS)/signoff_summary.txt signoff-run & run=$$!; \
+	scripts/run_checks.sh $(CHECKS)/views_summary.txt views model-check & views=$$!; \
+	scripts/run_checks.sh $(CHECKS)/checks_summary.txt $(OWN_CHECKS); checks=$$?; \
+	wait $$run; run=$$?; wait $$views; views=$$?; \
+	scripts/run_checks.sh $(CHECKS)/power_summary.txt power-units; power=$$?; \
+	cat $(foreach group,flow signoff views checks power,$(CHECKS)/$(group)_summary.txt) > $(CHECKS)/summary.txt; \
+	echo "signoff: flow $$flow, command $$run, views $$views, own checks $$checks, power by unit $$power"; \
+	[ $$flow -eq 0 ] && [ $$run -eq 0 ] && [ $$views -eq 0 ] && [ $$checks -eq 0 ] && [ $$power -eq 0 ]
+
+# The own extraction that the views and the own timing checks read
+spef: $(SPEF)
 
 signoff-run:
 	signoff run signoff/denc.toml -j $(SIGNOFF_JOBS)

@@ -117,6 +117,11 @@ step `make feed-points` writes `signoff/denc.feed.toml` from the layout's
 straps; it was not run on runs 025 to 029, whose sign-off runs read the
 committed file (the floorplan and grid scripts are unchanged since run 023,
 where it wrote the file unchanged, and the ECO stages move no cell).
+Once the flow and the own extraction are done, `make signoff` runs the
+sign-off command, the views with their model check, and the own checks side
+by side, and each view in a session of its own (run 029 spent about 30 min
+on each timing model, one after the other); power by unit comes last, as it
+reads the command's table and the views' netlist.
 
 `make ci` passed on clean clones of 3992118 (27 min 11 s, sharing the
 machine with a sign-off run) and 1dae52f (24 min 21 s), each with an empty
