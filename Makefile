@@ -29,6 +29,12 @@ ORFS_CALL     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
 ORFS          = $(ORFS_CALL) NUM_CORES=$(NUM_CORES)
 
+# The clock-driver stage swaps some clock drivers of port registers to RVT
+# (flow/lib/eco_clock_vt.tcl), so it and every step that reads its database
+# name RVT beside the flow's LVT and SLVT; the flow's first Vt stays LVT.
+LAYOUT_VT     = LVT SLVT RVT
+ORFS_LAYOUT   = $(ORFS) ASAP7_USE_VT='$(LAYOUT_VT)'
+
 # Detailed routing alone takes the wider thread count
 ORFS_ROUTE    = $(ORFS_CALL) NUM_CORES=$(ROUTE_CORES)
 
@@ -104,10 +110,10 @@ eco: $(GRADE)
 eco-vt: VARIANT := ecovt
 eco-vt: $(GRADE)
 	mkdir -p $(FLOW_WORK)/results/asap7/denc/ecovt
-	DENC_ECO_SOURCE=$(FLOW_WORK)/results/asap7/denc/eco/6_final.odb $(ORFS) run \
+	DENC_ECO_SOURCE=$(FLOW_WORK)/results/asap7/denc/eco/6_final.odb $(ORFS_LAYOUT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/eco_clock_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
-	$(ORFS) do-6_report do-gds
-	DENC_STAGE=6_final $(REPORT) RUN_LOG_NAME_STEM=6_summary
+	$(ORFS_LAYOUT) do-6_report do-gds
+	DENC_STAGE=6_final $(REPORT) ASAP7_USE_VT='$(LAYOUT_VT)' RUN_LOG_NAME_STEM=6_summary
 
 # Everything from a clean tree to the streamed layout
 flow:

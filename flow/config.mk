@@ -28,7 +28,9 @@ export ADDITIONAL_LEFS    = $(foreach macro,$(DENC_MACROS),$(PLATFORM_DIR)/lef/$
 export ADDITIONAL_LIBS    = $(foreach macro,$(DENC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # The first flavour gives the flops, ties and clock buffers. DONT_USE_CELLS
-# stands on make's command line, because the platform overwrites it.
+# stands on make's command line, because the platform overwrites it. The
+# clock-driver stage and the steps that read its layout add RVT on make's
+# command line (LAYOUT_VT in the Makefile).
 export ASAP7_USE_VT       = LVT SLVT
 export DENC_SLVT_MAX_PCT  = 35
 

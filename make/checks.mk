@@ -70,7 +70,7 @@ scan-sim: $(CELL_MODELS)
 # -----------------------------------------------------------------------------
 
 SESSIONS      = func_slow func_fast shift_slow shift_fast
-CHECK_RUN     = $(ORFS) run NUM_CORES=1 LOG_DIR=$(CURDIR)/$(CHECKS)/logs \
+CHECK_RUN     = $(ORFS_LAYOUT) run NUM_CORES=1 LOG_DIR=$(CURDIR)/$(CHECKS)/logs \
                 DENC_CHECK_ODB=$(abspath $(FINAL_ODB))
 
 check-slvt:

@@ -11,8 +11,9 @@ patience = 3
 related_clocks = [["core_clk", "cfg_clk"]]
 
 # The flow variant that synthesizes and routes, and the one whose layout is
-# judged: the ECO stage's database after the swap of slow clock drivers to
-# SLVT (make eco eco-vt, both part of make flow)
+# judged: the ECO stage's database after the clock-driver stage, which swaps
+# slow clock drivers to SLVT and slows the clocks of early port registers
+# with RVT drivers (make eco eco-vt, both part of make flow)
 [vars]
 flow   = "base"
 layout = "ecovt"
