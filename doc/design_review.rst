@@ -250,5 +250,7 @@ argument.
        read -31.2 ps on 5 of 878 output endpoints, with port skew met; on
        run 025's base layout (before the ECO stage) the sign-off run found
        output setup met on all 878, and on the judged layout of run 029
-       setup and hold were met everywhere. Port skew is 59.2 ps there, on
-       the output stage's early registers, an open item of the pending list.
+       setup and hold were met everywhere. Port skew was 59.2 ps there, on
+       the output stage's early registers; the clock-driver stage of
+       abd0d7f slows their clock drivers by a flavour, and run 030 met it
+       at every corner (49.0 ps at SS).

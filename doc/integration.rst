@@ -233,12 +233,12 @@ of the two trees differ by a few tens of ps, of opposite sign at SS and FF.
 The parent sees none of this: both clock pins take the same edge.
 
 The mean arrivals at the flip-flops from the clock pins, as the flow's final
-report gives them for the judged layout of run record 029 (variant
+report gives them for the judged layout of run record 030 (variant
 ``ecovt``), are given below.
 The port budgets count from the register nearest each mean (DENC
 specification, section 10).
 
-.. list-table:: Mean clock arrival at the flip-flops, run record 029 (ps)
+.. list-table:: Mean clock arrival at the flip-flops, run record 030 (ps)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -246,8 +246,8 @@ specification, section 10).
      - SS
      - FF
    * - ``core_clk``
-     - 467.8
-     - 290.7
+     - 469.0
+     - 291.1
    * - ``cfg_clk``
      - 471.5
      - 264.0
@@ -319,9 +319,9 @@ their pins: each chain on one clock then ends at whichever of its ends lies
 nearer its ``scan_out`` pin, and every scan port has a buffer at its pin
 (``scan_in_buffer_N``, ``scan_out_buffer_N``). The chains of run record 025,
 as its stitching reported them, are given below; seven of them were reversed
-to end near their pins. The ECO stages of runs 028 and 029 change no
-connection. The scan simulation of run 029's final netlist passed (run
-record 029).
+to end near their pins. The ECO stages of runs 028 to 030 change no
+connection. The scan simulation of run 030's final netlist passed (run
+record 030).
 
 .. list-table:: Scan chains, run record 025
    :header-rows: 1

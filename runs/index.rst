@@ -297,3 +297,14 @@ the stage does not give.
      - 0
      - 0 (no routing), drc passed
      - 12,231 (flow, with taps)
+   * - 030
+     - clock drivers of early port registers slowed by a flavour on run
+       029's inputs, sign-off groups slack, clocks, electrical, lvs, drc
+       and seven more (judged layout)
+     - abd0d7f
+     - +1.6
+     - 0.0 (flow)
+     - +2.0 (sign-off, SS, TT and FF)
+     - 0
+     - 0 (no routing), drc passed
+     - 12,231 (flow, with taps)

@@ -12,23 +12,25 @@ held in eight copies (commit 47f0556, run record 019).
 
 ![DENC routed layout, run 025](runs/025_final.png)
 
-The layout picture is run 025's routed database. Runs 028 and 029 change
+The layout picture is run 025's routed database. Runs 028 to 030 change
 only the threshold-voltage flavour of cells, so their picture is the same
-(pixel for pixel).
+(pixel for pixel in runs 028 and 029).
 
-Release 1.0 is **not signed off**. The judged layout is run 029's: run 025's
+Release 1.0 is **not signed off**. The judged layout is run 030's: run 025's
 routed database (the flow of 34eab1f from a clean tree) after the ECO stage
-and the clock-driver stage of ae6b177, which swap cells between their LVT
-and SLVT flavours in place and route nothing (`make eco`, `make eco-vt`,
-variant `ecovt`, the layout that the configuration names). Its whole
-sign-off run ended in SIGNOFF FAIL with 24 groups passed, slack failed and
-clocks and electrical open. Slack failed only on its pending row, under
-which nothing failed any more; the row is now removed, and no sign-off run
-has been made with the list as committed. Setup and hold are met at every
-corner in both modes. Open are data slew (194 pins over 75 ps at SS), port
-skew (59.2 ps at SS on 350 of 3,097 port registers) and the own checks on
-clock slew at SS (54.2 ps) and trunk wire below M6. The misses stand in
-`signoff/pending` with their figures, beside the own checks that miss.
+of ae6b177 and the clock-driver stage of abd0d7f, which swap cells between
+their LVT, SLVT and RVT flavours in place and route nothing (`make eco`,
+`make eco-vt`, variant `ecovt`, the layout that the configuration names).
+Run 029's whole sign-off run on the same layout without the clock-driver
+stage's last step ended in SIGNOFF FAIL with 24 groups passed. On run 030,
+a sign-off run of twelve groups passed slack, lvs, drc, gatesim, equiv,
+routing and the rest it ran, and met port skew at every corner (49.0 ps at
+SS, was 59.2); clocks failed only on its pending row, now removed, and
+electrical stays open. Setup (+1.6 ps) and hold (+2.0 ps) are met at every
+corner in both modes. Open are data slew (194 pins over 75 ps at SS) and the
+own checks on clock slew at SS (54.2 ps) and trunk wire below M6. The misses
+stand in `signoff/pending` with their figures, beside the own checks that
+miss.
 
 The ECO stage of 34eab1f inserted buffers and routed all nets again; on run
 025's layout it made setup, hold, slew and clock slew worse (run 026), so it
@@ -36,60 +38,66 @@ was replaced by the in-place stage of run 028.
 
 ## Targets and measured results
 
-Figures are from run 029 (the configuration's layout `ecovt`, sign-off run
-with `--record`, built with ae6b177's ECO stages on run 025's routed
-database) unless the row names another run.
+Figures are from run 029 (sign-off run with `--record` on run 025's routed
+database after ae6b177's ECO stages) where the row names run 029, and from
+run 030 (the configuration's layout `ecovt`: run 029's layout with the
+port-register step of abd0d7f, sign-off groups slack, clocks, electrical,
+lvs, drc, gatesim, equiv, parasitics, power, structure, macros and routing,
+and the own checks) where it names run 030. Run 030 changes 11 clock
+drivers' flavour and no wire, so run 029's figures for the groups that run
+030 did not repeat (size, placement, grid, IR, sdc, bench, coverage,
+mutants, crossings) are those of the same cells and wires.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Setup at SS, end-of-life derate, func | >= 0 ps | met on all 27,649 endpoints, outputs included (run 025 before the ECO stage: -43.7 ps) | yes | 029 |
-| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 029 |
-| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF (run 028: -0.4 ps at SS, -3.3 ps at FF) | yes | 029 |
-| Data slew at SS | <= 75 ps | 194 pins over, worst 129.4 ps at `load_slew87996/A`; 31 pins at TT, 20 at FF; no scan output over (run 025: 535 pins, worst 149.7 ps) | no | 029 |
-| Clock slew at TT (sign-off) | <= 50 ps | met (the clocks group's clock slew items passed) | yes | 029 |
-| Clock slew at SS (own check) | <= 50 ps | 54.2 ps on 7 pins, 52.9 ps at FF on 3 | no | 029 |
-| Port registers near the mean arrival | <= 50 ps | 59.2 ps on 350 of 3,097 `core_clk` port registers, worst `dict_output.slot1[179]` at 408.6 ps against the mean of 467.8 ps (the output stage's registers clocked early; run 023: met) | no | 029 |
-| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um pin access, 589 um on M2 to M5 away from pins (159 segments; the ECO stages route nothing) | no | 029 |
+| Setup at SS, end-of-life derate, func | >= 0 ps | met on all 27,649 endpoints, outputs included, worst +1.6 ps (run 025 before the ECO stage: -43.7 ps) | yes | 030 |
+| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 030 |
+| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF, worst +2.0 ps (run 029: +0.08 ps; run 028: -0.4 ps at SS, -3.3 ps at FF) | yes | 030 |
+| Data slew at SS | <= 75 ps | 194 pins over, worst 129.4 ps at `load_slew87996/A`; 31 pins at TT, 20 at FF; no scan output over (run 025: 535 pins, worst 149.7 ps) | no | 030 |
+| Clock slew at TT (sign-off) | <= 50 ps | 41.2 ps (the clocks group's clock slew items passed) | yes | 030 |
+| Clock slew at SS (own check) | <= 50 ps | 54.2 ps on 7 pins, 52.9 ps at FF on 3 | no | 030 |
+| Port registers near the mean arrival | <= 50 ps | 49.0 ps at SS, 38.7 at TT, 33.5 at FF, 0 of 3,097 `core_clk` port registers over; worst `window.entry[6].slice[3].stored[28]` at 518.0 ps against the mean of 469.0 ps (run 029: 59.2 ps on 350 registers) | yes | 030 |
+| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um pin access, 589 um on M2 to M5 away from pins (159 segments; the ECO stages route nothing) | no | 030 |
 | Netlist structure (sign-off) | no fighting drivers | one driver on every net (structure group passed) | yes | 029 |
-| Scan chains (own scan-sim) | 12, every scan flop | passed on the final netlist: 12 chains of 1,015 and 1,016 flops | yes | 029 |
+| Scan chains (own scan-sim) | 12, every scan flop | passed on the final netlist: 12 chains of 1,015 and 1,016 flops | yes | 030 |
 | Port budgets (sdc check) | DENC specification, section 10 | as specified (sdc group passed) | yes | 029 |
-| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps (model-check passed on run 029's views) | yes | 029 |
-| SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells), check-slvt passed | yes | 029 |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps (model-check passed on run 030's views) | yes | 030 |
+| SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT), check-slvt passed | yes | 030 |
 | Outline | <= 76,246 um2 | 73,057 um2 | yes | 029 |
 | Aspect | 1.295 to 1.305 | 1.300 | yes | 029 |
 | Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 025 |
 | Pin sides | rows west, lines and dictionary east, rest south | as specified (check-outline passed) | yes | 029 |
 | Signal layers | M1 to M7, supply M9 | routing check passed | yes | 029 |
 | IR drop, each rail | <= 2% | VDD 1.85%, VSS 1.74% | yes | 029 |
-| DRC | no class beyond a stock block's | passed (the deck on 149 of 744 windows; 124,172 markers in 17 rules that stock blocks break too, not judged by the command) | yes | 029 |
-| LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 029 |
+| DRC | no class beyond a stock block's | passed (run 029: the deck on 149 of 744 windows; 124,172 markers in 17 rules that stock blocks break too, not judged by the command) | yes | 030 |
+| LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 030 |
 | Throughput excess | <= 0 cycles | bench group passed (16 of 16 items) | yes | 029 |
 | Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 029 |
 | Power, typical, workload | stated | 141.8 mW by the command, which adds the stated macro powers (48.0 mW) to the 93.8 mW of all instances, macros by their Liberty views (estimate; run 025: 141.7 mW); leakage 2.3 mW. Power by unit passed (specification, section 12) | - | 029 |
 
 ## Closed and open
 
-Closed on run 029's layout: setup and hold in both modes at every corner,
-testbench (12 runs), coverage, gate-level simulation, equivalence,
-crossings, size, placement, macros, grid, routing, LVS, DRC, IR drop,
-power, corners, parasitics, constraints (sdc, constrained, exceptions),
-netlist structure, mutants, RTL against netlist, goals, the record group,
-and the own lint, x-propagation, scan simulation, SLVT, outline,
-utilization, timing-report, model and power-by-unit checks, with the views
-built from run 029's layout.
+Closed on run 030's layout: setup and hold in both modes at every corner,
+port skew and the rest of the clocks group, gate-level simulation,
+equivalence, macros, routing, LVS, DRC, power, parasitics, netlist
+structure, and the own lint, x-propagation, scan simulation, SLVT, outline,
+utilization, timing-report, model and power-by-unit checks. Closed on run
+029's layout (the same
+wires and all but 11 cells): testbench (12 runs), coverage, crossings,
+size, placement, grid, IR drop, corners, constraints (sdc, constrained,
+exceptions), mutants, RTL against netlist, goals and the record group. The
+model and power-by-unit checks passed with the views built from run 030's
+layout.
 
 Open (`signoff/pending`, each row with its cause and attempts):
 
 - Data slew on 194 pins at SS, worst 129.4 ps: long nets that the flow
   repairs at global route on estimates. The ECO stage no longer inserts
   buffers (run 026).
-- Port skew at SS, 59.2 ps on 350 `core_clk` port registers: the output
-  stage's registers are clocked early, and a flavour swap can only make a
-  clock earlier, since the flow reads no RVT library.
 - The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
   below M6.
 
-The causes, the attempts and the next steps are in run records 013 to 029.
+The causes, the attempts and the next steps are in run records 013 to 030.
 
 ### Mutant survivors
 
