@@ -66,11 +66,27 @@ with the pending list of abd0d7f (which still held the port-skew row):
 The worst port register is now a late one, 0.96 ps inside the limit, as
 the slowed branches raised the mean by 1.2 ps. Hold rose from +0.08 to
 +2.0 ps, since the slowed leaves capture later from earlier launches.
-Setup stayed at +1.6 ps. The groups left out of this run (lock, design,
-bench, coverage, mutants, size, rtl, crossings, placement, grid, antenna,
-ir, corners, sdc, constrained, exceptions, rebuilt, levels, goals, record)
-did not run on this layout here. The release run repeats the layout from a
-fresh clone and runs every group.
+Setup stayed at +1.6 ps.
+
+The whole sign-off run followed with the pending list of fd95453
+(``signoff run signoff/denc.toml --record -j 5``, 4,012 s, sharing the
+machine with two flows):
+
+.. code-block:: text
+
+   PASS  size, placement, structure, design, grid, equiv, crossings, lvs,
+         coverage, macros, parasitics, slack, corners, bench, power, ir,
+         gatesim, routing, exceptions, constrained, clocks, sdc, mutants,
+         drc, rtl, goals
+   OPEN  electrical  194 pins at SS, 31 at TT, 20 at FF
+   N/A   record (18 figures written to runs/signoff.csv), lock, frozen,
+         antenna, rebuilt, levels, faults
+
+   SIGNOFF OPEN denc (not signed off): 26 passed; open: electrical
+
+``runs/signoff.csv`` is renewed from this run: against run 029's record only
+the hold slack (0.000082 to 0.002031 ns) and the power (141.789 to
+141.784 mW) changed.
 
 Own checks
 ==========

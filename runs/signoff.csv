@@ -9,10 +9,10 @@ denc,die_area_um2,73056.7
 denc,excepted_endpoints,16
 denc,exceptions,4
 denc,excess_cycles,-2
-denc,hold_slack_ns,8.2e-05
+denc,hold_slack_ns,0.002031
 denc,max_delays_ns,1
 denc,period_ns,1
-denc,power_mw,141.789
+denc,power_mw,141.784
 denc,setup_slack_ns,0.001628
 denc,synth_cells,49677
 denc,timed_endpoints,57338

@@ -21,12 +21,9 @@ routed database (the flow of 34eab1f from a clean tree) after the ECO stage
 of ae6b177 and the clock-driver stage of abd0d7f, which swap cells between
 their LVT, SLVT and RVT flavours in place and route nothing (`make eco`,
 `make eco-vt`, variant `ecovt`, the layout that the configuration names).
-Run 029's whole sign-off run on the same layout without the clock-driver
-stage's last step ended in SIGNOFF FAIL with 24 groups passed. On run 030,
-a sign-off run of twelve groups passed slack, lvs, drc, gatesim, equiv,
-routing and the rest it ran, and met port skew at every corner (49.0 ps at
-SS, was 59.2); clocks failed only on its pending row, now removed, and
-electrical stays open. Setup (+1.6 ps) and hold (+2.0 ps) are met at every
+Run 030's whole sign-off run with `--record` ended in SIGNOFF OPEN with 26
+groups passed and electrical open: port skew is met at every corner (49.0 ps
+at SS, was 59.2 in run 029), setup (+1.6 ps) and hold (+2.0 ps) at every
 corner in both modes. Open are data slew (194 pins over 75 ps at SS) and the
 own checks on clock slew at SS (54.2 ps) and trunk wire below M6. The misses
 stand in `signoff/pending` with their figures, beside the own checks that
@@ -38,15 +35,10 @@ was replaced by the in-place stage of run 028.
 
 ## Targets and measured results
 
-Figures are from run 029 (sign-off run with `--record` on run 025's routed
-database after ae6b177's ECO stages) where the row names run 029, and from
-run 030 (the configuration's layout `ecovt`: run 029's layout with the
-port-register step of abd0d7f, sign-off groups slack, clocks, electrical,
-lvs, drc, gatesim, equiv, parasitics, power, structure, macros and routing,
-and the own checks) where it names run 030. Run 030 changes 11 clock
-drivers' flavour and no wire, so run 029's figures for the groups that run
-030 did not repeat (size, placement, grid, IR, sdc, bench, coverage,
-mutants, crossings) are those of the same cells and wires.
+Figures are from run 030 (the configuration's layout `ecovt`: run 025's
+routed database after the ECO stage of ae6b177 and the clock-driver stage of
+abd0d7f, whole sign-off run with `--record`, and the own checks) unless the
+row names another run.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
@@ -58,36 +50,34 @@ mutants, crossings) are those of the same cells and wires.
 | Clock slew at SS (own check) | <= 50 ps | 54.2 ps on 7 pins, 52.9 ps at FF on 3 | no | 030 |
 | Port registers near the mean arrival | <= 50 ps | 49.0 ps at SS, 38.7 at TT, 33.5 at FF, 0 of 3,097 `core_clk` port registers over; worst `window.entry[6].slice[3].stored[28]` at 518.0 ps against the mean of 469.0 ps (run 029: 59.2 ps on 350 registers) | yes | 030 |
 | Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um pin access, 589 um on M2 to M5 away from pins (159 segments; the ECO stages route nothing) | no | 030 |
-| Netlist structure (sign-off) | no fighting drivers | one driver on every net (structure group passed) | yes | 029 |
+| Netlist structure (sign-off) | no fighting drivers | one driver on every net (structure group passed) | yes | 030 |
 | Scan chains (own scan-sim) | 12, every scan flop | passed on the final netlist: 12 chains of 1,015 and 1,016 flops | yes | 030 |
-| Port budgets (sdc check) | DENC specification, section 10 | as specified (sdc group passed) | yes | 029 |
+| Port budgets (sdc check) | DENC specification, section 10 | as specified (sdc group passed) | yes | 030 |
 | Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps (model-check passed on run 030's views) | yes | 030 |
 | SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT), check-slvt passed | yes | 030 |
-| Outline | <= 76,246 um2 | 73,057 um2 | yes | 029 |
-| Aspect | 1.295 to 1.305 | 1.300 | yes | 029 |
+| Outline | <= 76,246 um2 | 73,057 um2 | yes | 030 |
+| Aspect | 1.295 to 1.305 | 1.300 | yes | 030 |
 | Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 025 |
-| Pin sides | rows west, lines and dictionary east, rest south | as specified (check-outline passed) | yes | 029 |
-| Signal layers | M1 to M7, supply M9 | routing check passed | yes | 029 |
-| IR drop, each rail | <= 2% | VDD 1.85%, VSS 1.74% | yes | 029 |
-| DRC | no class beyond a stock block's | passed (run 029: the deck on 149 of 744 windows; 124,172 markers in 17 rules that stock blocks break too, not judged by the command) | yes | 030 |
+| Pin sides | rows west, lines and dictionary east, rest south | as specified (check-outline passed) | yes | 030 |
+| Signal layers | M1 to M7, supply M9 | routing check passed | yes | 030 |
+| IR drop, each rail | <= 2% | VDD 1.85%, VSS 1.74% | yes | 030 |
+| DRC | no class beyond a stock block's | passed (the deck on 149 of 744 windows; 124,172 markers in 17 rules that stock blocks break too, not judged by the command) | yes | 030 |
 | LVS | every pin on its net | passed (metal traced to cell pins, no deck) | yes | 030 |
-| Throughput excess | <= 0 cycles | bench group passed (16 of 16 items) | yes | 029 |
-| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 029 |
-| Power, typical, workload | stated | 141.8 mW by the command, which adds the stated macro powers (48.0 mW) to the 93.8 mW of all instances, macros by their Liberty views (estimate; run 025: 141.7 mW); leakage 2.3 mW. Power by unit passed (specification, section 12) | - | 029 |
+| Throughput excess | <= 0 cycles | bench group passed (16 of 16 items) | yes | 030 |
+| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 030 |
+| Power, typical, workload | stated | 141.8 mW by the command, which adds the stated macro powers (48.0 mW) to the 93.8 mW of all instances, macros by their Liberty views (estimate; run 029: 141.8 mW); leakage 2.3 mW (run 029). Power by unit passed (specification, section 12) | - | 030 |
 
 ## Closed and open
 
-Closed on run 030's layout: setup and hold in both modes at every corner,
-port skew and the rest of the clocks group, gate-level simulation,
-equivalence, macros, routing, LVS, DRC, power, parasitics, netlist
-structure, and the own lint, x-propagation, scan simulation, SLVT, outline,
-utilization, timing-report, model and power-by-unit checks. Closed on run
-029's layout (the same
-wires and all but 11 cells): testbench (12 runs), coverage, crossings,
-size, placement, grid, IR drop, corners, constraints (sdc, constrained,
-exceptions), mutants, RTL against netlist, goals and the record group. The
-model and power-by-unit checks passed with the views built from run 030's
-layout.
+Closed on run 030's layout, by its whole sign-off run: setup and hold in
+both modes at every corner, port skew and the rest of the clocks group,
+testbench (12 runs), coverage, gate-level simulation, equivalence,
+crossings, size, placement, macros, grid, routing, LVS, DRC, IR drop,
+power, corners, parasitics, constraints (sdc, constrained, exceptions),
+netlist structure, mutants, RTL against netlist and goals; the record is
+renewed from it. Closed by the own checks on the same layout: lint,
+x-propagation, scan simulation, SLVT, outline, utilization, timing-report,
+model and power-by-unit, with the views built from run 030's layout.
 
 Open (`signoff/pending`, each row with its cause and attempts):
 
@@ -97,7 +87,7 @@ Open (`signoff/pending`, each row with its cause and attempts):
 - The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
   below M6.
 
-The causes, the attempts and the next steps are in run records 013 to 030.
+The causes, the attempts and the next steps are in run records 013 to 031.
 
 ### Mutant survivors
 
