@@ -66,4 +66,22 @@ the detailed router left them (the same nets carried 100.0 um in run 025).
 71 um of what is left lies under or beside an M6 or M7 strap. The check
 still fails.
 
-CHAIN_PLACEHOLDER
+The routed database then went through the flow's last stages in the same
+clone (fill, final report, the ECO stage and the clock-driver stage of
+abd0d7f, 4 threads), to see what the reroute costs elsewhere:
+
+.. code-block:: text
+
+                               run 030 (judged)   run 031
+   ECO stage input, setup SS      -43.7 ps          -34.4 ps
+   after the ECO stage             -7.1              -3.8
+   after the clock-driver stage    +1.6              +0.8
+   hold SS / FF (flow's report)    +4.4 / -0.1       +4.7 / -0.6
+   slew pins at SS (ECO stage)     194               205
+   port-register offset (stage)    48.0 ps           52.3 ps
+
+The rerouted trunks moved the clock arrivals (core_clk's mean 464.5 ps at
+SS in the stage, 467.8 in run 029), and the port-register step left 52.3 ps
+where run 030 reached 48.0, with more slew pins. The trial was not taken
+into the flow: it leaves the clock-layer check failing and would reopen
+port skew.
