@@ -121,10 +121,10 @@ by side, and each view in a session of its own (run 029 spent about 30 min
 on each timing model, one after the other); power by unit comes last, as it
 reads the command's table and the views' netlist.
 
-`make ci` passed on clean clones of 3992118 (27 min 11 s, sharing the
-machine with a sign-off run) and 1dae52f (24 min 21 s), each with an empty
-HOME (layout exit 0, sign-off exit 0). The commits after 1dae52f change the
-ECO stage, which CI does not run, and documents.
+`make ci` passed on clean clones of 1dae52f (24 min 21 s) and 78d3acc
+(27 min 17 s, sharing the machine with two flows), each with an empty HOME
+(layout exit 0, sign-off exit 0). The commits after 78d3acc change
+documents only.
 
 ## Tools
 
@@ -141,6 +141,11 @@ run is `make signoff` from a fresh clone followed by `signoff run
 signoff/denc.toml --release`, which fails while anything is pending. It was
 last made on run 018's layout (SIGNOFF FAIL with 26 checks passed, the
 renewed record among them, and slack, clocks and electrical failed, run
-record 018). It has not been repeated on run 029's layout: the ECO stages of
-ae6b177 were judged on run 025's routed database, and a whole `make signoff`
-from a fresh clone at ae6b177 (about 6 h) has not been run.
+record 018). A `make signoff` from a fresh clone of bb2c9fe with build/
+empty, pulled to 6e891c2 during its detailed routing (the commits between
+change only the clock-driver stage, the Vt list of the steps that read its
+layout, the pending list, the record and documents, none of which an
+earlier stage reads), is the next release run (run 032). Until its record
+lands here, run 018's is the last release run on record. Its detailed
+routing reproduced run 025's figures (29,376 and 5,951 violations in the
+first two passes, setup -21.9 ps at global route and after routing).
