@@ -80,6 +80,13 @@ abd0d7f, 4 threads), to see what the reroute costs elsewhere:
    slew pins at SS (ECO stage)     194               205
    port-register offset (stage)    48.0 ps           52.3 ps
 
+A sign-off run of seven groups on that layout (``--only slack, clocks,
+electrical, lvs, drc, routing, parasitics``) passed slack (42 of 42 items),
+lvs, drc, routing and parasitics, and failed port skew at SS (52.3 ps,
+``dict_output.slot1[128]`` at 412.3 ps against the mean of 464.6 ps, 176 of
+3,097 port registers over) with 205 slew pins at SS. The clock-layer check
+on it read 102.8 um below M6 away from pins, as after detailed routing.
+
 The rerouted trunks moved the clock arrivals (core_clk's mean 464.5 ps at
 SS in the stage, 467.8 in run 029), and the port-register step left 52.3 ps
 where run 030 reached 48.0, with more slew pins. The trial was not taken
