@@ -20,9 +20,10 @@ and LEF, and takes the clock drivers of port registers more than 45 ps from
 the mean, leaf first and then one level nearer the root at a time. Each
 driver goes one flavour slower (LVT to RVT, SLVT to LVT), which keeps its
 footprint and pins, so no wire changes. A swap is kept only if the summed
-excess over 45 ps falls, the worst offset does not grow, neither setup nor
-hold gets worse over the block (or falls below zero), and no clock pin of
-the driver's net goes over 45 ps at SS. The stage's log:
+excess over 45 ps falls, the worst offset does not grow, the block's worst
+setup and hold slack stay at or above zero (or no worse, where already
+negative), and no clock pin of the driver's net goes over 45 ps at SS. The
+stage measures SS only. The stage's log:
 
 .. code-block:: text
 

@@ -146,9 +146,10 @@ utl::info FLW 737 [format "%d capture and %d launch clock drivers swapped to SLV
 # pins as the LVT one and is slower, so it moves its registers' edge later
 # without a wire changing. The drivers of early port registers are tried
 # from the leaf towards the root, and a swap is kept only if the port
-# registers' excess over the margin gets smaller, neither setup nor hold
-# gets worse over the block (or below zero), and no clock pin of the
-# driver's net goes over 45 ps at SS.
+# registers' excess over the margin gets smaller, the worst setup and hold
+# slack of the block stay at or above zero (or no worse, where negative),
+# and no clock pin of the driver's net goes over 45 ps at SS. Only SS is
+# measured here; sign-off's clocks group judges TT and FF.
 set ::denc_port_margin 45.0
 
 # Registers of an interface port: the netlist is walked from each input port
