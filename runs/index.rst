@@ -308,3 +308,24 @@ the stage does not give.
      - 0
      - 0 (no routing), drc passed
      - 12,231 (flow, with taps)
+   * - 031
+     - clock trunk guides moved to M6 and M7 before detailed routing, on
+       run 025's global route, through the ECO stages (trial, branch
+       trial/clock-guides)
+     - 647232e
+     - +0.8 (flow)
+     - 0.0 (flow)
+     - -0.6 (FF, flow)
+     - 0
+     - 0
+     - -
+   * - 032
+     - release run: make signoff from a fresh clone and signoff --release
+       (run 030's layout rebuilt)
+     - bb2c9fe, pulled to 6e891c2
+     - +1.6
+     - 0.0 (flow)
+     - +2.0 (sign-off, SS, TT and FF)
+     - 0
+     - 0, drc passed
+     - 12,231 (flow, with taps)

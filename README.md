@@ -22,8 +22,10 @@ of ae6b177 and the clock-driver stage of abd0d7f, which swap cells between
 their LVT, SLVT and RVT flavours in place and route nothing (`make eco`,
 `make eco-vt`, variant `ecovt`, the layout that the configuration names).
 Run 030's whole sign-off run with `--record` ended in SIGNOFF OPEN with 26
-groups passed and electrical open: port skew is met at every corner (49.0 ps
-at SS, was 59.2 in run 029), setup (+1.6 ps) and hold (+2.0 ps) at every
+groups passed and electrical open, and the release run (run 032) rebuilt
+the same layout from a fresh clone and ended in SIGNOFF FAIL on electrical
+alone, with 27 groups passed. Port skew is met at every corner (49.0 ps
+at SS, was 59.2 in run 029), and so are setup (+1.6 ps) and hold (+2.0 ps) at every
 corner in both modes. Open are data slew (194 pins over 75 ps at SS) and the
 own checks on clock slew at SS (54.2 ps) and trunk wire below M6. The misses
 stand in `signoff/pending` with their figures, beside the own checks that
@@ -87,7 +89,7 @@ Open (`signoff/pending`, each row with its cause and attempts):
 - The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
   below M6.
 
-The causes, the attempts and the next steps are in run records 013 to 031.
+The causes, the attempts and the next steps are in run records 013 to 032.
 
 ### Mutant survivors
 
@@ -124,7 +126,7 @@ reads the command's table and the views' netlist.
 `make ci` passed on clean clones of 1dae52f (24 min 21 s) and 78d3acc
 (27 min 17 s, sharing the machine with two flows), each with an empty HOME
 (layout exit 0, sign-off exit 0). The commits after 78d3acc change
-documents only.
+documents and one comment of the clock-driver stage only.
 
 ## Tools
 
@@ -141,11 +143,16 @@ run is `make signoff` from a fresh clone followed by `signoff run
 signoff/denc.toml --release`, which fails while anything is pending. It was
 last made on run 018's layout (SIGNOFF FAIL with 26 checks passed, the
 renewed record among them, and slack, clocks and electrical failed, run
-record 018). A `make signoff` from a fresh clone of bb2c9fe with build/
-empty, pulled to 6e891c2 during its detailed routing (the commits between
-change only the clock-driver stage, the Vt list of the steps that read its
-layout, the pending list, the record and documents, none of which an
-earlier stage reads), is the next release run (run 032). Until its record
-lands here, run 018's is the last release run on record. Its detailed
-routing reproduced run 025's figures (29,376 and 5,951 violations in the
-first two passes, setup -21.9 ps at global route and after routing).
+record 018). It was made again as run 032: `make signoff` from a fresh
+clone of bb2c9fe with build/ empty, pulled to 6e891c2 during its routing
+(the commits between change the clock-driver stage, the Vt list of the
+steps that read its layout, the pending list, the record and documents,
+none of which an earlier stage reads), and `signoff run signoff/denc.toml
+--release` on the same build. The flow rebuilt run 030's layout (the final
+netlist and DEF byte for byte) in 18,202 s. The sign-off run inside `make
+signoff` ended in SIGNOFF OPEN with 27 groups passed and electrical open,
+the release run in SIGNOFF FAIL with the same 27 passed and electrical
+failed, and `make signoff` in exit 2, since check-clock-slew and
+clock-layers fail. Every other own check, the views, the model check and
+power by unit passed. Release 1.0 is therefore handed over not signed off,
+with data slew, clock slew at SS and the clock trunk layers open.
