@@ -38,7 +38,10 @@ run 030's figures:
 
 The final netlist and DEF of the ``ecovt`` variant are byte for byte those
 of run 030 (``cmp``); the GDS differs in its header's time stamp. The
-release build therefore judges run 030's layout.
+release build therefore judges run 030's layout. Its final picture, scaled
+down, is ``032_final.png``.
+
+.. image:: 032_final.png
 
 Sign-off and own checks
 =======================

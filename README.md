@@ -10,11 +10,13 @@ times for the dictionary outputs of design-review item C13: the output
 registers (commits e119414 and 804bb10, run record 016) and the read pointer
 held in eight copies (commit 47f0556, run record 019).
 
-![DENC routed layout, run 025](runs/025_final.png)
+![DENC routed layout, run 032](runs/032_final.png)
 
-The layout picture is run 025's routed database. Runs 028 to 030 change
-only the threshold-voltage flavour of cells, so their picture is the same
-(pixel for pixel in runs 028 and 029).
+The layout picture is the flow's final picture of the release run's
+judged variant (run 032, the layout of run 030), scaled to 700 pixels wide
+with ImageMagick (`convert -resize 700x -colors 256`). Runs 028 to 032 change
+only the threshold-voltage flavour of cells on run 025's routed database,
+whose picture is `runs/025_final.png`.
 
 Release 1.0 is **not signed off**. The judged layout is run 030's: run 025's
 routed database (the flow of 34eab1f from a clean tree) after the ECO stage
