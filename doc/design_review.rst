@@ -2,9 +2,9 @@
 DENC design review
 ==================
 
-The plan was reviewed against the requirements before design work, and the
-faults found are listed below. Findings R1 to R11 come from the review of the
-plan, S1 to S5 from a second review of the corrected plan, C1 to C3
+The faults that the plan's design review found before design work are
+listed below. Findings R1 to R11 are that review's findings on the plan, S1
+to S5 its findings on the corrected plan, C1 to C3
 from the reports of the first routed pass (run record 009), and C13 from the
 third full pass (run record 015). C4 to C12 changed the flow only and are
 recorded in the run records. Each row gives

@@ -256,8 +256,8 @@ specification, section 10).
 ========
 
 Each reset pin can fall at any time and must stay low for at least four
-rising edges of its clock, 4 ns for ``core_rst_n`` and 8 ns for
-``cfg_rst_n`` (DENC specification, section 8.2). Release is synchronized
+rising edges of its clock, so for longer than 4 ns on ``core_rst_n`` and
+longer than 8 ns on ``cfg_rst_n`` (DENC specification, section 8.2). Release is synchronized
 inside the block, and the two pins may be released in either order. After
 ``core_rst_n`` rises the core sweeps its tag table for 256 cycles with
 ``s_row_tready`` low. What each reset does alone is given in the DENC

@@ -210,8 +210,12 @@ signoff:
 # The own extraction that the views and the own timing checks read
 spef: $(SPEF)
 
+# The command exits 0 on SIGNOFF OPEN too, so the target reads the verdict.
 signoff-run:
-	signoff run signoff/denc.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p $(CHECKS)
+	signoff run signoff/denc.toml -j $(SIGNOFF_JOBS) | tee $(CHECKS)/signoff_run.log
+	grep -q '^SIGNOFF PASS' $(CHECKS)/signoff_run.log || \
+	  { echo "signoff-run: FAIL, the verdict is not SIGNOFF PASS"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Continuous integration

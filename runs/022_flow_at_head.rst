@@ -65,7 +65,7 @@ flow's final stage, on its own extraction:
    -167.5  key_compare_key[254] -> window.early_code[8]
    -162.8  key_compare_key[254] -> window.early_code[10]
 
-Run 018's flow ended at -48.5 ps (TNS -3459.4). The run was stopped by hand
+Run 018's flow ended at -48.5 ps (TNS -3459.4). The run was stopped
 in its ECO stage (the sign-off command's extraction had finished, the ECO
 script was running), at 5 h 35 min into the session, so that the session
 could land; the ECO, the SLVT swap, the sign-off run, the views and the own

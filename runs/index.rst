@@ -299,8 +299,8 @@ the stage does not give.
      - 12,231 (flow, with taps)
    * - 030
      - clock drivers of early port registers slowed by a flavour on run
-       029's inputs, sign-off groups slack, clocks, electrical, lvs, drc
-       and seven more (judged layout)
+       029's inputs, then the whole sign-off run with --record: 26 groups
+       passed, electrical open
      - abd0d7f
      - +1.6
      - 0.0 (flow)

@@ -92,6 +92,9 @@ foreach entry $nets {
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated_count]} {
+  error "check_clock_slew: no count line in the parasitic annotation report"
+}
 set unannotated {}
 foreach line [split $annotation "\n"] {
   set word [string map {\\ ""} [lindex [string trim $line] 0]]

@@ -8,8 +8,11 @@
 proc denc_with_hold_cells {body} {
   set cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
   unset_dont_use $cells
-  uplevel 1 $body
-  set_dont_use $cells
+  try {
+    uplevel 1 $body
+  } finally {
+    set_dont_use $cells
+  }
 }
 
 proc denc_repair_hold {args} {
