@@ -6,8 +6,9 @@ The faults that the plan's design review found before design work are
 listed below. Findings R1 to R11 are that review's findings on the plan, S1
 to S5 its findings on the corrected plan, C1 to C3
 from the reports of the first routed pass (run record 009), and C13 from the
-third full pass (run record 015). C4 to C12 changed the flow only and are
-recorded in the run records. Each row gives
+third full pass (run record 015). C4 to C12 changed the flow only, and the
+run records that hold them are named in the table after the findings. Each
+row gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Tests are testbench runs, named by their ``test=``
 argument.
@@ -105,8 +106,8 @@ argument.
      - medium
      - The SRAM clocks are scheduled early (S2), and buffers fix any
        remaining hold.
-     - hold at SS and FF in the sign-off run of run record 018 (+8.7 ps at
-       SS, -1.1 ps at FF on one scan path, an open item of sign-off)
+     - hold at SS, TT and FF in the whole sign-off run of run record 030
+       (worst +2.0 ps)
    * - R10
      - Two new keys resolve back to back while a later row waits for
        admission. It meets two table-write cycles and lands in cycle 10,
@@ -145,8 +146,9 @@ argument.
      - The SRAM clocks are scheduled about 40 ps before the mean flip-flop
        arrival, with the clock tree. Setup into the macros keeps 672 ps of
        slack, and the read paths gain 40 ps.
-     - clock-tree stage of run record 016, whose SRAM clock arrivals
-       (FLW 711) are not yet measured in a run record. Hold as R9
+     - the tree stage of run record 025 (FLW 711 lines, DENC
+       specification, section 9.1): 11 of the 16 macros within 10 ps of
+       the target, five up to 24.9 ps late, which is left open. Hold as R9
    * - S3
      - With the synchronizer output resetting internal state directly, a
        configuration reset alone clears the clear-pulse flip-flop at any
@@ -254,3 +256,43 @@ argument.
        the output stage's early registers; the clock-driver stage of
        abd0d7f slows their clock drivers by a flavour, and run 030 met it
        at every corner (49.0 ps at SS).
+
+The flow-only findings of the first routed pass are recorded in these run
+records.
+
+.. list-table:: Flow findings and their run records
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - ID
+     - Finding
+     - Run records
+   * - C4
+     - outline derived at RTL freeze
+     - 006, 010, 011
+   * - C5
+     - one flow variant built by make signoff
+     - 012, 013
+   * - C6
+     - hold at both corners
+     - 011, 013, 015, 028, 029
+   * - C7
+     - clock slew
+     - 015, 018, 023, 028, 029
+   * - C8
+     - data slew and the repair at global route
+     - 008, 016, 018, 028, 033
+   * - C9
+     - clock trunks on M6 and M7
+     - 015, 031, 034
+   * - C10
+     - IR drop at the parent's feed points
+     - 015, 016
+   * - C11
+     - the rest of the command's groups
+     - 013, 015, 030
+   * - C12
+     - shift mode timing (the case analysis at the scan flops' SE pins,
+       with the clock gates' test enable left timed)
+     - 007 (the untimed endpoints), 013 onwards (shift mode in every
+       sign-off run)

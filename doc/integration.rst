@@ -9,7 +9,9 @@ DENC integration notes
 core 1.08 µm inside the outline on every side (DENC specification, section
 11.1). Eight copies sit in the accelerator, one beside each DDR5-8000 channel
 reader. Each copy is the same layout, and every figure in these notes holds
-for each of them.
+for each of them. The views describe the block in its R0 orientation. A
+mirrored copy swaps its pin edges, and its supply analysis must be repeated
+with the bump map that it lands on (section 6).
 
 ``make views`` builds the hand-off views from the routed database that the
 sign-off configuration names, into ``build/views``:
@@ -222,7 +224,10 @@ The figures of the judged layout are in its run record.
 ``cfg_clk`` must be divided by two from the source of ``core_clk`` and rise
 with every other rising edge of ``core_clk``, so that both clocks rise
 together at the block's pins. The skew between the two clock pins must not
-exceed 10 ps at any corner. The block times all paths between the two clocks
+exceed 10 ps at any corner. The block's clock trees were built and signed
+off with a ``BUFx2_ASAP7_75t_L`` driving each clock pin, as every other
+input, so the parent must drive ``core_clk`` and ``cfg_clk`` with an edge at
+least as fast as that cell gives into the pin's load. The block times all paths between the two clocks
 as a synchronous path, with this skew in its uncertainty, and has no
 synchronizer between them.
 
@@ -333,3 +338,10 @@ record 030).
    * - 12
      - 12,187
      - 1,015 (5 chains) and 1,016 (7 chains)
+
+``scan_en`` reaches the scan flip-flops' SE pins through a network that is
+held constant in both modes, so it is not timed. It should change only while
+the clocks are stopped. No capture-mode constraints are provided, and the
+fault coverage has not been measured (the sign-off command's faults group is
+not applicable to this configuration). The chain order is the one in the
+final netlist; no scan DEF is written.

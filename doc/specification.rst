@@ -828,11 +828,20 @@ check-clock-slew`` holds the clock limit at the slow and fast corners too.
 9.1 SRAM clocks
 ---------------
 
-The SRAM clock pins hang on the register tree. The clock tree stage schedules
-them 40 ps before the mean clock arrival at the flip-flops, within 10 ps.
+The SRAM clock pins hang on the register tree. The clock tree stage aims
+them 40 ps before the mean clock arrival at the flip-flops and moves each
+macro's clock buffer for at most six rounds towards that target, without a
+stop when it is missed. In the tree stage of run record 025, whose tree the
+judged layout keeps, the mean was 450.3 ps at SS and the target 410.3 ps.
+Eleven of the 16 macros landed within 10 ps of it. Key-store banks 0, 1 and
+6 and tag banks 2 and 3 landed 14.6 to 24.9 ps late, so their clocks lead
+the flip-flops by 15 to 26 ps only. Hold at their inputs is met at sign-off,
+where buffers make up the rest.
 
 The macros have a single typical timing view that asks 50 ps of hold on each
-input, 58 ps with the hold uncertainty. A short path from an LVT flip-flop
+input, 58 ps with the hold uncertainty. The derates scale the macros' delays
+at SS and FF, but their setup and hold constraints stay the typical values
+at every corner. A short path from an LVT flip-flop
 gives about 32 ps at the fast corner with the early derate, 26 ps short, and
 the macros have 3,256 inputs. A capture clock that arrives 40 ps early adds
 40 ps to each of these hold checks and turns the shortfall into 14 ps of

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_clock_vt.tcl  Clock drivers swapped to SLVT in place
+# eco_clock_vt.tcl  Clock-driver flavours swapped in place
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -20,6 +20,10 @@ set block [ord::get_db_block]
 # Parasitics and constraints
 # -----------------------------------------------------------------------------
 
+# The flow's own extraction of the ECO stage's layout (its final report),
+# read for both corners as sign-off reads its single rule set. It is not
+# sign-off's extraction, and the stage's figures differ from sign-off's by
+# about 1 ps (run record 030).
 set spef [file rootname $::env(DENC_ECO_SOURCE)].spef
 if {![file exists $spef]} {
   error "eco_clock_vt: no extracted parasitics at $spef"
@@ -35,10 +39,10 @@ read_spef -corner fast $spef
 # Clock drivers
 # -----------------------------------------------------------------------------
 
-# A clock net with a pin over 45 ps at SS gets its driver in the SLVT flavour
-# of the same cell, which has the same footprint and pins, so the routed
-# wires stay as they are and only the GDS changes. Run 016 left 52.3 ps at TT
-# on a leaf net 43 um wide, where 50 ps is allowed.
+# A clock net with a pin over 45 ps at either corner gets its driver in the
+# SLVT flavour of the same cell, which has the same footprint and pins, so
+# the routed wires stay as they are and only the GDS changes. Run 016 left
+# 52.3 ps at TT on a leaf net 43 um wide, where 50 ps is allowed.
 sta::worst_slack_cmd max
 set nets [denc_slow_clock_nets 45.0]
 set swapped 0
@@ -60,7 +64,7 @@ utl::info FLW 734 "$swapped clock drivers swapped to SLVT."
 
 sta::worst_slack_cmd max
 set left [denc_slow_clock_nets 45.0]
-utl::info FLW 735 "[dict size $left] clock nets still with a pin over 45 ps at SS."
+utl::info FLW 735 "[dict size $left] clock nets still with a pin over 45 ps."
 
 # -----------------------------------------------------------------------------
 # Clock drivers of the last misses
@@ -70,8 +74,10 @@ utl::info FLW 735 "[dict size $left] clock nets still with a pin over 45 ps at S
 # little of the tree. An SLVT clock driver moves its registers' edge earlier
 # by a few ps without touching a wire: on the capture side of a hold miss,
 # and on the launch side of a setup miss. The drivers are taken from the
-# leaf towards the root, one at a time, and a swap is kept only while the
-# other kind of check gets no worse over the whole block.
+# leaf towards the root, one at a time. A swap is kept if its endpoint
+# improves and the block's worst slack of the other kind stays at or above
+# zero, or no worse where it was negative. The same kind of check elsewhere
+# under the swapped driver is not tested here, so sign-off must judge it.
 proc denc_clock_drivers {register} {
   set drivers {}
   set pin [get_pins -quiet $register/CLK]
@@ -148,8 +154,9 @@ utl::info FLW 737 [format "%d capture and %d launch clock drivers swapped to SLV
 # from the leaf towards the root, and a swap is kept only if the port
 # registers' excess over the margin gets smaller, the worst setup and hold
 # slack of the block stay at or above zero (or no worse, where negative),
-# and no clock pin of the driver's net goes over 45 ps at SS. Only SS is
-# measured here; sign-off's clocks group judges TT and FF.
+# and no clock pin of the driver's net goes over 45 ps at either corner.
+# Port skew is measured at SS only here, and sign-off's clocks group
+# judges TT and FF.
 set ::denc_port_margin 45.0
 
 # Registers of an interface port: the netlist is walked from each input port
