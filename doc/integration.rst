@@ -182,11 +182,17 @@ compared with the flat block at other loads or input transitions.
 for 14 ports of the four interfaces, with the same port delays counted from
 the clock pins on both sides and a 5 fF load. Since the shifts are measured
 at those conditions, it shows that the shifted models read back as the flat
-block's timing, not how they behave at other loads. On run 018's layout, with
-the tool's models, no port agreed within the 10 ps tolerance; with the
-shifted models every row agreed within 1.2 ps:
+block's timing, not how they behave at other loads. The ports are the first
+and last bit of each data bus and each valid: ``s_row_tdata[0]``,
+``s_row_tdata[453]``, ``s_row_tvalid``, ``m_line_tdata[0]``,
+``m_line_tdata[511]``, ``m_line_tvalid``, ``m_dict_data[0]``,
+``m_dict_data[271]``, ``m_dict_valid``, ``s_axil_awaddr[2]``,
+``s_axil_araddr[2]``, ``s_axil_rdata[0]``, ``s_axil_rdata[31]`` and
+``s_axil_rvalid``. On run 018's layout, with the tool's own models, no port
+agreed within the 10 ps tolerance. The shifted models of the judged layout,
+as the release run built them (run record 032), agree as follows.
 
-.. list-table:: Model against flat timing, run 018's layout (model minus flat, ps)
+.. list-table:: Model against flat timing, run record 032 (model minus flat, ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -201,22 +207,20 @@ shifted models every row agreed within 1.2 ps:
      - 0.0
      - 0.0
    * - ``m_line_*`` outputs
+     - +0.3 to +0.4
+     - -0.3 to -0.2
      - +0.2 to +0.4
-     - -0.3 to -0.2
-     - +0.2 to +0.3
-     - -0.3 to -0.2
+     - -0.4 to -0.2
    * - ``m_dict_*`` outputs
-     - +0.3 to +0.4
-     - -0.3
-     - +0.3 to +0.4
-     - -0.3
+     - +0.4
+     - -0.4 to -0.3
+     - +0.4
+     - -0.4 to -0.3
    * - ``s_axil_*`` inputs and outputs
-     - 0.0 to +1.2
-     - -0.6 to 0.0
-     - 0.0 to +0.9
-     - -0.7 to 0.0
-
-The figures of the judged layout are in its run record.
+     - 0.0 to +0.4
+     - -0.3 to 0.0
+     - 0.0 to +0.4
+     - -0.3 to 0.0
 
 4 Clocks
 ========
@@ -227,35 +231,52 @@ together at the block's pins. The skew between the two clock pins must not
 exceed 10 ps at any corner. The block's clock trees were built and signed
 off with a ``BUFx2_ASAP7_75t_L`` driving each clock pin, as every other
 input, so the parent must drive ``core_clk`` and ``cfg_clk`` with an edge at
-least as fast as that cell gives into the pin's load. The block times all paths between the two clocks
-as a synchronous path, with this skew in its uncertainty, and has no
-synchronizer between them.
+least as fast as that cell gives into the pin's load. The block times all
+paths between the two clocks as a synchronous path, with this skew in its
+uncertainty, and has no synchronizer between them.
 
 Inside the block the ``cfg_clk`` tree is much shorter than the
 ``core_clk`` tree and is delayed at its pin by a chain of buffers. The
-chain scales with the corner more than the larger tree, so the mean arrivals
-of the two trees differ by a few tens of ps, of opposite sign at SS and FF.
-The parent sees none of this: both clock pins take the same edge.
+chain scales with the corner more than the larger tree, so the mean
+arrivals of the two trees differ by 2.5 ps at SS and 28.2 ps at FF, of
+opposite sign. The parent sees none of this: both clock pins take the same
+edge.
 
-The mean arrivals at the flip-flops from the clock pins, as the flow's final
-report gives them for the judged layout of run record 030 (variant
-``ecovt``), are given below.
-The port budgets count from the register nearest each mean (DENC
-specification, section 10).
+The clock arrivals at the flip-flops from the clock pins, as the sign-off
+command measured them on the judged layout in the release run (run record
+032), are given below. The port budgets count from the register nearest
+each mean (DENC specification, section 10), and every port register of
+``core_clk`` must take its clock within 50 ps of the mean.
 
-.. list-table:: Mean clock arrival at the flip-flops, run record 030 (ps)
+.. list-table:: Clock arrival at the flip-flops, run record 032 (ps)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
-   * - Clock
+   * - Figure
      - SS
+     - TT
      - FF
-   * - ``core_clk``
+   * - ``core_clk`` mean arrival
      - 469.0
-     - 291.1
-   * - ``cfg_clk``
+     - 362.4
+     - 301.1
+   * - ``cfg_clk`` mean arrival
      - 471.5
-     - 264.0
+     - 346.4
+     - 272.9
+   * - worst ``core_clk`` port register from the mean
+     - 49.0
+     - 38.7
+     - 33.5
+   * - worst ``cfg_clk`` port register from the mean
+     - 3.7
+     - 2.0
+     - 2.1
+
+The sign-off command gives a clock skew of 119.5 ps at SS over the block's
+registers. The worst clock slew is 41.2 ps at TT, where sign-off judges it,
+and 54.2 ps at SS, over the 50 ps limit (DENC specification, section 9),
+which is an open item.
 
 5 Resets
 ========
@@ -293,6 +314,11 @@ y = 13.5 + 50j µm from the south edge. A bump is taken as a 16 µm square pad
 on M9, which feeds every M9 strap of its net that runs under it, at the pad's
 centre and at its two edges. ``make feed-points`` writes these points from the
 final layout into the sign-off configuration.
+
+The block draws 141.8 mW at TT on the workload in the sign-off command's
+power analysis of the release run (run record 032), about 203 mA on each
+rail at 0.7 V. The figure is an estimate, since the macros' part rests on
+their typical-only views and stated powers.
 
 The limit of 2% static drop on each rail is the block's share of the supply
 budget, counted from these feed points. In run record 025 the drop is 1.85%

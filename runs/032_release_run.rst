@@ -72,7 +72,7 @@ The own checks of the same ``make signoff``, each group side by side:
 .. code-block:: text
 
    views              PASS   1,960 s, each view in a session of its own
-   model-check        PASS   28 rows within 10 ps
+   model-check        PASS   28 rows within 10 ps, the largest 0.4 ps
    power-units        PASS   93.78 mW over the units, none unattributed
    lint, xcheck       PASS
    scan-sim           PASS   12 chains of 1,015 and 1,016 flops
@@ -86,3 +86,39 @@ The own checks of the same ``make signoff``, each group side by side:
 ``make signoff`` ended with exit 2 (``signoff: flow 0, command 0, views 0,
 own checks 1, power by unit 0``), since two own checks fail. Both stand in
 the pending list with the data slew.
+The sign-off target then took the command's exit status as its verdict,
+so "command 0" stands for SIGNOFF OPEN here. Since c750b26 the target
+fails unless the verdict is SIGNOFF PASS. After the run, ``git status``
+in the clone showed no change to ``signoff/denc.feed.toml``, which ``make
+feed-points`` writes from the layout's straps.
+
+Figures of the release run
+==========================
+
+The release run's report (``build/signoff/release/report.json``) gives
+the figures below, which the README quotes for run 030's layout.
+
+.. code-block:: text
+
+   electrical  slew SS 194 pins over, worst load_slew87996/A 129.4 ps,
+               wire87994/A 128.2 ps; TT 31 pins, worst wire86185/A 102.8 ps;
+               FF 20 pins, 98.0 ps; capacitance 0 pins over at every corner
+   clocks      clock slew TT 41.2 ps, 0 of 12,192 pins over 50 ps
+               port skew core_clk 49.0 / 38.7 / 33.5 ps at SS / TT / FF
+               mean arrival core_clk 469.0 / 362.4 / 301.1 ps,
+               cfg_clk 471.5 / 346.4 / 272.9 ps; spread 119.5 ps
+   ir          VDD 1.85% (13.0 mV), VSS 1.74% (12.2 mV)
+   drc         0 violations; the deck ran 258 rules on 149 of the 744
+               windows, and 124,172 markers in 17 rules that stock blocks
+               break too are not judged
+   lvs         no deck: metal and vias traced to the cells' pins, 0 shorts,
+               0 of 85,111 nets open
+   power (TT)  141.8 mW on test=workload: the instances' 93.8 mW (internal
+               75.7, switching 15.9, leakage 2.25, of which clock 9.79)
+               and the stated macro powers (48.0 mW)
+   bench       12,506 cycles for 11,601 rows and 907 new keys, excess -2
+               cycles (at most 0)
+   n/a         lock (no locked limits beside the clone), frozen (nothing
+               frozen), antenna (the kit has no antenna rules), rebuilt (no
+               rebuilt view listed), levels (no hardened block), faults
+               (no fault run listed)

@@ -329,3 +329,13 @@ the stage does not give.
      - 0
      - 0, drc passed
      - 12,231 (flow, with taps)
+   * - 033
+     - slew repair on run 025's routed layout, routed again, to the ECO
+       stage's input (trial, branch trial/eco-slew)
+     - d895629
+     - -229.9 (flow); -116.3 after the ECO stage
+     - -5,089.7 (flow)
+     - -6.3 (FF, flow)
+     - congestion left (GRT-0115)
+     - 0
+     - 12,315 (flow, with taps)

@@ -126,12 +126,21 @@ def main():
     kit_derate = os.path.join(args.kit, "derate.tcl")
     if os.path.exists(kit_derate):
         with open(kit_derate) as handle:
-            for match in re.finditer(r"set_timing_derate\s+(-early|-late)\s+.*?([0-9.]+)\s*$", handle.read(), re.M):
-                side, value = match.group(1), float(match.group(2))
-                if side == "-late" and cell_late < value:
-                    fail(f"late cell derate {cell_late:.4f} is below the kit's {value}")
-                if side == "-early" and cell_early > value:
-                    fail(f"early cell derate {cell_early:.4f} is above the kit's {value}")
+            lines = [line for line in handle.read().splitlines() if "set_timing_derate" in line]
+        for line in lines:
+            match = re.match(r"\s*set_timing_derate\s+(-early|-late)\s+.*?([0-9.]+)\s*$", line)
+            if not match:
+                fail(f"unparsed kit derate line: {line.strip()}")
+                continue
+            side, value = match.group(1), float(match.group(2))
+            if side == "-late" and cell_late < value:
+                fail(f"late cell derate {cell_late:.4f} is below the kit's {value}")
+            if side == "-early" and cell_early > value:
+                fail(f"early cell derate {cell_early:.4f} is above the kit's {value}")
+    else:
+        print("grade: the kit has no derate.tcl, so no kit derate is compared")
+    if not kit_transition:
+        fail("no max_transition in the SS libraries to compare the limits with")
     if cell_late < 1 + OCV or net_late < 1 + OCV:
         fail("a late derate is below the 5% OCV")
     if cell_early > 1 - OCV or net_early > 1 - OCV:
