@@ -77,11 +77,12 @@ check-slvt:
 	test -s "$(FINAL_ODB)"
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_slvt.tcl RUN_LOG_NAME_STEM=check_slvt
 
-# The floorplan script measures the outline, pins and utilization
+# The floorplan script judges the final layout with every section that CI
+# runs on the placed database, utilization aside
 check-outline:
 	test -s "$(FINAL_ODB)"
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_outline \
-	  DENC_CHECK_SECTIONS="outline pins"
+	  DENC_CHECK_SECTIONS="$(CI_SECTIONS)"
 
 # The outline's utilization is judged at the end of the clock tree stage,
 # without hold buffers, and the final layout's figure is reported beside it.

@@ -65,7 +65,7 @@ command's figures, unless the row names another run.
 | Outline | <= 76,246 um2 | 73,057 um2 | yes | 030 |
 | Aspect | 1.295 to 1.305 | 1.300 | yes | 030 |
 | Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 025 |
-| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed (outline and pins sections) | yes | 030 |
+| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed (outline and pins sections; on run 032's build all seven sections passed) | yes | 030 |
 | Signal layers | M1 to M7, supply M9 | routing group passed, 0 nets above M7 | yes | 032 |
 | IR drop, each rail | <= 2% | VDD 1.85% (13.0 mV), VSS 1.74% (12.2 mV) | yes | 032 |
 | DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 124,172 markers in 17 rules that stock blocks break too are not judged | partial | 032 |
@@ -118,16 +118,14 @@ Known weaknesses, none of which fails a check today:
 - The clock-layer check treats a net that drives any register as a leaf and
   exempts its wire.
 - `denc_shift.sdc` skips its case analysis without a message when it finds
-  no scan flop, and the grade script ignores kit derate lines it cannot
-  parse.
+  no scan flop.
 - The clock tree stage counts the SRAM clock pins that it takes off the tree
   but does not stop when fewer than expected are found, and it places each
   SRAM clock buffer 2 um east of the pin, inside the macro for the macros
   whose pins face west, which legalization then moves.
 - The views shift only the rising-edge, setup and hold arcs, and pass other
   arc types unshifted without a message.
-- check-outline runs only its outline and pins sections on the final layout;
-  the rest run on CI's placed database.
+- check-outline does not test each pin's layer against its edge.
 - The testbench's latency bound for a one-row page is 14 cycles, one more
   than the 13 of specification section 5.3.
 - Most own checks were seen to fail on a bad input (model-check, scan-sim,
