@@ -339,3 +339,24 @@ the stage does not give.
      - congestion left (GRT-0115)
      - 0
      - 12,315 (flow, with taps)
+   * - 034
+     - clock trunks detail-routed alone and fixed before the other nets,
+       on run 025's global route, to the flow's final report (trial,
+       branch trial/clock-trunk-first)
+     - 74ab5dc
+     - -27.6 (flow)
+     - -260.2 (flow)
+     - +1.6 (FF, flow)
+     - 0
+     - 0
+     - -
+   * - 035
+     - layer model fitted to sign-off's extraction, run 025's tree stage
+       to global route (trial, not committed)
+     - 5589651 with a changed setup.tcl
+     - -121.3 (global route)
+     - -2,490.8 (global route)
+     - +3.8 (global route)
+     - -
+     - -
+     - -

@@ -17,8 +17,8 @@ The layout picture is the flow's final picture of the release run's judged
 variant (run 032, the layout of run 030), scaled to 700 pixels wide with
 ImageMagick (`convert -resize 700x -colors 256`). Runs 028 to 030 and 032
 change only the threshold-voltage flavour of cells on run 025's routed
-database, whose picture is `runs/025_final.png`. Runs 031, 033 and 034 are
-trials on branches and are not part of the judged layout.
+database, whose picture is `runs/025_final.png`. Runs 031, 033, 034 and 035
+are trials and are not part of the judged layout.
 
 ## Status
 
@@ -98,9 +98,11 @@ so fault coverage is not measured).
 Open (`signoff/pending`, each row with its cause and attempts):
 
 - Data slew on 194 pins at SS, worst 129.4 ps. The repair at global route
-  judges long nets on a wire model that reads about a third below sign-off's
-  extraction. A slew repair on the routed layout (run 033) made slew and
-  setup worse.
+  judges long nets on a wire model that reads about a fifth to a third
+  below sign-off's extraction. A slew repair on the routed layout (run 033)
+  made slew and setup worse, and a layer model fitted to the extraction
+  (run 035) made the repair at global route add about 1,800 buffers and
+  lose 99 ps of setup.
 - The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
   below M6 (589.1 um). The clock-layer item has had three attempts (runs
   009, 031 and 034).
