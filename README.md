@@ -10,7 +10,6 @@ times for the dictionary outputs of design-review item C13: the output
 registers (commits e119414 and 804bb10, run record 016) and the read pointer
 held in eight copies (commit 47f0556, run record 019).
 
-
 ![DENC routed layout, run 032](runs/032_final.png)
 
 The layout picture is the flow's final picture of the release run's judged
@@ -28,9 +27,10 @@ stage of ae6b177 and the clock-driver stage of abd0d7f, which swap cells
 between their LVT, SLVT and RVT flavours in place and route nothing (`make
 eco`, `make eco-vt`, variant `ecovt`, the layout that the configuration
 names). The flow code that builds it is that of 6e891c2. The commits since
-change documents, comments, the verdict of `make signoff-run`, a count
-check of `check-clock-slew`, and an error path of `flow/lib/hold_cells.tcl`
-that the flow does not take.
+change documents, comments, the own checks (the verdict of `make
+signoff-run`, a count line in `check-clock-slew`, the grade's comparison
+with the kit, the sections of `check-outline`), and an error path of
+`flow/lib/hold_cells.tcl` that the flow does not take.
 
 Run 030's whole sign-off run with `--record` ended in SIGNOFF OPEN, with 26
 groups passed and electrical open. The release run (run 032) rebuilt the
@@ -45,35 +45,37 @@ with their figures, causes and attempts.
 
 Figures are from run 030's whole sign-off run and own checks, or from the
 release run 032, which judged the same layout and whose record lists the
-command's figures, unless the row names another run.
+command's figures, unless the row names another run. The commit is the one
+whose flow built the judged figure: run 030's clock-driver stage is that of
+abd0d7f on run 025's layout (34eab1f), and run 032 was built by 6e891c2.
 
-| Target | Limit | Measured | Met | Run |
-|---|---|---|---|---|
-| Setup at SS, end-of-life derate, func | >= 0 ps | worst +1.6 ps, outputs included (run 025 before the ECO stage: -43.7 ps) | yes | 030 |
-| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 030 |
-| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF, worst +2.0 ps | yes | 030 |
-| Data slew at SS | <= 75 ps | 194 pins over, worst 129.4 ps at `load_slew87996/A`; 31 pins at TT (worst 102.8 ps), 20 at FF (98.0 ps); no scan output over | no | 032 |
-| Clock slew at TT (sign-off) | <= 50 ps | 41.2 ps, 0 of 12,192 clock pins over | yes | 032 |
-| Clock slew at SS and FF (own check) | <= 50 ps | 54.2 ps on 7 pins at SS, 52.9 ps on 3 at FF | no | 030 |
-| Port registers near the mean arrival | <= 50 ps | 49.0 ps at SS, 38.7 at TT, 33.5 at FF, 0 of 3,097 `core_clk` port registers over | yes | 030 |
-| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um of pin access, 589 um on M2 to M5 away from pins (159 segments) | no | 025 (same wires) |
-| Netlist structure (sign-off) | no fighting drivers | structure group passed | yes | 030 |
-| Scan chains (own scan-sim) | 12, every scan flop | 12 chains of 1,015 and 1,016 flops on the final netlist | yes | 030 |
-| Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 030 |
-| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps | yes | 030 |
-| SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT) | yes | 030 |
-| Outline | <= 76,246 um2 | 73,057 um2 | yes | 030 |
-| Aspect | 1.295 to 1.305 | 1.300 | yes | 030 |
-| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 025 |
-| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed (outline and pins sections; on run 032's build all seven sections passed) | yes | 030 |
-| Signal layers | M1 to M7, supply M9 | routing group passed, 0 nets above M7 | yes | 032 |
-| IR drop, each rail | <= 2% | VDD 1.85% (13.0 mV), VSS 1.74% (12.2 mV) | yes | 032 |
-| DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 124,172 markers in 17 rules that stock blocks break too are not judged | partial | 032 |
-| LVS | every pin on its net | partial: the kit has no LVS deck, so metal and vias were traced to the cells' pins (0 shorts, 0 opens) and no device was extracted | partial | 032 |
-| Throughput excess | <= 0 cycles | -2 cycles (12,506 cycles for 11,601 rows and 907 new keys) | yes | 032 |
-| Record latency | 9 cycles | 8 cycles without contention, derived (specification, section 5.1) and not measured; the line of a one-row page showed `m_line_tvalid` 12 cycles after acceptance in test=short_pages | derived | 032 |
-| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 030 |
-| Power, typical, workload | stated | 141.8 mW by the command: the instances' 93.8 mW (leakage 2.25 mW, clock 9.79 mW) and the stated macro powers (48.0 mW), an estimate; power by unit passed (specification, section 12) | - | 032 |
+| Target | Limit | Measured | Met | Run | Commit |
+|---|---|---|---|---|---|
+| Setup at SS, end-of-life derate, func | >= 0 ps | worst +1.6 ps, outputs included (run 025 before the ECO stage: -43.7 ps) | yes | 030 | abd0d7f |
+| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 030 | abd0d7f |
+| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF, worst +2.0 ps | yes | 030 | abd0d7f |
+| Data slew at SS | <= 75 ps | 194 pins over, worst 129.4 ps at `load_slew87996/A`; 31 pins at TT (worst 102.8 ps), 20 at FF (98.0 ps); no scan output over | no | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| Clock slew at TT (sign-off) | <= 50 ps | 41.2 ps, 0 of 12,192 clock pins over | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| Clock slew at SS and FF (own check) | <= 50 ps | 54.2 ps on 7 pins at SS, 52.9 ps on 3 at FF | no | 030 | abd0d7f |
+| Port registers near the mean arrival | <= 50 ps | 49.0 ps at SS, 38.7 at TT, 33.5 at FF, 0 of 3,097 `core_clk` port registers over | yes | 030 | abd0d7f |
+| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um of pin access, 589 um on M2 to M5 away from pins (159 segments) | no | 025 (same wires) | 34eab1f |
+| Netlist structure (sign-off) | no fighting drivers | structure group passed | yes | 030 | abd0d7f |
+| Scan chains (own scan-sim) | 12, every scan flop | 12 chains of 1,015 and 1,016 flops on the final netlist | yes | 030 | abd0d7f |
+| Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 030 | abd0d7f |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps | yes | 030 | abd0d7f |
+| SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT) | yes | 030 | abd0d7f |
+| Outline | <= 76,246 um2 | 73,057 um2 | yes | 030 | abd0d7f |
+| Aspect | 1.295 to 1.305 | 1.300 | yes | 030 | abd0d7f |
+| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 025 | 34eab1f |
+| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed (outline and pins sections; on run 032's build all seven sections passed) | yes | 030 | abd0d7f |
+| Signal layers | M1 to M7, supply M9 | routing group passed, 0 nets above M7 | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| IR drop, each rail | <= 2% | VDD 1.85% (13.0 mV), VSS 1.74% (12.2 mV) | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 124,172 markers in 17 rules that stock blocks break too are not judged | partial | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| LVS | every pin on its net | partial: the kit has no LVS deck, so metal and vias were traced to the cells' pins (0 shorts, 0 opens) and no device was extracted | partial | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| Throughput excess | <= 0 cycles | -2 cycles (12,506 cycles for 11,601 rows and 907 new keys) | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| Record latency | 9 cycles | 8 cycles without contention, derived (specification, section 5.1) and not measured; the line of a one-row page showed `m_line_tvalid` 12 cycles after acceptance in test=short_pages | derived | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 030 | abd0d7f |
+| Power, typical, workload | stated | 141.8 mW by the command: the instances' 93.8 mW (leakage 2.25 mW, clock 9.79 mW) and the stated macro powers (48.0 mW), an estimate; power by unit passed (specification, section 12) | - | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
 
 ## Closed and open
 
@@ -123,8 +125,9 @@ Known weaknesses, none of which fails a check today:
   no scan flop.
 - The clock tree stage counts the SRAM clock pins that it takes off the tree
   but does not stop when fewer than expected are found, and it places each
-  SRAM clock buffer 2 um east of the pin, inside the macro for the macros
-  whose pins face west, which legalization then moves.
+  SRAM clock buffer 2 um east of the pin, which for a macro whose pins face
+  west is inside the macro, so legalization decides its place (read in
+  `flow/lib/post_cts.tcl`, not measured).
 - The views shift only the rising-edge, setup and hold arcs, and pass other
   arc types unshifted without a message.
 - check-outline does not test each pin's layer against its edge.
