@@ -176,6 +176,38 @@ core_clk at SS moved 6.2 ps earlier than in run 025. Run 031 showed that a
 moved tree can reopen the port-register skew, which was not measured
 here.
 
+Through the ECO stages
+======================
+
+The routed layout then went through the judged flow's last stages in
+another scratch clone at 151c347, whose ECO and clock-driver stages are
+those of run 030 (``make eco-parasitics``, ``make eco``, ``make eco-vt``,
+4 threads), and sign-off's slack, clocks and electrical groups judged the
+result (``signoff run --only slack,clocks,electrical -j 6``):
+
+.. code-block:: text
+
+                                      run 030 (judged)   run 034
+   ECO stage input, setup SS          -43.7 ps           -27.6 ps
+   slew pins at SS, input / after     535 / 194          451 / 168
+   after the clock-driver stage       +1.6 / +2.0 ps     +0.2 / +1.7 ps
+   (setup / hold, stage's timing)
+   clock drivers slowed for ports     11                 7
+   sign-off slack                     PASS               PASS, setup +0.196 ps,
+                                                         hold +1.685 ps
+   sign-off clocks                    PASS               PASS, 16 of 16
+   port skew SS / TT / FF             49.0 / 38.7 / 33.5 46.0 / 35.9 / 30.9 ps
+   clock slew TT                      41.2 ps            41.2 ps
+   sign-off electrical                OPEN, 194 pins     OPEN, 168 pins at SS
+                                                         (worst 128.4 ps),
+                                                         30 at TT, 19 at FF
+
+On the three groups that were run, the trunk-first layout is as good as
+the judged one or better, except for the setup margin, which fell from
+1.6 to 0.2 ps. The other sign-off groups and the own checks (clock slew at
+SS and FF, clock layers on the ECO stages' layout, views) were not run on
+it, so it is not the judged layout.
+
 What failed or went unchecked
 =============================
 

@@ -341,8 +341,9 @@ the stage does not give.
      - 12,315 (flow, with taps)
    * - 034
      - clock trunks detail-routed alone and fixed before the other nets,
-       on run 025's global route, to the flow's final report (trial,
-       branch trial/clock-trunk-first)
+       on run 025's global route, through the ECO stages, sign-off's
+       slack and clocks passed, electrical 168 pins (trial, branch
+       trial/clock-trunk-first)
      - 74ab5dc
      - -27.6 (flow)
      - -260.2 (flow)

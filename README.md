@@ -107,7 +107,10 @@ Open (`signoff/pending`, each row with its cause and attempts):
   lose 99 ps of setup.
 - The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
   below M6 (589.1 um). The clock-layer item has had three attempts (runs
-  009, 031 and 034).
+  009, 031 and 034). Run 034 routed the trunks alone first and left 43.5 um
+  below M6; through the ECO stages its layout passed sign-off's slack and
+  clocks groups with 168 slew pins, and it was not judged in full, so it is
+  not the judged layout.
 
 Known weaknesses, none of which fails a check today:
 
