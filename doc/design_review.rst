@@ -281,7 +281,7 @@ records.
      - 015, 018, 023, 028, 029
    * - C8
      - data slew and the repair at global route
-     - 008, 016, 018, 028, 033
+     - 008, 016, 018, 028, 033, 035
    * - C9
      - clock trunks on M6 and M7
      - 015, 031, 034

@@ -174,6 +174,8 @@ it left the committed file unchanged.
 `make ci` passed on clean clones of 1dae52f (24 min 21 s) and 78d3acc
 (27 min 17 s, sharing the machine with two flows), each with an empty HOME
 (layout exit 0, sign-off exit 0), and CI passed on 84d0e86 in 1,938 s.
+`.ci/run` passed on a clean clone of 73f2aef with `env -i` and an empty
+HOME in 22 min 30 s; the commits after it change documents only.
 
 ## Tools
 
