@@ -92,7 +92,7 @@ foreach entry $nets {
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated_count]} {
+if {![regexp {Found [0-9]+ unannotated drivers} $annotation]} {
   error "check_clock_slew: no count line in the parasitic annotation report"
 }
 set unannotated {}
