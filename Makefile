@@ -141,3 +141,4 @@ include make/checks.mk
 include make/model.mk
 include make/power.mk
 include make/bench.mk
+include make/bad_inputs.mk

@@ -1,0 +1,27 @@
+# =============================================================================
+# bad_inputs.mk  Own checks seen to fail on bad inputs
+# =============================================================================
+
+BAD_INPUTS    = build/bad_inputs
+BAD_BASE      = $(CI_PLACED)
+
+.PHONY: bad-inputs bad-odb
+
+# The placed database of ci-flow with one fault of kind BAD_KIND (slvt,
+# outline, utilization or feed), written to $(BAD_INPUTS)/$(BAD_KIND).odb
+bad-odb:
+	test -s "$(BAD_BASE)"
+	@mkdir -p $(BAD_INPUTS)/logs
+	rm -f $(BAD_INPUTS)/$(BAD_KIND).odb
+	$(ORFS) run NUM_CORES=1 LOG_DIR=$(CURDIR)/$(BAD_INPUTS)/logs \
+	  RUN_SCRIPT=$(CURDIR)/tests/bad_inputs/bad_odb.tcl RUN_LOG_NAME_STEM=bad_odb_$(BAD_KIND) \
+	  DENC_CHECK_ODB=$(abspath $(BAD_BASE)) DENC_BAD_KIND=$(BAD_KIND) \
+	  DENC_BAD_ODB=$(CURDIR)/$(BAD_INPUTS)/$(BAD_KIND).odb
+	test -s $(BAD_INPUTS)/$(BAD_KIND).odb
+
+# The six checks on their good inputs, then on the bad ones and the known
+# gaps. ci-flow's placed database must exist. The utilization baseline reads
+# the tree stage's database where make cts has written it, the placed one
+# otherwise.
+bad-inputs:
+	BAD_INPUTS=$(BAD_INPUTS) BAD_BASE=$(BAD_BASE) BAD_TREE=$(abspath $(TREE_ODB)) MAKE="$(MAKE)" bash tests/bad_inputs/run_bad_inputs.sh

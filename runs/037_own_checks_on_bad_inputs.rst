@@ -1,0 +1,106 @@
+===================================
+Run 037: own checks on bad inputs
+===================================
+
+Six of the own checks (``make lint``, ``make xcheck``, ``make check-slvt``,
+``make check-outline``, ``make check-utilization`` and ``make
+feed-points``) had not been seen to fail on a bad input. ``make
+bad-inputs`` (``make/bad_inputs.mk``, ``tests/bad_inputs/``) now runs each
+of them on its good input and then on an input with one deliberate fault,
+through the make variables that the targets already take. The checks, the
+flow and the RTL are unchanged. The run was made in a scratch clone at
+f8f0efb with the files of branch ``bad-inputs``.
+
+Inputs
+======
+
+The bad RTL is a copy of ``rtl/`` with one patch of ``tests/bad_inputs/``
+applied (``patch -F0``, so that a patch that no longer fits stops the row).
+The bad databases are copies of ci-flow's ``3_place.odb`` written by
+``tests/bad_inputs/bad_odb.tcl`` through the ORFS ``run`` target. No final
+routed database was built, so the database checks read the placed database
+in place of ``FINAL_ODB``, and ``4_cts.odb`` from ``make cts`` served as
+``TREE_ODB``.
+
+A bad row passes only when the check exits non-zero and its log holds both
+the line that names the fault and the check's own closing line, so that a
+crash or a missing file reads as a failure of the row. The faults are:
+
+.. code-block:: text
+
+   check              fault
+   lint               clear_pages <= pages[15:0] in denc_regs.v (16 bits into 32)
+   xcheck             write_response_valid left out of the cfg reset in denc_regs.v
+   check-slvt         LVT cells swapped to their SLVT twins until 40% are SLVT
+   check-outline      s_row_tdata[0] moved from the west to the east edge, same layer
+   check-utilization  logic cells removed until 52.00% of the core is used
+   feed-points        the VDD M9 strap at x = 71.48 um removed (bump column x = 72.5 um)
+
+Result
+======
+
+``make ci-flow`` took 16 min 32 s and ``make cts`` 25 min 26 s, both at 4
+threads beside other runs on the machine. ``make bad-inputs``, started at
+02:32, took 98 s with every check at one thread. Every good input passed
+and every bad one failed on its own line, as the table shows:
+
+.. code-block:: text
+
+   check              good input                   bad input, line of the log
+   lint               LINT PASS                    %Warning-WIDTHEXPAND: .../denc_regs.v:159:21:
+                                                   Operator ASSIGNDLY expects 32 bits on the
+                                                   Assign RHS, but Assign RHS's SEL generates
+                                                   16 bits.
+   xcheck             XCHECK PASS after 398        XCHECK FAIL: 2 cycles with an unknown control
+                      cycles                       output
+   check-slvt         SLVT 4087 of 72103, 5.7 %    SLVT 28842 of 72103 standard cells, 40.0 %
+                                                   (limit 35 %)
+   check-outline      PASS, CI sections            check_floorplan: FAIL pins: s_row_tdata[0] is
+                                                   not on the west edge
+   check-utilization  56.42% in 4_cts.odb          check_floorplan: FAIL utilization: 52.00% of
+                                                   the core without hold buffers, outside 56% +-
+                                                   1 point
+   feed-points        150 VDD, 135 VSS points      Error: feed_points.tcl, 63 feed_points: no VDD
+                                                   strap under the bump at 72.5 13.5
+
+Each floorplan row also printed ``check_floorplan: 1 failures``, and the
+lint row ``%Error: Exiting due to 1 warning(s)``, so no other fault was
+found. The feed-point file that the good run wrote from ``3_place.odb`` is
+byte for byte ``signoff/denc.feed.toml``, since the straps are laid at the
+floorplan. The placed database is 55.39% used, inside the band as well.
+
+The target was itself tried on two wrong set-ups in a copy of its script.
+With the good RTL passed as the lint row's bad input it reported ``PASSED
+on a bad input`` and exited 1, and with a missing database for check-slvt
+it reported ``FAIL (exit 2), other reason`` and exited 1.
+
+Gaps
+====
+
+Two weaknesses were found, and ``make bad-inputs`` shows both as gap rows
+that leave its verdict alone. Neither check was changed.
+
+The control vector of ``tests/xcheck/denc_xcheck_tb.v`` is declared
+``[30:0]``, but its concatenation is 33 bits wide, so its two top terms,
+``s_row_tready`` and ``m_line_tvalid``, are cut off. An unknown
+``m_line_tvalid`` still shows through the sideband terms that it masks
+whenever one of those fields is not zero, as a trial with both signals
+unknown showed. An unknown ``s_row_tready`` is never seen: a copy
+of the RTL that drives it unknown while ``core_reset`` is high passed with
+``XCHECK PASS after 398 cycles``. Widening the vector to ``[32:0]`` would
+close the gap.
+
+``make feed-points`` writes the feed-point file from the layout and never
+reads the one it is given. It fails only when a bump has no strap of its
+net under it or a supply has no M9 strap. A file with one VDD point moved
+10 um was passed as ``FEED_POINTS``, and the target passed and wrote the
+right points over it. Run with the default ``FEED_POINTS``, it rewrites
+the committed ``signoff/denc.feed.toml`` in place.
+
+Not done
+========
+
+No check read a final routed database. In particular check-slvt did not
+see the clock-driver stage's RVT cells, and the report-only utilization of
+the final layout was taken on the placed database. The timing, clock and
+sign-off checks were not part of this run.

@@ -1,0 +1,212 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_bad_inputs.sh  Own checks on good and deliberately bad inputs
+# =============================================================================
+set -uo pipefail
+
+out=${BAD_INPUTS:?}
+placed=${BAD_BASE:?}
+tree=${BAD_TREE:?}
+make_cmd=${MAKE:-make}
+
+rm -rf "$out"
+mkdir -p "$out/logs"
+summary=$out/summary.txt
+rows=()
+failed=0
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# role check input shown verdict [make arguments]
+# A good input must pass and a bad one must fail. Either way both lines must
+# be in the log: the shown line names the figure or the fault, the verdict
+# line is the check's own closing line. A gap is a bad input that the check
+# lets through, which is reported and leaves the verdict alone.
+run_case() {
+  local role=$1 check=$2 input=$3 shown=$4 verdict=$5
+  shift 5
+  local log=$out/logs/${check}_${role}.log
+  local start status line result
+  start=$(date +%s)
+  "$make_cmd" --no-print-directory "$check" "$@" > "$log" 2>&1
+  status=$?
+  line=$(grep -m1 -o -E "$shown" "$log")
+  case $role in
+    good)
+      if [ $status -eq 0 ] && [ -n "$line" ] && grep -q -E "$verdict" "$log"; then
+        result=PASS
+      else
+        result="FAIL (exit $status), baseline broken"
+        failed=$((failed + 1))
+      fi
+      ;;
+    bad)
+      if [ $status -eq 0 ]; then
+        result="PASSED on a bad input"
+        failed=$((failed + 1))
+      elif [ -n "$line" ] && grep -q -E "$verdict" "$log"; then
+        result="FAIL as expected"
+      else
+        result="FAIL (exit $status), other reason"
+        failed=$((failed + 1))
+      fi
+      ;;
+    gap)
+      if [ $status -eq 0 ]; then
+        result="passes, gap open"
+      else
+        result="fails (exit $status), gap closed"
+      fi
+      ;;
+  esac
+  [ -n "$line" ] || line="(no such line in $log)"
+  rows+=("$role|$check|$input|$line|$result|$(($(date +%s) - start))")
+}
+
+# A step that makes an input. When it fails, the row says so and the case is
+# skipped.
+build_input() {
+  local check=$1 input=$2
+  shift 2
+  if ! "$@" >> "$out/logs/inputs.log" 2>&1; then
+    rows+=("bad|$check|$input|(input not built, see $out/logs/inputs.log)|FAIL, no input|0")
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+rtl_copy() {
+  local name=$1 patch=$2
+  mkdir -p "$out/$name/rtl"
+  cp rtl/*.v "$out/$name/rtl/"
+  patch -s -p1 -F0 --no-backup-if-mismatch -d "$out/$name" < "$patch"
+}
+
+bad_odb() {
+  "$make_cmd" --no-print-directory bad-odb BAD_KIND="$1" BAD_INPUTS="$out" BAD_BASE="$placed"
+}
+
+wrong_feed_file() {
+  sed 's/\["M9", 28\.280, 5\.500\]/["M9", 38.280, 5.500]/' signoff/denc.feed.toml > "$out/feed_points_wrong.toml"
+  ! cmp -s signoff/denc.feed.toml "$out/feed_points_wrong.toml"
+}
+
+test -s "$placed" || { echo "bad-inputs: FAIL, no placed database $placed (make ci-flow)"; exit 1; }
+final="FINAL_ODB=$placed"
+floorplan_pass='^check_floorplan: PASS on .*'
+floorplan_one='^check_floorplan: 1 failures on '
+
+# -----------------------------------------------------------------------------
+# Good inputs
+# -----------------------------------------------------------------------------
+
+run_case good lint "rtl/" '^LINT PASS$' '^LINT PASS$'
+run_case good xcheck "rtl/" '^XCHECK PASS after [0-9]+ cycles' '^XCHECK PASS'
+run_case good check-slvt "3_place.odb" '^SLVT [0-9]+ of [0-9]+ standard cells, [0-9.]+ %' \
+  '^SLVT PASS on ' "$final"
+run_case good check-outline "3_place.odb" "$floorplan_pass" "$floorplan_pass" "$final"
+
+# The band is judged at the tree stage, which ci-flow does not reach. The
+# placed database stands in when make cts has not been run.
+if [ -s "$tree" ]; then
+  tree_input="$(basename "$tree") as TREE_ODB"
+else
+  tree="$placed"
+  tree_input="3_place.odb as TREE_ODB, no 4_cts.odb"
+fi
+run_case good check-utilization "$tree_input" \
+  'utilization: [0-9.]+% without hold buffers.*' "$floorplan_pass" "$final" TREE_ODB="$tree"
+run_case good feed-points "3_place.odb" 'feed_points: [0-9]+ VDD and [0-9]+ VSS points' \
+  'feed_points: [0-9]+ VDD' "$final" FEED_POINTS="$out/feed_points.toml"
+if cmp -s "$out/feed_points.toml" signoff/denc.feed.toml; then
+  feed_note="equal to signoff/denc.feed.toml"
+else
+  feed_note="differs from signoff/denc.feed.toml"
+fi
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+
+if build_input lint "width mismatch in denc_regs.v" \
+     rtl_copy lint tests/bad_inputs/lint_width.patch; then
+  run_case bad lint "width mismatch in denc_regs.v" \
+    '%Warning-WIDTHEXPAND: [^ ]*denc_regs\.v:[0-9:]+ Operator ASSIGNDLY expects 32 bits.*' \
+    '^%Error: Exiting due to 1 warning\(s\)' LINT_RTL="$out/lint/rtl"
+fi
+
+if build_input xcheck "no reset on write response valid" \
+     rtl_copy xcheck tests/bad_inputs/xcheck_reset.patch; then
+  run_case bad xcheck "no reset on write response valid" \
+    '^XCHECK FAIL: [0-9]+ cycles with an unknown control output' \
+    '^XCHECK unknown control output in cycle' XCHECK_RTL="$out/xcheck/rtl"
+fi
+
+if build_input check-slvt "3_place.odb, 40% of cells SLVT" bad_odb slvt; then
+  run_case bad check-slvt "3_place.odb, 40% of cells SLVT" \
+    '^SLVT [0-9]+ of [0-9]+ standard cells, [0-9.]+ % \(limit [0-9]+ %\)' \
+    "^SLVT FAIL on .*/slvt\.odb" FINAL_ODB="$out/slvt.odb"
+fi
+
+if build_input check-outline "3_place.odb, s_row_tdata[0] on east edge" bad_odb outline; then
+  run_case bad check-outline "3_place.odb, s_row_tdata[0] on east edge" \
+    '^check_floorplan: FAIL pins: s_row_tdata\[0\] is not on the west edge$' \
+    "$floorplan_one" FINAL_ODB="$out/outline.odb"
+fi
+
+if build_input check-utilization "3_place.odb less cells, as TREE_ODB" bad_odb utilization; then
+  run_case bad check-utilization "3_place.odb less cells, as TREE_ODB" \
+    '^check_floorplan: FAIL utilization: [0-9.]+% of the core without hold buffers, outside .*' \
+    "$floorplan_one" "$final" TREE_ODB="$out/utilization.odb"
+fi
+
+if build_input feed-points "3_place.odb, VDD strap at x 71.48 um gone" bad_odb feed; then
+  run_case bad feed-points "3_place.odb, VDD strap at x 71.48 um gone" \
+    'feed_points: no VDD strap under the bump at 72\.5 13\.5' \
+    'feed_points: no VDD strap' FINAL_ODB="$out/feed.odb" FEED_POINTS="$out/feed_points_bad.toml"
+fi
+
+# -----------------------------------------------------------------------------
+# Gaps
+# -----------------------------------------------------------------------------
+
+# The testbench's control vector is two bits narrower than its concatenation,
+# so s_row_tready and m_line_tvalid drop out of it. An unknown m_line_tvalid
+# still shows through the masked sideband fields, an unknown s_row_tready never.
+if build_input xcheck "s_row_tready unknown in reset" \
+     rtl_copy xcheck_ready tests/bad_inputs/xcheck_ready.patch; then
+  run_case gap xcheck "s_row_tready unknown in reset" \
+    '^XCHECK (PASS after [0-9]+ cycles|FAIL: .*)' '^XCHECK' XCHECK_RTL="$out/xcheck_ready/rtl"
+fi
+
+# The target writes the feed-point file from the layout and never reads the
+# one it is given, so a wrong point in it goes unseen.
+if build_input feed-points "feed file, one VDD point 10 um off" wrong_feed_file; then
+  run_case gap feed-points "feed file, one VDD point 10 um off" \
+    'feed_points: [0-9]+ VDD and [0-9]+ VSS points' 'feed_points: [0-9]+ VDD' \
+    "$final" FEED_POINTS="$out/feed_points_wrong.toml"
+fi
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+
+{
+  echo "# Generated by tests/bad_inputs/run_bad_inputs.sh on $(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')"
+  echo "# Bad databases derive from $placed. No final routed database was read."
+  printf '%-5s %-18s %-42s %-34s %6s  %s\n' role check input result "time s" "line of the log"
+  for row in "${rows[@]}"; do
+    IFS='|' read -r role check input line result seconds <<< "$row"
+    printf '%-5s %-18s %-42s %-34s %6s  %s\n' "$role" "$check" "$input" "$result" "$seconds" "$line"
+  done
+  echo "feed-points on 3_place.odb wrote a file $feed_note"
+} | tee "$summary"
+
+if [ $failed -ne 0 ]; then
+  echo "bad-inputs: FAIL, $failed rows not as expected, logs in $out/logs"
+  exit 1
+fi
+open_gaps=$(printf '%s\n' "${rows[@]}" | grep -c '|passes, gap open|' || true)
+echo "bad-inputs: PASS, every good input passed and every bad input failed its check as expected ($open_gaps gaps open), logs in $out/logs"
