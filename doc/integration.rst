@@ -312,8 +312,9 @@ from the west edge and alternate between VDD and VSS, starting with VDD, so
 that each rail has a bump column every 50 µm. Each column has bumps at
 y = 13.5 + 50j µm from the south edge. A bump is taken as a 16 µm square pad
 on M9, which feeds every M9 strap of its net that runs under it, at the pad's
-centre and at its two edges. ``make feed-points`` writes these points from the
-final layout into the sign-off configuration.
+centre and at its two edges. The sign-off configuration holds these points,
+``make feed-points`` fails when they differ from the final layout's straps, and
+``make feed-points-update`` writes them from the layout.
 
 The block draws 141.8 mW at TT on the workload in the sign-off command's
 power analysis of the release run (run record 032), about 203 mA on each

@@ -19,8 +19,8 @@ bad-odb:
 	  DENC_BAD_ODB=$(CURDIR)/$(BAD_INPUTS)/$(BAD_KIND).odb
 	test -s $(BAD_INPUTS)/$(BAD_KIND).odb
 
-# The six checks on their good inputs, then on the bad ones and the known
-# gaps. ci-flow's placed database must exist. The utilization baseline reads
+# The six checks on their good inputs, then on the bad ones.
+# ci-flow's placed database must exist. The utilization baseline reads
 # the tree stage's database where make cts has written it, the placed one
 # otherwise.
 bad-inputs:

@@ -14,7 +14,7 @@ FINAL_ODB    ?= $(subst $$layout,$(LAYOUT_VARIANT),$(shell sed -n 's/^odb *= *"\
 SIGNOFF_JOBS ?= 8
 
 .PHONY: lint xcheck scan-sim check-slvt check-outline check-utilization \
-        check-clock-slew timing-report clock-layers checks signoff feed-points views \
+        check-clock-slew timing-report clock-layers checks signoff feed-points feed-points-update views \
         spef signoff-run ci ci-signoff ci-layout FORCE
 
 FORCE:
@@ -158,14 +158,26 @@ OWN_CHECKS    = lint xcheck scan-sim check-slvt check-outline check-utilization 
 # Feed points and hand-off views
 # -----------------------------------------------------------------------------
 
-# The feed points follow the M9 straps of the final layout. The generated
-# file is committed, and a layout whose straps moved rewrites it.
+# The feed points follow the M9 straps of the final layout. The committed
+# file, which sign-off reads, must equal the one written from the layout;
+# feed-points-update copies the written file over it after the straps move.
 FEED_POINTS   = signoff/denc.feed.toml
+FEED_BUILT    = $(CHECKS)/feed_points/denc.feed.toml
 
-feed-points:
+$(FEED_BUILT): FORCE
 	test -s "$(FINAL_ODB)"
+	@mkdir -p $(@D)
+	rm -f $@
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/feed_points.tcl RUN_LOG_NAME_STEM=feed_points \
-	  DENC_FEED_POINTS=$(CURDIR)/$(FEED_POINTS)
+	  DENC_FEED_POINTS=$(CURDIR)/$@
+
+feed-points: $(FEED_BUILT)
+	diff $(FEED_POINTS) $(FEED_BUILT) || \
+	  { echo "feed-points: FAIL, $(FEED_POINTS) differs from the layout's straps ($(FEED_BUILT))"; exit 1; }
+	@echo "feed-points: PASS, $(FEED_POINTS) equals the layout's straps"
+
+feed-points-update: $(FEED_BUILT)
+	cp $(FEED_BUILT) $(FEED_POINTS)
 
 VIEWS         = build/views
 VIEW_KINDS    = model_slow model_fast lef sdc_func sdc_shift

@@ -7,8 +7,8 @@ Six of the own checks (``make lint``, ``make xcheck``, ``make check-slvt``,
 feed-points``) had not been seen to fail on a bad input. ``make
 bad-inputs`` (``make/bad_inputs.mk``, ``tests/bad_inputs/``) now runs each
 of them on its good input and then on an input with one deliberate fault,
-through the make variables that the targets already take. The checks, the
-flow and the RTL are unchanged. The run was made in a scratch clone at
+through the make variables that the targets already take. The first run
+changed no check, flow or RTL file. It was made in a scratch clone at
 f8f0efb with the files of branch ``bad-inputs``.
 
 Inputs
@@ -74,28 +74,50 @@ With the good RTL passed as the lint row's bad input it reported ``PASSED
 on a bad input`` and exited 1, and with a missing database for check-slvt
 it reported ``FAIL (exit 2), other reason`` and exited 1.
 
-Gaps
-====
+Gaps and their fixes
+====================
 
-Two weaknesses were found, and ``make bad-inputs`` shows both as gap rows
-that leave its verdict alone. Neither check was changed.
+The first run found two weaknesses, which it showed as gap rows that left
+its verdict alone.
 
-The control vector of ``tests/xcheck/denc_xcheck_tb.v`` is declared
+The control vector of ``tests/xcheck/denc_xcheck_tb.v`` was declared
 ``[30:0]``, but its concatenation is 33 bits wide, so its two top terms,
-``s_row_tready`` and ``m_line_tvalid``, are cut off. An unknown
-``m_line_tvalid`` still shows through the sideband terms that it masks
-whenever one of those fields is not zero, as a trial with both signals
-unknown showed. An unknown ``s_row_tready`` is never seen: a copy
-of the RTL that drives it unknown while ``core_reset`` is high passed with
-``XCHECK PASS after 398 cycles``. Widening the vector to ``[32:0]`` would
-close the gap.
+``s_row_tready`` and ``m_line_tvalid``, were cut off. An unknown
+``m_line_tvalid`` still showed through the sideband terms that it masks
+whenever one of those fields was not zero. An unknown ``s_row_tready`` was
+never seen: a copy of the RTL that drives it unknown while ``core_reset``
+is high (``tests/bad_inputs/xcheck_ready.patch``) passed with ``XCHECK
+PASS after 398 cycles``.
 
-``make feed-points`` writes the feed-point file from the layout and never
-reads the one it is given. It fails only when a bump has no strap of its
-net under it or a supply has no M9 strap. A file with one VDD point moved
+``make feed-points`` wrote the feed-point file from the layout and never
+read the one it was given. It failed only when a bump had no strap of its
+net under it or a supply had no M9 strap. A file with one VDD point moved
 10 um was passed as ``FEED_POINTS``, and the target passed and wrote the
-right points over it. Run with the default ``FEED_POINTS``, it rewrites
-the committed ``signoff/denc.feed.toml`` in place.
+right points over it. Run with the default ``FEED_POINTS``, it rewrote the
+committed ``signoff/denc.feed.toml`` in place, which sign-off then read.
+
+The vector is now ``[32:0]``. ``make feed-points`` now writes the file from
+the layout into ``build/checks/feed_points/`` and fails when the committed
+file differs from it, and ``make feed-points-update`` copies the written
+file over the committed one after the straps move. Both gap rows became bad
+rows, and the second run of ``make bad-inputs`` (98 s) gave the same twelve
+rows as before and these two:
+
+.. code-block:: text
+
+   check        bad input                            line of the log
+   xcheck       s_row_tready unknown in reset        XCHECK FAIL: 7 cycles with an unknown
+                                                     control output
+   feed-points  feed file, one VDD point 10 um off   feed-points: FAIL, ...feed_points_wrong.toml
+                                                     differs from the layout's straps
+
+Its good rows still passed: ``XCHECK PASS after 398 cycles`` with the wider
+vector, and ``feed-points: PASS`` with the committed file against the
+placed database's straps.
+
+The release run (run record 036) was made at f8f0efb, before both fixes,
+so its xcheck used the narrow vector and its feed-points step wrote the
+committed file from the layout rather than comparing it.
 
 Not done
 ========

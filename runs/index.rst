@@ -361,3 +361,13 @@ the stage does not give.
      - -
      - -
      - -
+   * - 037
+     - own checks on good and bad inputs (make bad-inputs), placed and
+       tree-stage databases of a ci-flow and make cts run
+     - fa6536b, then the fixes of the commit after it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

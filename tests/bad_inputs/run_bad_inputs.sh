@@ -22,8 +22,7 @@ failed=0
 # role check input shown verdict [make arguments]
 # A good input must pass and a bad one must fail. Either way both lines must
 # be in the log: the shown line names the figure or the fault, the verdict
-# line is the check's own closing line. A gap is a bad input that the check
-# lets through, which is reported and leaves the verdict alone.
+# line is the check's own closing line.
 run_case() {
   local role=$1 check=$2 input=$3 shown=$4 verdict=$5
   shift 5
@@ -51,13 +50,6 @@ run_case() {
       else
         result="FAIL (exit $status), other reason"
         failed=$((failed + 1))
-      fi
-      ;;
-    gap)
-      if [ $status -eq 0 ]; then
-        result="passes, gap open"
-      else
-        result="fails (exit $status), gap closed"
       fi
       ;;
   esac
@@ -118,13 +110,8 @@ else
 fi
 run_case good check-utilization "$tree_input" \
   'utilization: [0-9.]+% without hold buffers.*' "$floorplan_pass" "$final" TREE_ODB="$tree"
-run_case good feed-points "3_place.odb" 'feed_points: [0-9]+ VDD and [0-9]+ VSS points' \
-  'feed_points: [0-9]+ VDD' "$final" FEED_POINTS="$out/feed_points.toml"
-if cmp -s "$out/feed_points.toml" signoff/denc.feed.toml; then
-  feed_note="equal to signoff/denc.feed.toml"
-else
-  feed_note="differs from signoff/denc.feed.toml"
-fi
+run_case good feed-points "3_place.odb, committed feed file" 'feed_points: [0-9]+ VDD and [0-9]+ VSS points' \
+  '^feed-points: PASS' "$final" FEED_BUILT="$out/feed_points.toml"
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -165,28 +152,20 @@ fi
 if build_input feed-points "3_place.odb, VDD strap at x 71.48 um gone" bad_odb feed; then
   run_case bad feed-points "3_place.odb, VDD strap at x 71.48 um gone" \
     'feed_points: no VDD strap under the bump at 72\.5 13\.5' \
-    'feed_points: no VDD strap' FINAL_ODB="$out/feed.odb" FEED_POINTS="$out/feed_points_bad.toml"
+    'feed_points: no VDD strap' FINAL_ODB="$out/feed.odb" FEED_BUILT="$out/feed_points_bad.toml"
 fi
 
-# -----------------------------------------------------------------------------
-# Gaps
-# -----------------------------------------------------------------------------
-
-# The testbench's control vector is two bits narrower than its concatenation,
-# so s_row_tready and m_line_tvalid drop out of it. An unknown m_line_tvalid
-# still shows through the masked sideband fields, an unknown s_row_tready never.
 if build_input xcheck "s_row_tready unknown in reset" \
      rtl_copy xcheck_ready tests/bad_inputs/xcheck_ready.patch; then
-  run_case gap xcheck "s_row_tready unknown in reset" \
-    '^XCHECK (PASS after [0-9]+ cycles|FAIL: .*)' '^XCHECK' XCHECK_RTL="$out/xcheck_ready/rtl"
+  run_case bad xcheck "s_row_tready unknown in reset" \
+    '^XCHECK FAIL: [0-9]+ cycles with an unknown control output' \
+    '^XCHECK unknown control output in cycle' XCHECK_RTL="$out/xcheck_ready/rtl"
 fi
 
-# The target writes the feed-point file from the layout and never reads the
-# one it is given, so a wrong point in it goes unseen.
 if build_input feed-points "feed file, one VDD point 10 um off" wrong_feed_file; then
-  run_case gap feed-points "feed file, one VDD point 10 um off" \
-    'feed_points: [0-9]+ VDD and [0-9]+ VSS points' 'feed_points: [0-9]+ VDD' \
-    "$final" FEED_POINTS="$out/feed_points_wrong.toml"
+  run_case bad feed-points "feed file, one VDD point 10 um off" \
+    '^feed-points: FAIL, .* differs from the layout.*' '^feed-points: FAIL' \
+    "$final" FEED_POINTS="$out/feed_points_wrong.toml" FEED_BUILT="$out/feed_points_check.toml"
 fi
 
 # -----------------------------------------------------------------------------
@@ -201,12 +180,10 @@ fi
     IFS='|' read -r role check input line result seconds <<< "$row"
     printf '%-5s %-18s %-42s %-34s %6s  %s\n' "$role" "$check" "$input" "$result" "$seconds" "$line"
   done
-  echo "feed-points on 3_place.odb wrote a file $feed_note"
 } | tee "$summary"
 
 if [ $failed -ne 0 ]; then
   echo "bad-inputs: FAIL, $failed rows not as expected, logs in $out/logs"
   exit 1
 fi
-open_gaps=$(printf '%s\n' "${rows[@]}" | grep -c '|passes, gap open|' || true)
-echo "bad-inputs: PASS, every good input passed and every bad input failed its check as expected ($open_gaps gaps open), logs in $out/logs"
+echo "bad-inputs: PASS, every good input passed and every bad input failed its check as expected, logs in $out/logs"

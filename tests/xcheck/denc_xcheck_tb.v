@@ -104,7 +104,7 @@ module denc_xcheck_tb;
   // ==========================================================================
 
   // Sideband fields count only while their valid is high
-  wire [30:0] control = {
+  wire [32:0] control = {
     s_row_tready,
     m_line_tvalid,
     m_dict_valid,

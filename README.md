@@ -136,10 +136,12 @@ Known weaknesses, none of which fails a check today:
 - check-outline does not test each pin's layer against its edge.
 - The testbench's latency bound for a one-row page is 14 cycles, one more
   than the 13 of specification section 5.3.
-- Most own checks were seen to fail on a bad input (model-check, scan-sim,
-  power-units, check-clock-slew, clock-layers, signoff-run, the timing and
-  clock-slew verdicts, run records 015, 023 and 033); lint, xcheck,
-  check-slvt, check-outline, check-utilization and feed-points were not.
+- Every own check was seen to fail on a bad input: model-check, scan-sim,
+  power-units, check-clock-slew, clock-layers, signoff-run and the timing
+  and clock-slew verdicts in run records 015, 023 and 033, and lint, xcheck,
+  check-slvt, check-outline, check-utilization and feed-points in `make
+  bad-inputs` (run record 037). That run read the placed and tree-stage
+  databases, not a routed one.
 
 The causes, the attempts and the next steps are in run records 013 to 035.
 
@@ -167,9 +169,11 @@ In the release run 032 the flow to the clock-driver stage took 18,202 s at
 jobs. Once the flow and the own extraction are done, the command, the
 views with their model check, and the own checks run side by side, and
 each view in a session of its own; power by unit comes last, as it reads
-the command's table and the views' netlist. Its step `make feed-points`
-writes `signoff/denc.feed.toml` from the layout's straps, and in run 032
-it left the committed file unchanged.
+the command's table and the views' netlist. In run 032 its step `make
+feed-points` wrote `signoff/denc.feed.toml` from the layout's straps and
+left the committed file unchanged. Since run 037 the step fails when the
+committed file differs from the straps, and `make feed-points-update`
+writes it.
 
 `make ci` passed on clean clones of 1dae52f (24 min 21 s) and 78d3acc
 (27 min 17 s, sharing the machine with two flows), each with an empty HOME
