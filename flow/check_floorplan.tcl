@@ -174,6 +174,7 @@ set sides {
   {m_line_* m_dict_*}                                  east
   {s_axil_* core_clk cfg_clk core_rst_n cfg_rst_n scan_*} south
 }
+set side_layers {west M4 east M4 south M5}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -198,6 +199,9 @@ foreach bterm [$block getBTerms] {
       set layer [$box getTechLayer]
       if {[$layer getRoutingLevel] > $top_layer} {
         fail "pins: $name on [$layer getName], above $::env(MAX_ROUTING_LAYER)"
+      }
+      if {[$layer getName] ne [dict get $side_layers $side]} {
+        fail "pins: $name on [$layer getName], the $side edge takes [dict get $side_layers $side]"
       }
       switch $side {
         west  { set on_edge [expr {[$box xMin] == [$die xMin]}] }

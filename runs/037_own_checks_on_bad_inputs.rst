@@ -115,9 +115,23 @@ Its good rows still passed: ``XCHECK PASS after 398 cycles`` with the wider
 vector, and ``feed-points: PASS`` with the committed file against the
 placed database's straps.
 
+The pins section of check-outline judged each pin's edge but not its
+layer. It now also fails a pin whose layer is not its edge's (M4 on the
+west and east edges, M5 on the south), and a third run of ``make
+bad-inputs`` gave the good row a pass on the placed database, whose 1,502
+pins all lie on their edge's layer, and a new bad row for a pin that keeps
+its edge and moves up to M6:
+
+.. code-block:: text
+
+   check          bad input                          line of the log
+   check-outline  3_place.odb, s_row_tdata[0] on M6  check_floorplan: FAIL pins: s_row_tdata[0]
+                                                     on M6, the west edge takes M4
+
 The release run (run record 036) was made at f8f0efb, before both fixes,
-so its xcheck used the narrow vector and its feed-points step wrote the
-committed file from the layout rather than comparing it.
+so its xcheck used the narrow vector, its feed-points step wrote the
+committed file from the layout rather than comparing it, and its
+check-outline did not judge pin layers.
 
 Not done
 ========

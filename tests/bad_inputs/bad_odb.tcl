@@ -6,7 +6,7 @@ read_db $::env(DENC_CHECK_ODB)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set kind  $::env(DENC_BAD_KIND)
-if {$kind ni {slvt outline utilization feed}} {
+if {$kind ni {slvt outline pin_layer utilization feed}} {
   error "bad_odb: unknown kind $kind"
 }
 
@@ -75,6 +75,34 @@ if {$kind eq "outline"} {
   odb::dbBox_create $bpin $layer [expr {[$die xMax] - $depth}] $y0 [$die xMax] $y1
   $bpin setPlacementStatus PLACED
   utl::report "bad_odb: $pin moved to the east edge on [$layer getName]"
+}
+
+# -----------------------------------------------------------------------------
+# Pin on another layer
+# -----------------------------------------------------------------------------
+
+# The pin keeps its edge and shape and moves up from M4 to M6, which is
+# still below the top routing layer.
+if {$kind eq "pin_layer"} {
+  set pin   {s_row_tdata[0]}
+  set bterm [$block findBTerm $pin]
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    error "bad_odb: $pin has [llength $bpins] pins, one expected"
+  }
+
+  set box    [lindex [[lindex $bpins 0] getBoxes] 0]
+  set layer  [[$db getTech] findLayer M6]
+  set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$box getTechLayer] getName] ne "M4"} {
+    error "bad_odb: $pin is not on M4 to start with"
+  }
+
+  odb::dbBPin_destroy [lindex $bpins 0]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$coords
+  $bpin setPlacementStatus PLACED
+  utl::report "bad_odb: $pin moved from M4 to M6 on the west edge"
 }
 
 # -----------------------------------------------------------------------------

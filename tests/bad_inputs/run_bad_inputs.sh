@@ -143,6 +143,12 @@ if build_input check-outline "3_place.odb, s_row_tdata[0] on east edge" bad_odb 
     "$floorplan_one" FINAL_ODB="$out/outline.odb"
 fi
 
+if build_input check-outline "3_place.odb, s_row_tdata[0] on M6" bad_odb pin_layer; then
+  run_case bad check-outline "3_place.odb, s_row_tdata[0] on M6" \
+    '^check_floorplan: FAIL pins: s_row_tdata\[0\] on M6, the west edge takes M4$' \
+    "$floorplan_one" FINAL_ODB="$out/pin_layer.odb"
+fi
+
 if build_input check-utilization "3_place.odb less cells, as TREE_ODB" bad_odb utilization; then
   run_case bad check-utilization "3_place.odb less cells, as TREE_ODB" \
     '^check_floorplan: FAIL utilization: [0-9.]+% of the core without hold buffers, outside .*' \

@@ -133,7 +133,6 @@ Known weaknesses, none of which fails a check today:
   `flow/lib/post_cts.tcl`, not measured).
 - The views shift only the rising-edge, setup and hold arcs, and pass other
   arc types unshifted without a message.
-- check-outline does not test each pin's layer against its edge.
 - The testbench's latency bound for a one-row page is 14 cycles, one more
   than the 13 of specification section 5.3.
 - Every own check was seen to fail on a bad input: model-check, scan-sim,
