@@ -128,10 +128,19 @@ its edge and moves up to M6:
    check-outline  3_place.odb, s_row_tdata[0] on M6  check_floorplan: FAIL pins: s_row_tdata[0]
                                                      on M6, the west edge takes M4
 
+The testbench's bound on the line latency of a one-row page
+(``LATENCY_LIMIT`` in test=short_pages) was 14 cycles, one more than the 13
+of the specification, section 5.3. It is now 13. ``make bench`` (12 runs, 61
+s) passed with it, and test=short_pages gave ``one-row page latency at most
+12 cycles``. A build with the bound set to 11 failed test=short_pages with
+``one-row page: m_line_tvalid in cycle 12 after acceptance, limit 11`` and
+``BENCH FAIL``.
+
 The release run (run record 036) was made at f8f0efb, before both fixes,
 so its xcheck used the narrow vector, its feed-points step wrote the
-committed file from the layout rather than comparing it, and its
-check-outline did not judge pin layers.
+committed file from the layout rather than comparing it, its
+check-outline did not judge pin layers, and its testbench bound the
+one-row page latency at 14 cycles.
 
 Not done
 ========

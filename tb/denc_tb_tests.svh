@@ -19,7 +19,7 @@ localparam logic [7:0]  REG_CLEAR_PAGES = 8'h24;
 localparam logic [7:0]  REG_PARAMS      = 8'h28;
 
 localparam logic [31:0] ID_VALUE        = 32'h4445_4E43;
-localparam int          LATENCY_LIMIT   = 14;
+localparam int          LATENCY_LIMIT   = 13;
 localparam int          INGEST_ROWS     = 3;
 
 int  design_depth = 6;

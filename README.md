@@ -133,8 +133,6 @@ Known weaknesses, none of which fails a check today:
   `flow/lib/post_cts.tcl`, not measured).
 - The views shift only the rising-edge, setup and hold arcs, and pass other
   arc types unshifted without a message.
-- The testbench's latency bound for a one-row page is 14 cycles, one more
-  than the 13 of specification section 5.3.
 - Every own check was seen to fail on a bad input: model-check, scan-sim,
   power-units, check-clock-slew, clock-layers, signoff-run and the timing
   and clock-slew verdicts in run records 015, 023 and 033, and lint, xcheck,
