@@ -190,9 +190,9 @@ and last bit of each data bus and each valid: ``s_row_tdata[0]``,
 ``s_axil_araddr[2]``, ``s_axil_rdata[0]``, ``s_axil_rdata[31]`` and
 ``s_axil_rvalid``. On run 018's layout, with the tool's own models, no port
 agreed within the 10 ps tolerance. The shifted models of the judged layout,
-as the release run built them (run record 032), agree as follows.
+as the release runs built them (run records 032 and 036), agree as follows.
 
-.. list-table:: Model against flat timing, run record 032 (model minus flat, ps)
+.. list-table:: Model against flat timing, run records 032 and 036 (model minus flat, ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -244,11 +244,11 @@ edge.
 
 The clock arrivals at the flip-flops from the clock pins, as the sign-off
 command measured them on the judged layout in the release run (run record
-032), are given below. The port budgets count from the register nearest
+032, the same in 036), are given below. The port budgets count from the register nearest
 each mean (DENC specification, section 10), and every port register of
 ``core_clk`` must take its clock within 50 ps of the mean.
 
-.. list-table:: Clock arrival at the flip-flops, run record 032 (ps)
+.. list-table:: Clock arrival at the flip-flops, run records 032 and 036 (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -317,7 +317,7 @@ centre and at its two edges. The sign-off configuration holds these points,
 ``make feed-points-update`` writes them from the layout.
 
 The block draws 141.8 mW at TT on the workload in the sign-off command's
-power analysis of the release run (run record 032), about 203 mA on each
+power analysis of the release runs (run records 032 and 036), about 203 mA on each
 rail at 0.7 V. The figure is an estimate, since the macros' part rests on
 their typical-only views and stated powers.
 

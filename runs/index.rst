@@ -361,10 +361,20 @@ the stage does not give.
      - -
      - -
      - -
+   * - 036
+     - release run: make signoff from a fresh clone at one commit and
+       signoff --release (SIGNOFF OPEN and FAIL on electrical, 28 passed)
+     - f8f0efb
+     - +1.6
+     - 0.0 (flow)
+     - +2.0 (sign-off, SS, TT and FF)
+     - 0
+     - 0, drc passed
+     - 12,231 (flow, with taps)
    * - 037
      - own checks on good and bad inputs (make bad-inputs), placed and
        tree-stage databases of a ci-flow and make cts run
-     - fa6536b, then the fixes of the commit after it
+     - fa6536b, fb3b505, 49cdfa6 and c1d3328
      - -
      - -
      - -

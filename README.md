@@ -12,12 +12,13 @@ held in eight copies (commit 47f0556, run record 019).
 
 ![DENC routed layout, run 032](runs/032_final.png)
 
-The layout picture is the flow's final picture of the release run's judged
-variant (run 032, the layout of run 030), scaled to 700 pixels wide with
-ImageMagick (`convert -resize 700x -colors 256`). Runs 028 to 030 and 032
-change only the threshold-voltage flavour of cells on run 025's routed
-database, whose picture is `runs/025_final.png`. Runs 031, 033, 034 and 035
-are trials and are not part of the judged layout.
+The layout picture is the flow's final picture of the judged variant from
+run 032, scaled to 700 pixels wide with ImageMagick (`convert -resize 700x
+-colors 256`). The release run 036 rebuilt the same layout, and its picture,
+scaled the same way, is pixel for pixel this one. Runs 028 to 030, 032 and
+036 change only the threshold-voltage flavour of cells on run 025's routed
+database, whose picture is `runs/025_final.png`. Runs 031, 033, 034, 035 and
+038 are trials and are not part of the judged layout.
 
 ## Status
 
@@ -33,9 +34,10 @@ with the kit, the sections of `check-outline`), and an error path of
 `flow/lib/hold_cells.tcl` that the flow does not take.
 
 Run 030's whole sign-off run with `--record` ended in SIGNOFF OPEN, with 26
-groups passed and electrical open. The release run (run 032) rebuilt the
-same layout from a fresh clone and ended in SIGNOFF FAIL on electrical
-alone, with 27 groups passed. Setup and hold are met at every corner in both
+groups passed and electrical open. The release run 036 rebuilt the same
+layout from a fresh clone of f8f0efb, with no pull while it ran, and ended in
+SIGNOFF OPEN in `make signoff` and SIGNOFF FAIL with `--release`, each with
+28 groups passed (the lock check among them) and electrical open or failed. Setup and hold are met at every corner in both
 modes (+1.6 ps and +2.0 ps), and so is port skew (49.0 ps at SS). Open are
 data slew (194 pins over 75 ps at SS) and two own checks, clock slew at SS
 (54.2 ps) and trunk wire below M6. The misses stand in `signoff/pending`
@@ -43,57 +45,55 @@ with their figures, causes and attempts.
 
 ## Targets and measured results
 
-Figures are from run 030's whole sign-off run and own checks, or from the
-release run 032, which judged the same layout and whose record lists the
-command's figures, unless the row names another run. The commit is the one
-whose flow built the judged figure: run 030's clock-driver stage is that of
-abd0d7f on run 025's layout (34eab1f), and run 032 was built by 6e891c2.
+Figures are from the release run 036, whose `make signoff` built the layout,
+the views and every own check from a fresh clone of f8f0efb and ran the
+sign-off command on them, unless the row names another run. Runs 030 and
+032 gave the same figures on the same layout (run records 030 and 032).
 
 | Target | Limit | Measured | Met | Run | Commit |
 |---|---|---|---|---|---|
-| Setup at SS, end-of-life derate, func | >= 0 ps | worst +1.6 ps, outputs included (run 025 before the ECO stage: -43.7 ps) | yes | 030 | abd0d7f |
-| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 030 | abd0d7f |
-| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF, worst +2.0 ps | yes | 030 | abd0d7f |
-| Data slew at SS | <= 75 ps | 194 pins over, worst 129.4 ps at `load_slew87996/A`; 31 pins at TT (worst 102.8 ps), 20 at FF (98.0 ps); no scan output over | no | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| Clock slew at TT (sign-off) | <= 50 ps | 41.2 ps, 0 of 12,192 clock pins over | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| Clock slew at SS and FF (own check) | <= 50 ps | 54.2 ps on 7 pins at SS, 52.9 ps on 3 at FF | no | 030 | abd0d7f |
-| Port registers near the mean arrival | <= 50 ps | 49.0 ps at SS, 38.7 at TT, 33.5 at FF, 0 of 3,097 `core_clk` port registers over | yes | 030 | abd0d7f |
-| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um of pin access, 589 um on M2 to M5 away from pins (159 segments) | no | 025 (same wires) | 34eab1f |
-| Netlist structure (sign-off) | no fighting drivers | structure group passed | yes | 030 | abd0d7f |
-| Scan chains (own scan-sim) | 12, every scan flop | 12 chains of 1,015 and 1,016 flops on the final netlist | yes | 030 | abd0d7f |
-| Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 030 | abd0d7f |
-| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps | yes | 030 | abd0d7f |
-| SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT) | yes | 030 | abd0d7f |
-| Outline | <= 76,246 um2 | 73,057 um2 | yes | 030 | abd0d7f |
-| Aspect | 1.295 to 1.305 | 1.300 | yes | 030 | abd0d7f |
-| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 025 | 34eab1f |
-| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed (outline and pins sections; on run 032's build all seven sections passed) | yes | 030 | abd0d7f |
-| Signal layers | M1 to M7, supply M9 | routing group passed, 0 nets above M7 | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| IR drop, each rail | <= 2% | VDD 1.85% (13.0 mV), VSS 1.74% (12.2 mV) | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 124,172 markers in 17 rules that stock blocks break too are not judged | partial | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| LVS | every pin on its net | partial: the kit has no LVS deck, so metal and vias were traced to the cells' pins (0 shorts, 0 opens) and no device was extracted | partial | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| Throughput excess | <= 0 cycles | -2 cycles (12,506 cycles for 11,601 rows and 907 new keys) | yes | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| Record latency | 9 cycles | 8 cycles without contention, derived (specification, section 5.1) and not measured; the line of a one-row page showed `m_line_tvalid` 12 cycles after acceptance in test=short_pages | derived | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
-| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 030 | abd0d7f |
-| Power, typical, workload | stated | 141.8 mW by the command: the instances' 93.8 mW (leakage 2.25 mW, clock 9.79 mW) and the stated macro powers (48.0 mW), an estimate; power by unit passed (specification, section 12) | - | 032 | 6e891c2 (clone of bb2c9fe, pulled) |
+| Setup at SS, end-of-life derate, func | >= 0 ps | worst +1.6 ps, outputs included (run 025 before the ECO stage: -43.7 ps) | yes | 036 | f8f0efb |
+| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 036 | f8f0efb |
+| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF, worst +2.0 ps | yes | 036 | f8f0efb |
+| Data slew at SS | <= 75 ps | 194 pins over, worst 129.4 ps at `load_slew87996/A`; 31 pins at TT (worst 102.8 ps), 20 at FF (98.0 ps); no scan output over | no | 036 | f8f0efb |
+| Clock slew at TT (sign-off) | <= 50 ps | 41.2 ps, 0 of 12,192 clock pins over | yes | 036 | f8f0efb |
+| Clock slew at SS and FF (own check) | <= 50 ps | 54.2 ps on 7 pins at SS, 52.9 ps on 3 at FF | no | 036 | f8f0efb |
+| Port registers near the mean arrival | <= 50 ps | 49.0 ps at SS, 38.7 at TT, 33.5 at FF, 0 of 3,097 `core_clk` port registers over | yes | 036 | f8f0efb |
+| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um of pin access, 589 um on M2 to M5 away from pins (159 segments) | no | 036 | f8f0efb |
+| Netlist structure (sign-off) | no fighting drivers | structure group passed | yes | 036 | f8f0efb |
+| Scan chains (own scan-sim) | 12, every scan flop | 12 chains of 1,015 and 1,016 flops on the final netlist | yes | 036 | f8f0efb |
+| Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 036 | f8f0efb |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps | yes | 036 | f8f0efb |
+| SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT) | yes | 036 | f8f0efb |
+| Outline | <= 76,246 um2 | 73,057 um2 | yes | 036 | f8f0efb |
+| Aspect | 1.295 to 1.305 | 1.300 | yes | 036 | f8f0efb |
+| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 036 | f8f0efb |
+| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed, all seven sections | yes | 036 | f8f0efb |
+| Signal layers | M1 to M7, supply M9 | routing group passed, 0 nets above M7 | yes | 036 | f8f0efb |
+| IR drop, each rail | <= 2% | VDD 1.85% (13.0 mV), VSS 1.74% (12.2 mV) | yes | 036 | f8f0efb |
+| DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 124,172 markers in 17 rules that stock blocks break too are not judged | partial | 036 | f8f0efb |
+| LVS | every pin on its net | partial: the kit has no LVS deck, so metal and vias were traced to the cells' pins (0 shorts, 0 opens) and no device was extracted | partial | 036 | f8f0efb |
+| Throughput excess | <= 0 cycles | -2 cycles (12,506 cycles for 11,601 rows and 907 new keys) | yes | 036 | f8f0efb |
+| Record latency | 9 cycles | 8 cycles without contention, derived (specification, section 5.1) and not measured; the line of a one-row page showed `m_line_tvalid` 12 cycles after acceptance in test=short_pages | derived | 036 | f8f0efb |
+| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 036 | f8f0efb |
+| Power, typical, workload | stated | 141.8 mW by the command: the instances' 93.8 mW (leakage 2.25 mW, clock 9.79 mW) and the stated macro powers (48.0 mW), an estimate; power by unit passed (specification, section 12) | - | 036 | f8f0efb |
 
 ## Closed and open
 
-Closed on run 030's layout by its whole sign-off run: setup and hold in both
-modes at every corner, port skew and the rest of the clocks group, the
-testbench (12 runs), coverage, gate-level simulation, equivalence,
-crossings, size, placement, macros, grid, routing, IR drop, power, corners,
-parasitics, constraints (sdc, constrained, exceptions), netlist structure,
-mutants, RTL against netlist, goals and the record. DRC and LVS passed as
-the command judges them, which is partial (see the table). Passed by the
+Closed on the judged layout by the sign-off run of the release run 036:
+setup and hold in both modes at every corner, port skew and the rest of the
+clocks group, the testbench (12 runs), coverage, gate-level simulation,
+equivalence, crossings, size, placement, macros, grid, routing, IR drop,
+power, corners, parasitics, constraints (sdc, constrained, exceptions),
+netlist structure, mutants, RTL against netlist, goals, the record and the
+lock. DRC and LVS passed as the command judges them, which is partial (see
+the table). Passed by the
 own checks on the same layout: lint, x-propagation, scan simulation, SLVT,
 outline and pins, utilization, the model check and power by unit. The
 own timing report (timing-report) checks that the reports are complete and
 extracted; it does not judge slack, which sign-off does.
 
-Not applied in runs 030 and 032: lock (run 032's clone found no locked
-limits beside it; CI's run compares them), frozen (the configuration freezes
-nothing), antenna (the kit has no antenna rules), rebuilt (no rebuilt view
+Not applied in run 036: frozen (the configuration freezes nothing), antenna (the kit has no antenna rules), rebuilt (no rebuilt view
 is listed), levels (no hardened block) and faults (no fault run is listed,
 so fault coverage is not measured).
 
@@ -161,22 +161,22 @@ the command's proof. The table gives the reason no test catches them.
 and the clock-driver stage included, runs the sign-off command in full,
 builds the hand-off views (`make views`) and runs the own checks. It fails
 unless the command's verdict is SIGNOFF PASS and every own check passes.
-In the release run 032 the flow to the clock-driver stage took 18,202 s at
-4 threads (8 in detailed routing), and the sign-off command 3,478 s at six
-jobs. Once the flow and the own extraction are done, the command, the
+In the release run 036 the flow to the clock-driver stage took 14,213 s at
+4 threads (8 in detailed routing), the sign-off command 2,963 s at six
+jobs, and the whole target 17,245 s. Once the flow and the own extraction are done, the command, the
 views with their model check, and the own checks run side by side, and
 each view in a session of its own; power by unit comes last, as it reads
-the command's table and the views' netlist. In run 032 its step `make
-feed-points` wrote `signoff/denc.feed.toml` from the layout's straps and
-left the committed file unchanged. Since run 037 the step fails when the
+the command's table and the views' netlist. In runs 032 and 036 its step
+`make feed-points` wrote `signoff/denc.feed.toml` from the layout's straps
+and left the committed file unchanged. Since run 037 the step fails when the
 committed file differs from the straps, and `make feed-points-update`
 writes it.
 
 `make ci` passed on clean clones of 1dae52f (24 min 21 s) and 78d3acc
 (27 min 17 s, sharing the machine with two flows), each with an empty HOME
 (layout exit 0, sign-off exit 0), and CI passed on 84d0e86 in 1,938 s.
-`.ci/run` passed on a clean clone of 73f2aef with `env -i` and an empty
-HOME in 22 min 30 s; the commits after it change documents only.
+`.ci/run` passed on clean clones with `env -i` and an empty HOME, of
+73f2aef in 22 min 30 s, of fb3b505 in 1,402 s and of c1d3328 in 1,366 s.
 
 ## Tools
 
@@ -192,17 +192,21 @@ and the views that `make views` builds from the judged layout. The release
 run is `make signoff` from a fresh clone with build/ empty, and `signoff
 run signoff/denc.toml --release`, which fails while anything is pending.
 
-It was made as run 032. `make signoff` started from a fresh clone of
-bb2c9fe with build/ empty. The clone was pulled to fd95453 during global
-route and to 6e891c2 during detailed routing, before any stage that those
-commits change had run, so the layout was built by 6e891c2's flow. The
-`--release` run was started beside `make signoff`, on the same build, once
-the layout was written. The flow rebuilt run 030's layout (the final
-netlist and DEF byte for byte) in 18,202 s. The sign-off run inside `make
-signoff` ended in SIGNOFF OPEN with 27 groups passed and electrical open,
-and the release run in SIGNOFF FAIL with the same 27 passed and electrical
-failed. `make signoff` ended in exit 2, since check-clock-slew and
-clock-layers fail; every other own check, the views, the model check and
-power by unit passed. Release 1.0 is therefore handed over not signed off,
-with data slew, clock slew at SS and the clock trunk layers open. A release
-run cloned at one commit, with no pull during the run, has not been made.
+It was made as run 036 (run record 036) at commit f8f0efb. `make signoff`
+started at 01:41 UTC from a fresh clone with build/ empty, and nothing was
+pulled into it while it ran. The `--release` run was started beside it, on
+the same build, once its sign-off run had begun. The flow rebuilt run 030's
+layout, with every stage figure, sign-off figure and own check the same.
+The sign-off run inside `make signoff` ended in SIGNOFF OPEN with 28 groups
+passed and electrical open, and the release run in SIGNOFF FAIL with the
+same 28 passed and electrical failed. `make signoff` ended in exit 2, since
+the verdict is not SIGNOFF PASS and check-clock-slew and clock-layers fail;
+every other own check, the views, the model check and power by unit passed.
+Release 1.0 is therefore handed over not signed off, with data slew, clock
+slew at SS and the clock trunk layers open.
+
+The commits after f8f0efb change only checks and documents: the own checks
+that run record 037 tightened (x-propagation outputs, feed points, pin
+layers) and the testbench's one-row page latency bound, now 13 cycles. They
+passed on a placed database and in CI, and the release run did not run
+them.
