@@ -381,3 +381,14 @@ the stage does not give.
      - -
      - -
      - -
+   * - 038
+     - clock trunks routed first, on the release commit from a clean
+       tree, whole sign-off run (trial): SIGNOFF FAIL, routing and drc on
+       two corner-spacing violations, electrical open
+     - 1cdbaa9 (f8f0efb with 647232e and 74ab5dc)
+     - +0.2
+     - 0.0 (flow)
+     - +1.7 (sign-off)
+     - 0
+     - 2 routing, 1 drc
+     - -

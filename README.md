@@ -108,9 +108,11 @@ Open (`signoff/pending`, each row with its cause and attempts):
 - The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
   below M6 (589.1 um). The clock-layer item has had three attempts (runs
   009, 031 and 034). Run 034 routed the trunks alone first and left 43.5 um
-  below M6; through the ECO stages its layout passed sign-off's slack and
-  clocks groups with 168 slew pins, and it was not judged in full, so it is
-  not the judged layout.
+  below M6. Run 038 built that change from a clean tree on the release
+  commit and judged it in full: 43.5 um below M6, clock slew 52.5 ps on one
+  pin at SS, 168 slew pins, setup and hold met, port skew 46.0 ps, but
+  routing and DRC failed on two corner-spacing violations between clock nets
+  and signal nets routed beside them. It is not the judged layout.
 
 Known weaknesses, none of which fails a check today:
 
@@ -140,7 +142,7 @@ Known weaknesses, none of which fails a check today:
   bad-inputs` (run record 037). That run read the placed and tree-stage
   databases, not a routed one.
 
-The causes, the attempts and the next steps are in run records 013 to 035.
+The causes, the attempts and the next steps are in run records 013 to 038.
 
 ### Mutant survivors
 
