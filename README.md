@@ -30,15 +30,18 @@ eco`, `make eco-vt`, variant `ecovt`, the layout that the configuration
 names). The flow code that builds it is that of 6e891c2. The commits since
 change documents, comments, the own checks (the verdict of `make
 signoff-run`, a count line in `check-clock-slew`, the grade's comparison
-with the kit, the sections of `check-outline`), and an error path of
+with the kit, the sections and pin layers of `check-outline`, the outputs
+of `xcheck`, the comparison in `feed-points`), the testbench's one-row page
+latency bound, `make bad-inputs`, and an error path of
 `flow/lib/hold_cells.tcl` that the flow does not take.
 
 Run 030's whole sign-off run with `--record` ended in SIGNOFF OPEN, with 26
 groups passed and electrical open. The release run 036 rebuilt the same
 layout from a fresh clone of f8f0efb, with no pull while it ran, and ended in
 SIGNOFF OPEN in `make signoff` and SIGNOFF FAIL with `--release`, each with
-28 groups passed (the lock check among them) and electrical open or failed. Setup and hold are met at every corner in both
-modes (+1.6 ps and +2.0 ps), and so is port skew (49.0 ps at SS). Open are
+28 groups passed (the lock check among them) and electrical open or failed.
+Setup and hold are met at every corner in both modes (+1.6 ps and +2.0 ps),
+and so is port skew (49.0 ps at SS). Open are
 data slew (194 pins over 75 ps at SS) and two own checks, clock slew at SS
 (54.2 ps) and trunk wire below M6. The misses stand in `signoff/pending`
 with their figures, causes and attempts.
