@@ -84,17 +84,18 @@ failed and electrical open:
 
 Both routing violations lie between a clock net and a signal net that the
 detailed router routed beside it, and the M3 one is also the DRC deck's
-marker. The detailed router counted 0 violations at its end, so it did not
-judge corner spacing between a signal wire and a FIXED trunk wire. Every
-corner-spacing check of runs 025 to 036 passed, so the trunk step brought
-this in. Both clock nets are trunk nets of the step's shape list
+marker. The detailed router counted 0 violations at its end, which points
+to corner spacing between a signal wire and a FIXED trunk wire going
+unjudged there; the router's source was not read on this. Run 036, the same
+flow without the trunk step, passed the routing and drc groups, so the
+trunk step brought these two in. Both clock nets are trunk nets of the step's shape list
 (``5_1_trunk_wires.txt`` holds 7 shapes of
 ``window.entry[3].slice[0].gate.gated_clk`` and 36 of
 ``clknet_0_repacker.link[18].entry_clock``), so their wires were FIXED
 when the signal nets were routed.
 
 The trunk-first layout is therefore not a drop-in for the judged one. It
-halves the clock-slew misses, takes the trunk wire below M6 from 589.1 to
+leaves one clock-slew miss at SS instead of seven, takes the trunk wire below M6 from 589.1 to
 43.5 um and the slew pins from 194 to 168, and keeps setup and hold met,
 but it fails routing and DRC on two corners. A repair of the two signal
 nets (``net73149``, ``net67729``) with the trunks left fixed, for example

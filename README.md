@@ -41,9 +41,9 @@ layout from a fresh clone of f8f0efb, with no pull while it ran, and ended in
 SIGNOFF OPEN in `make signoff` and SIGNOFF FAIL with `--release`, each with
 28 groups passed (the lock check among them) and electrical open or failed.
 Setup and hold are met at every corner in both modes (+1.6 ps and +2.0 ps),
-and so is port skew (49.0 ps at SS). Open are
-data slew (194 pins over 75 ps at SS) and two own checks, clock slew at SS
-(54.2 ps) and trunk wire below M6. The misses stand in `signoff/pending`
+and so is port skew (49.0 ps at SS). Open are data slew (194 pins over 75
+ps at SS) and two own checks, clock slew at SS (54.2 ps) and trunk wire
+below M6. The misses stand in `signoff/pending`
 with their figures, causes and attempts.
 
 ## Targets and measured results
@@ -90,14 +90,14 @@ equivalence, crossings, size, placement, macros, grid, routing, IR drop,
 power, corners, parasitics, constraints (sdc, constrained, exceptions),
 netlist structure, mutants, RTL against netlist, goals, the record and the
 lock. DRC and LVS passed as the command judges them, which is partial (see
-the table). Passed by the
-own checks on the same layout: lint, x-propagation, scan simulation, SLVT,
-outline and pins, utilization, the model check and power by unit. The
-own timing report (timing-report) checks that the reports are complete and
+the table). Passed by the own checks on the same layout: lint,
+x-propagation, scan simulation, SLVT, outline and pins, utilization, the
+model check and power by unit. The own timing report (timing-report) checks that the reports are complete and
 extracted; it does not judge slack, which sign-off does.
 
-Not applied in run 036: frozen (the configuration freezes nothing), antenna (the kit has no antenna rules), rebuilt (no rebuilt view
-is listed), levels (no hardened block) and faults (no fault run is listed,
+Not applied in run 036: frozen (the configuration freezes nothing),
+antenna (the kit has no antenna rules), rebuilt (no rebuilt view is
+listed), levels (no hardened block) and faults (no fault run is listed,
 so fault coverage is not measured).
 
 Open (`signoff/pending`, each row with its cause and attempts):
@@ -168,8 +168,8 @@ builds the hand-off views (`make views`) and runs the own checks. It fails
 unless the command's verdict is SIGNOFF PASS and every own check passes.
 In the release run 036 the flow to the clock-driver stage took 14,213 s at
 4 threads (8 in detailed routing), the sign-off command 2,963 s at six
-jobs, and the whole target 17,245 s. Once the flow and the own extraction are done, the command, the
-views with their model check, and the own checks run side by side, and
+jobs, and the whole target 17,245 s. Once the flow and the own extraction
+are done, the command, the views with their model check, and the own checks run side by side, and
 each view in a session of its own; power by unit comes last, as it reads
 the command's table and the views' netlist. In runs 032 and 036 its step
 `make feed-points` wrote `signoff/denc.feed.toml` from the layout's straps
@@ -181,7 +181,8 @@ writes it.
 (27 min 17 s, sharing the machine with two flows), each with an empty HOME
 (layout exit 0, sign-off exit 0), and CI passed on 84d0e86 in 1,938 s.
 `.ci/run` passed on clean clones with `env -i` and an empty HOME, of
-73f2aef in 22 min 30 s, of fb3b505 in 1,402 s and of c1d3328 in 1,366 s.
+73f2aef in 22 min 30 s, of fb3b505 in 1,402 s, of c1d3328 in 1,366 s and
+of 01aa4f3 in 1,242 s.
 
 ## Tools
 
