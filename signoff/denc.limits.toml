@@ -81,11 +81,11 @@ top_supply_layer = "M9"
 macro_mw = { fakeram7_256x256 = 4.0, fakeram_256x128 = 2.5, fakeregfile_128x64 = 1.5 }
 
 # Outline fixed at RTL freeze: a rectangle of 1.3:1 at 56% utilization,
-# die 314.82 x 242.19 um from the first pass. A smaller outline derived at
-# freeze passes; a larger one does not.
+# die 308.18 x 237.06 um (73,057 um2), derived from the frozen netlist's
+# cell area at the clock tree stage. A larger outline does not pass.
 [[goal]]
 figure = "die_area_um2"
-max    = 76246
+max    = 73058
 
 [[goal]]
 figure = "aspect_ratio"
