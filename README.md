@@ -68,7 +68,7 @@ sign-off command on them, unless the row names another run. Runs 030 and
 | Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 036 | f8f0efb |
 | Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps | yes | 036 | f8f0efb |
 | SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT) | yes | 036 | f8f0efb |
-| Outline | <= 76,246 um2 | 73,057 um2 | yes | 036 | f8f0efb |
+| Outline | <= 73,058 um2 (the frozen outline) | 73,057 um2 | yes | 036 | f8f0efb |
 | Aspect | 1.295 to 1.305 | 1.300 | yes | 036 | f8f0efb |
 | Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 036 | f8f0efb |
 | Pin sides | rows west, lines and dictionary east, rest south | check-outline passed, all seven sections | yes | 036 | f8f0efb |
