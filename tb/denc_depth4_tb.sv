@@ -11,6 +11,7 @@ module denc_depth4_tb;
   `include "tb/denc_tb_keys.svh"
   `include "tb/denc_tb_env.svh"
   `include "tb/denc_tb_model.svh"
+  `include "tb/denc_tb_latency.svh"
   `include "tb/denc_tb_tests.svh"
 
   denc #(.WINDOW_DEPTH(4)) dut (.*);

@@ -12,6 +12,7 @@ module denc_tb;
   `include "tb/denc_tb_keys.svh"
   `include "tb/denc_tb_env.svh"
   `include "tb/denc_tb_model.svh"
+  `include "tb/denc_tb_latency.svh"
   `include "tb/denc_tb_tests.svh"
 
   denc dut (.*);

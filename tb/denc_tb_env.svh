@@ -168,6 +168,7 @@ task automatic assert_core_reset();
   core_rst_n = 1'b0;
   outputs_judged = 1;
   model_reset();
+  latency_drop();
 endtask
 
 task automatic release_core_reset();
@@ -284,9 +285,9 @@ logic [583:0]  line_hold_value;
 bit            dict_hold_pending = 0;
 logic [271:0]  dict_hold_value;
 
-bit            latency_armed     = 0;
-longint        latency_accept    = -1;
-int            latency_result    = -1;
+bit            line_latency_armed  = 0;
+longint        line_latency_accept = -1;
+int            line_latency_result = -1;
 
 longint        first_accept_cycle = -1;
 longint        last_accept_cycle  = -1;
@@ -346,23 +347,27 @@ always @(posedge core_clk) begin
   end
   rows_edge_before = count_rows;
 
+  // Partition buffer writes
+  latency_edge();
+
   // Transfers
   if (row_handshake) begin
     if (first_accept_cycle < 0)
       first_accept_cycle = core_cycle;
     last_accept_cycle = core_cycle;
-    if (latency_armed && latency_accept < 0)
-      latency_accept = core_cycle;
+    if (line_latency_armed && line_latency_accept < 0)
+      line_latency_accept = core_cycle;
     model_accept(s_row_tdata, s_row_tlast, traffic.rows.size() != 0 ? traffic.rows[0].label : "");
+    latency_accept(accepted_outcome == OUTCOME_NEW);
   end
   if (line_handshake)
     scoreboard_line(m_line_tdata, m_line_tkeep, m_line_tdest, m_line_tuser, m_line_tlast);
   if (dict_handshake)
     scoreboard_dict(m_dict_data);
 
-  // Record latency
-  if (latency_armed && latency_accept >= 0 && latency_result < 0 && m_line_tvalid === 1'b1)
-    latency_result = int'(core_cycle - latency_accept);
+  // One-row page latency
+  if (line_latency_armed && line_latency_accept >= 0 && line_latency_result < 0 && m_line_tvalid === 1'b1)
+    line_latency_result = int'(core_cycle - line_latency_accept);
 
   // Stalled outputs hold
   if (line_hold_pending && core_rst_n) begin

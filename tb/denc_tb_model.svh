@@ -70,6 +70,7 @@ bit           clear_waiting;
 
 // Statistics for the tests
 int           outcome_count [6];
+outcome_t     accepted_outcome;
 bit           measuring;
 longint       measured_rows;
 longint       measured_new_keys;
@@ -220,6 +221,7 @@ function automatic void model_accept(input logic [511:0] data, input bit last, i
 
   outcome = lookup(padded, length, hash, code);
   outcome_count[outcome]++;
+  accepted_outcome = outcome;
   case (outcome)
     OUTCOME_HIT:         uncoded = 0;
     OUTCOME_NEW:         uncoded = 0;

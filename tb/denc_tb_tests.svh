@@ -971,17 +971,17 @@ endtask
 task automatic probe_latency(key_t key, ref int worst);
   wait_drained();
   wait_cycles(4);
-  latency_accept = -1;
-  latency_result = -1;
-  latency_armed  = 1;
+  line_latency_accept = -1;
+  line_latency_result = -1;
+  line_latency_armed  = 1;
   traffic.push(key, 1);
   wait_drained();
-  latency_armed = 0;
-  if (latency_result < 0 || latency_result > LATENCY_LIMIT)
+  line_latency_armed = 0;
+  if (line_latency_result < 0 || line_latency_result > LATENCY_LIMIT)
     fail($sformatf("one-row page: m_line_tvalid in cycle %0d after acceptance, limit %0d",
-                   latency_result, LATENCY_LIMIT));
-  if (latency_result > worst)
-    worst = latency_result;
+                   line_latency_result, LATENCY_LIMIT));
+  if (line_latency_result > worst)
+    worst = line_latency_result;
 endtask
 
 task automatic test_short_pages();
@@ -1783,5 +1783,6 @@ initial begin
                  outcome_count[OUTCOME_HIT], outcome_count[OUTCOME_NEW], outcome_count[OUTCOME_INVALID],
                  outcome_count[OUTCOME_ALIAS], outcome_count[OUTCOME_DICT_FULL],
                  outcome_count[OUTCOME_BUCKET_FULL]));
+  latency_report();
   bench_finish();
 end
