@@ -25,3 +25,11 @@ bad-odb:
 # otherwise.
 bad-inputs:
 	BAD_INPUTS=$(BAD_INPUTS) BAD_BASE=$(BAD_BASE) BAD_TREE=$(abspath $(TREE_ODB)) MAKE="$(MAKE)" bash tests/bad_inputs/run_bad_inputs.sh
+
+# -----------------------------------------------------------------------------
+# Record latency
+# -----------------------------------------------------------------------------
+
+# The bench run that the record latency kind builds on the RTL and on a copy
+# with one more stage before the partition buffer
+export BAD_BENCH_RUN = +test=workload +seed=1

@@ -175,6 +175,28 @@ if build_input feed-points "feed file, one VDD point 10 um off" wrong_feed_file;
 fi
 
 # -----------------------------------------------------------------------------
+# Record latency
+# -----------------------------------------------------------------------------
+
+# One run of make bench on the RTL and on a copy with one more stage before
+# the partition buffer. The bad run must stop at a record latency error
+# first, so no other check stands in for it.
+bench_run=${BAD_BENCH_RUN:?}
+bench_name=$(echo "$bench_run" | tr -d + | tr ' ' ,)
+
+run_case good bench "rtl/, $bench_name" \
+  '^  record latency without a hold: [0-9]+ rows, worst [0-9]+ cycles \(limit 9\).*' \
+  '^bench: PASS, 1 runs$' BENCH_MAIN="$out/bench/tb" BENCH_ONLY="$bench_run"
+
+if build_input bench "one more stage before the partition buffer" \
+     rtl_copy bench_stage tests/bad_inputs/record_latency_stage.patch; then
+  run_case bad bench "one more stage before the partition buffer" \
+    "^$bench_name: FAIL at ERROR test [a-z_]+ cycle [0-9]+: record latency [0-9]+ cycles for .*, limit [0-9]+" \
+    '^bench: FAIL, 1 of 1 runs$' BENCH_RTL="$out/bench_stage/rtl" BENCH_MAIN="$out/bench_stage/tb" \
+    BENCH_ONLY="$bench_run"
+fi
+
+# -----------------------------------------------------------------------------
 # Table
 # -----------------------------------------------------------------------------
 
