@@ -254,6 +254,7 @@ ci:
 
 ci-signoff:
 	$(PYTHON) model/test_denc_model.py
+	$(MAKE) --no-print-directory bench
 	signoff run signoff/denc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_JOBS)
 
 ci-layout: ci-flow
