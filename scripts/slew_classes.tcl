@@ -683,12 +683,14 @@ if {[dict size $estimates] != [llength $violators]} {
 # Pins
 # -----------------------------------------------------------------------------
 
+# Signal layers M1 to M7
 set layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} {
     lappend layers [$layer getName]
   }
 }
+
 set records {}
 foreach row $violators {
   lassign $row pin_name limit slew slack
