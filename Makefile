@@ -142,3 +142,4 @@ include make/model.mk
 include make/power.mk
 include make/bench.mk
 include make/bad_inputs.mk
+include make/slew_classes.mk
