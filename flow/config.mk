@@ -134,6 +134,18 @@ export PLACE_DENSITY          = 0.55
 export SLEW_MARGIN            = 10
 export TNS_END_PERCENT        = 100
 
+# Longest wire that repair_design leaves between repeaters, in every stage
+# (flow/lib/setup.tcl). The weakest repair buffer, BUFx2_ASAP7_75t_L, drives
+# 45.5 um of the fitted signal model (38.65 ohm and 0.190 fF a micron) into
+# the next one within 67.5 ps at SS, the limit less SLEW_MARGIN, from an
+# input edge of 67.5 ps. The value is 10% shorter, in whole microns, because
+# the model reads nets among dense neighbours up to a fifth light. It still
+# holds on the 22 ohm and 0.223 fF a micron that the slow nets of the release
+# layout carry on sign-off's extraction (41.9 um). Derived by make layer-fit
+# with OpenSTA on the kit's Liberty (Run 040: layer model correlated with
+# sign-off's extraction).
+export DENC_MAX_WIRE_UM       = 40
+
 export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
 
 # Port buffers go to their pins ahead of placement repair, so that the long
