@@ -143,3 +143,4 @@ include make/power.mk
 include make/bench.mk
 include make/bad_inputs.mk
 include make/slew_classes.mk
+include make/layer_fit.mk
