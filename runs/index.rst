@@ -392,3 +392,34 @@ the stage does not give.
      - 0
      - 2 routing, 1 drc
      - -
+   * - 039
+     - data slew pins of run 036's layout by class (make slew-classes):
+       72 buffer sites, 50 weak drivers, 45 wire model, 27 left by the
+       repair, 0 clock
+     - a1ef3fc
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 040
+     - layer model fitted to sign-off's extraction of the release layout
+       (correlation and fit, no flow stage run), 40 um repeater wire limit
+     - fbd41a2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 044
+     - record latency measured at the partition buffer write (make bench,
+       12 runs), and the bad-input row with one more stage
+     - 305de0c
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
