@@ -26,10 +26,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # held at 1 by case analysis, OpenSTA passes no rising edge through the gate
 # and leaves every register behind it untimed. The gates are open in this
 # mode either way, since scan_en is high throughout the shift.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-if {[llength $scan_flops]} {
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+#
+# Every DFFHQN flop becomes its SDFH twin at the floorplan
+# (flow/lib/post_floorplan.tcl), and shift is timed only on databases from
+# then on. The synthesized netlist has no SDFH flop, but nothing times this
+# mode on it, so a design without one stops here.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {![llength $scan_flops]} {
+  error "no scan flop (SDFH*) in the design, so scan_en cannot be held at the SE pins"
 }
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 
 # -----------------------------------------------------------------------------
 # Interfaces
