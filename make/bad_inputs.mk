@@ -33,3 +33,30 @@ bad-inputs:
 # The bench run that the record latency kind builds on the RTL and on a copy
 # with one more stage before the partition buffer
 export BAD_BENCH_RUN = +test=workload +seed=1
+
+# -----------------------------------------------------------------------------
+# Shift constraints and view arcs
+# -----------------------------------------------------------------------------
+
+.PHONY: shift-sdc view-arcs
+
+# One shift session of timing-report on FINAL_ODB, timed on placement
+# estimates, with its report and logs in a folder of the database's name
+SHIFT_SDC_CHECKS = $(BAD_INPUTS)/shift_sdc/$(basename $(notdir $(FINAL_ODB)))
+
+shift-sdc:
+	test -s "$(FINAL_ODB)"
+	$(MAKE) --no-print-directory CHECKS=$(SHIFT_SDC_CHECKS) DENC_ESTIMATE=1 \
+	  $(SHIFT_SDC_CHECKS)/timing/shift_slow.rpt
+
+# The arc shift of the views on one model file, every port's offset zero.
+# The model of make views serves as the good input.
+VIEW_MODEL    ?= $(VIEWS)/denc_slow.lib
+VIEW_SHIFTED  ?= $(BAD_INPUTS)/view_arcs/denc_check.lib
+export VIEW_MODEL
+
+view-arcs:
+	test -s "$(VIEW_MODEL)"
+	@mkdir -p $(dir $(VIEW_SHIFTED))
+	DENC_MODEL=$(abspath $(VIEW_MODEL)) DENC_SHIFTED=$(abspath $(VIEW_SHIFTED)) \
+	  openroad -no_init -no_splash -exit tests/bad_inputs/view_arcs.tcl

@@ -197,6 +197,44 @@ if build_input bench "one more stage before the partition buffer" \
 fi
 
 # -----------------------------------------------------------------------------
+# Shift constraints and view arcs
+# -----------------------------------------------------------------------------
+
+# The shift SDC is read in a timing-report session on the placed database and
+# on the synthesized one, which has no scan flop yet. The view arcs read the
+# slow model of make views, and its bad copy has m_line_tvalid launched on the
+# falling edge, a kind that the views do not shift.
+synth=$(dirname "$placed")/1_synth.odb
+view_model=${VIEW_MODEL:-build/views/denc_slow.lib}
+
+falling_edge_model() {
+  test -s "$view_model" || { echo "no $view_model (make views)"; return 1; }
+  mkdir -p "$out/view_arcs"
+  sed '/pin("m_line_tvalid")/,/timing_type/ s/timing_type : rising_edge;/timing_type : falling_edge;/' \
+    "$view_model" > "$out/view_arcs/falling_edge.lib"
+  ! cmp -s "$view_model" "$out/view_arcs/falling_edge.lib"
+}
+
+run_case good shift-sdc "3_place.odb" '^timing_report: wrote .*/shift_slow\.rpt' \
+  '^timing_report: wrote ' FINAL_ODB="$placed"
+
+if build_input shift-sdc "1_synth.odb, no scan flop" test -s "$synth"; then
+  run_case bad shift-sdc "1_synth.odb, no scan flop" \
+    '^Error: denc_shift\.sdc, [0-9]+ no scan flop \(SDFH\*\) in the design.*' \
+    '\*\*\* \[.*/shift_slow\.rpt\] Error' FINAL_ODB="$synth"
+fi
+
+run_case good view-arcs "$(basename "$view_model")" \
+  'views: .*, [0-9]+ tables shifted \(late\), [0-9]+ kept as written' '^view_arcs: PASS' \
+  VIEW_MODEL="$view_model"
+
+if build_input view-arcs "m_line_tvalid on the falling edge" falling_edge_model; then
+  run_case bad view-arcs "m_line_tvalid on the falling edge" \
+    'views: [0-9]+ tables of an arc kind that is not shifted, first \{m_line_tvalid falling_edge cell_rise\}' \
+    '^Error: view_arcs\.tcl, [0-9]+ views: ' VIEW_MODEL="$out/view_arcs/falling_edge.lib"
+fi
+
+# -----------------------------------------------------------------------------
 # Table
 # -----------------------------------------------------------------------------
 
