@@ -6,8 +6,8 @@ Two own checks passed quietly over a case that they did not handle. The
 shift constraints skipped their case analysis when the design held no scan
 flop, and the hand-off views passed every arc kind other than rising-edge
 delays and setup and hold constraints unshifted. Both now stop. The changes
-were made on branch ``work/silent-checks`` from 5572ffb and judged on
-copies of the release run 036's layout, placed and tree-stage databases and
+were made on branch ``work/silent-checks`` from 5572ffb, later rebased
+onto 4199a14, and judged on copies of the release run 036's layout, placed and tree-stage databases and
 extraction. No flow stage was rerun.
 
 Shift constraints
@@ -94,8 +94,10 @@ Bad inputs
 of ``timing-report`` on placement estimates. ``view-arcs`` runs the shift
 procedure of ``scripts/views.tcl`` (``tests/bad_inputs/view_arcs.tcl``
 evaluates its procs alone) on a model file with every port's offset zero,
-so that only the arc kinds are judged. The run took 211 s at one thread,
-and all 18 rows came out as expected. The new ones are:
+so that only the arc kinds are judged. At 5572ffb the run took 211 s at
+one thread, and all 18 rows came out as expected. After the rebase, with
+the two record latency rows of run 044, it gave 20 of 20 in 334 s. The new
+rows are:
 
 .. code-block:: text
 
