@@ -6,9 +6,9 @@ Two own checks passed quietly over a case that they did not handle. The
 shift constraints skipped their case analysis when the design held no scan
 flop, and the hand-off views passed every arc kind other than rising-edge
 delays and setup and hold constraints unshifted. Both now stop. The changes
-were made on branch ``work/silent-checks`` from 5572ffb, later rebased
-onto 4199a14, and judged on copies of the release run 036's layout, placed and tree-stage databases and
-extraction. No flow stage was rerun.
+were made on branch ``work/silent-checks`` from 5572ffb, later rebased onto
+4199a14, and judged on copies of the release run 036's layout, placed and
+tree-stage databases and extraction. No flow stage was rerun.
 
 Shift constraints
 =================
