@@ -423,3 +423,14 @@ the stage does not give.
      - -
      - -
      - -
+   * - 045
+     - shift SDC stops without scan flops, views stop on an arc kind they
+       do not shift; release layout views and constraint groups unchanged
+       (make bad-inputs, 20 rows)
+     - 1f67d0f, e9b13f2 and 4c7e4c2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
