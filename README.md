@@ -77,7 +77,7 @@ sign-off command on them, unless the row names another run. Runs 030 and
 | DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 124,172 markers in 17 rules that stock blocks break too are not judged | partial | 036 | f8f0efb |
 | LVS | every pin on its net | partial: the kit has no LVS deck, so metal and vias were traced to the cells' pins (0 shorts, 0 opens) and no device was extracted | partial | 036 | f8f0efb |
 | Throughput excess | <= 0 cycles | -2 cycles (12,506 cycles for 11,601 rows and 907 new keys) | yes | 036 | f8f0efb |
-| Record latency | 9 cycles | 8 cycles without contention, derived (specification, section 5.1) and not measured; the line of a one-row page showed `m_line_tvalid` 12 cycles after acceptance in test=short_pages | derived | 036 | f8f0efb |
+| Record latency | 9 cycles without a hold (specification, section 5.1), 13 behind table-write cycles (section 5.2) | 8 cycles for each of the 87,242 rows admitted without a hold and 9 to 13 for the 7,806 rows behind table-write cycles, each judged row at its derived figure, measured at the partition buffer write in the 12 runs of `make bench`; 8,268 rows under contention counted apart and not judged | yes | 044 | 305de0c |
 | Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 036 | f8f0efb |
 | Power, typical, workload | stated | 141.8 mW by the command: the instances' 93.8 mW (leakage 2.25 mW, clock 9.79 mW) and the stated macro powers (48.0 mW), an estimate; power by unit passed (specification, section 12) | - | 036 | f8f0efb |
 
@@ -129,23 +129,25 @@ Known weaknesses, none of which fails a check today:
   mean arrivals differ by 2.5 ps at SS and 28.2 ps at FF (run 032).
 - The clock-layer check treats a net that drives any register as a leaf and
   exempts its wire.
-- `denc_shift.sdc` skips its case analysis without a message when it finds
-  no scan flop.
 - The clock tree stage counts the SRAM clock pins that it takes off the tree
   but does not stop when fewer than expected are found, and it places each
   SRAM clock buffer 2 um east of the pin, which for a macro whose pins face
   west is inside the macro, so legalization decides its place (read in
   `flow/lib/post_cts.tcl`, not measured).
-- The views shift only the rising-edge, setup and hold arcs, and pass other
-  arc types unshifted without a message.
 - Every own check was seen to fail on a bad input: model-check, scan-sim,
   power-units, check-clock-slew, clock-layers, signoff-run and the timing
   and clock-slew verdicts in run records 015, 023 and 033, and lint, xcheck,
   check-slvt, check-outline, check-utilization and feed-points in `make
-  bad-inputs` (run record 037). That run read the placed and tree-stage
-  databases, not a routed one.
+  bad-inputs` (run record 037), and the record latency of `make bench`
+  (run record 044), the shift constraints and the views' arc kinds (run
+  record 045) there too. Those runs read the placed and tree-stage
+  databases, not a routed one, and the view-arcs rows need `make views`
+  first.
+- The record latency is measured only by the probe top of `make bench`
+  (run record 044). The sign-off bench may not reach inside the block, so
+  sign-off, gate-level simulation and the mutants run the bench without it.
 
-The causes, the attempts and the next steps are in run records 013 to 038.
+The causes, the attempts and the next steps are in run records 013 to 045.
 
 ### Mutant survivors
 
