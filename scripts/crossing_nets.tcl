@@ -13,7 +13,8 @@
 
 # CROSSING_ODB is required. CROSSING_SLEW_RPT (a sign-off max_slew.rpt) and
 # CROSSING_SLEW_COUNT locate and count its pins, CROSSING_OUT receives the
-# points for crossing_picture.py, and CROSSING_DETOUR_UM defaults to 20.
+# points for crossing_picture.py, CROSSING_PAIRS the crossing pairs by net,
+# and CROSSING_DETOUR_UM defaults to 20.
 proc fail {message} {
   puts stderr "crossing_nets: $message"
   exit 1
@@ -373,6 +374,8 @@ set spans {}
 set longest_span 0
 set longest_blocked 0
 set longest_name ""
+set crossing_list {}
+set by_band [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set drivers {}
@@ -455,7 +458,10 @@ foreach net [$block getNets] {
     if {$blocked > $longest_blocked} {
       set longest_blocked $blocked
     }
+    set band [expr {$blocked <= 12 * $dbu ? "up to 12 um" : ($blocked <= 40 * $dbu ? "12 to 40 um" : "over 40 um")}]
+    dict lappend by_band $band [$net getName]
     lappend spans [list $dx $dy $lx $ly $blocked]
+    lappend crossing_list [list [$net getName] [um $manhattan] [um $blocked] [join $class /]]
   }
 }
 if {$nets == 0} {
@@ -474,6 +480,10 @@ puts [format "driver-load pairs %d, crossing %d" $pairs $crossing_pairs]
 puts [format "crossing nets     %d" [dict size $crossing_nets]]
 puts [format "longest span      %s um (%s)" [um $longest_span] $longest_name]
 puts [format "longest over macro %s um" [um $longest_blocked]]
+foreach band {"up to 12 um" "12 to 40 um" "over 40 um"} {
+  set names [expr {[dict exists $by_band $band] ? [dict get $by_band $band] : {}}]
+  puts [format "over macro %-12s %5d pairs, %5d nets" $band [llength $names] [llength [lsort -unique $names]]]
+}
 puts ""
 puts [format "%6s %6s %8s %8s  %-14s %-34s %s" nets pairs span over driver loads crossed]
 set rows {}
@@ -575,6 +585,14 @@ if {[info exists ::env(CROSSING_OUT)] && $::env(CROSSING_OUT) ne ""} {
   }
   foreach point $slew_points {
     puts $out "slew $point"
+  }
+  close $out
+}
+
+if {[info exists ::env(CROSSING_PAIRS)] && $::env(CROSSING_PAIRS) ne ""} {
+  set out [open $::env(CROSSING_PAIRS) w]
+  foreach entry $crossing_list {
+    puts $out [join $entry "  "]
   }
   close $out
 }

@@ -18,10 +18,12 @@ PALETTE = [
     (136, 136, 136),  # cells, dense
     (205, 218, 236),  # macro
     (70, 90, 120),    # macro edge
-    (220, 30, 30),    # crossing span
+    (220, 30, 30),    # crossing span, over 40 um over a macro
     (20, 60, 230),    # slew pin on a crossing net
-    (250, 150, 0),    # slew pin elsewhere
+    (0, 160, 60),     # slew pin elsewhere
     (0, 0, 0),        # die edge
+    (240, 160, 40),   # crossing span, 12 to 40 um over a macro
+    (175, 125, 205),  # crossing span, up to 12 um over a macro
 ]
 
 
@@ -111,11 +113,13 @@ def main():
         image[top:bottom + 1, [left, right]] = 6
         image[[top, bottom], left:right + 1] = 6
 
-    # Crossing spans, driver to load
-    for sx0, sy0, sx1, sy1, _ in layout["span"]:
+    # Crossing spans, driver to load, coloured by their length over macros
+    dbu = layout["die"][4]
+    for sx0, sy0, sx1, sy1, blocked in sorted(layout["span"], key=lambda span: span[4]):
         steps = int(max(abs(sx1 - sx0), abs(sy1 - sy0)) * scale * 2) + 2
         fraction = np.linspace(0.0, 1.0, steps)
-        image[row(sy0 + (sy1 - sy0) * fraction), column(sx0 + (sx1 - sx0) * fraction)] = 7
+        colour = 12 if blocked <= 12 * dbu else (11 if blocked <= 40 * dbu else 7)
+        image[row(sy0 + (sy1 - sy0) * fraction), column(sx0 + (sx1 - sx0) * fraction)] = colour
 
     # Slew pins as 5 x 5 squares, those on crossing nets drawn last
     for px, py, crossing in sorted(slew, key=lambda point: point[2]):
