@@ -89,6 +89,7 @@ export CORE_AREA = $(DENC_CORE_MARGIN_UM) $(DENC_CORE_MARGIN_UM) \
 export DENC_WEST_STRIP_UM  = 35
 export DENC_EAST_STRIP_UM  = 40
 export DENC_CHANNEL_MIN_UM = 12
+export DENC_KEY_SITE_GAP_UM = 6
 
 # Row keep-out beside every macro (um). The flow erases its own variables
 # after the floorplan, so the later hooks read the DENC copies.
@@ -125,6 +126,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DENC_FLOW_LIB)/post_place_skip_io.tcl
 # Placement
 # -----------------------------------------------------------------------------
 
+# The repeater sites between the key pairs are blocked while the cells are
+# spread and freed for placement repair (flow/lib/buffer_sites.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DENC_FLOW_LIB)/pre_place.tcl
+
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
@@ -134,12 +139,15 @@ export PLACE_DENSITY          = 0.55
 export SLEW_MARGIN            = 10
 export TNS_END_PERCENT        = 100
 
-export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/post_global_place.tcl
 
 # Port buffers go to their pins ahead of placement repair, so that the long
 # wire of a far port lies inside, where repair_design buffers it
 export PRE_RESIZE_TCL         = $(DENC_FLOW_LIB)/port_buffers.tcl
-export POST_DETAIL_PLACE_TCL  = $(DENC_FLOW_LIB)/connect.tcl
+
+# Nets from one key channel to the other get a repeater in the site
+# between the key pairs, after the repeaters are legalized
+export POST_DETAIL_PLACE_TCL  = $(DENC_FLOW_LIB)/post_detail_place.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -75,23 +75,30 @@ foreach inst [concat $tags $keys $slots] {
 # -----------------------------------------------------------------------------
 
 # Widths and height (um)
+set site_width  [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set tag_width   [ord::dbu_to_microns [[[lindex $tags 0] getMaster] getWidth]]
 set key_width   [ord::dbu_to_microns [[[lindex $keys 0] getMaster] getWidth]]
 set row_height  [ord::dbu_to_microns [[[lindex $keys 0] getMaster] getHeight]]
 set west_strip  $::env(DENC_WEST_STRIP_UM)
 set east_strip  $::env(DENC_EAST_STRIP_UM)
 
-# Three channels share what the strips and macros leave of the core width
+# The two key pairs of a row stand one repeater site apart, so that the
+# banks' shared inputs, which run from one key channel to the other at the
+# pins' height, get a row for a repeater halfway across. Abutted, the pairs
+# left 69.5 um of wire over the banks with no site on it. The three channels
+# share what the strips, the macros and the site leave of the core width.
+set key_site_gap [expr {round($::env(DENC_KEY_SITE_GAP_UM) / $site_width) * $site_width}]
 set channel [expr {($core_right - $core_left - $west_strip - $east_strip
-                    - 2 * $tag_width - 4 * $key_width) / 3.0}]
+                    - 2 * $tag_width - 4 * $key_width - $key_site_gap) / 3.0}]
 if {$channel < $::env(DENC_CHANNEL_MIN_UM)} {
   utl::error FLW 704 [format "Channels of %.2f um are below %s um." $channel $::env(DENC_CHANNEL_MIN_UM)]
 }
-utl::info FLW 705 [format "Core %.2f x %.2f um, channels %.2f um." \
-  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $channel]
+utl::info FLW 705 [format "Core %.2f x %.2f um, channels %.2f um, key repeater site %.2f um." \
+  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $channel $key_site_gap]
 
 # Each pair faces its channel: the west macro is mirrored so that its pins
-# point east, and the pairs abut back to back. The south row is also flipped
+# point east. The tag pair and the first key pair abut back to back, and the
+# key pairs stand the repeater site apart. The south row is also flipped
 # top to bottom, so that in both rows the read data pins lie next to the band.
 # The north row stands one M4 pitch or less below the core edge, with its
 # pins on the M4 tracks.
@@ -104,7 +111,7 @@ set rows [list \
 
 foreach {y orients pairs} $rows {
   set x [expr {$core_left + $west_strip}]
-  foreach pair $pairs {
+  foreach pair $pairs gap [list 0 $key_site_gap 0] {
     lassign $pair west east
     lassign $orients west_orient east_orient
     set west_width [ord::dbu_to_microns [[$west getMaster] getWidth]]
@@ -113,7 +120,7 @@ foreach {y orients pairs} $rows {
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation $west_orient
     set x [expr {$x + $west_width + $channel}]
     place_macro -macro_name [$east getName] -location [list $x $y] -orientation $east_orient
-    set x [expr {$x + $east_width}]
+    set x [expr {$x + $east_width + $gap}]
   }
 }
 
