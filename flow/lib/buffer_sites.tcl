@@ -42,10 +42,11 @@ proc denc_repeater_sites {} {
   return $sites
 }
 
-# Global placement would fill the sites with logic that serves both key
-# channels (the compare key registers, in a placement trial), which then
-# drives 36 um over a bank each way and leaves no room for repeaters. The
-# sites are blocked until global placement ends.
+# Left open, the sites filled with band logic and placer buffers in a
+# placement trial (239 flops, 24 of them compare key registers whose paths
+# to the window lost 51 ps, and 976 placer buffers). The sites are blocked
+# until global placement ends. Its bins are wider than a site, so some cells
+# still land there (192 flops and 458 placer buffers in the next trial).
 proc denc_block_sites {} {
   set block [ord::get_db_block]
   foreach site [denc_repeater_sites] {
