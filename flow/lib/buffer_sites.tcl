@@ -37,7 +37,7 @@ proc denc_repeater_sites {} {
     }
   }
   if {[llength $sites] == 0} {
-    utl::error FLW 750 "No repeater site between two macros of a row."
+    utl::error FLW 760 "No repeater site between two macros of a row."
   }
   return $sites
 }
@@ -53,7 +53,7 @@ proc denc_block_sites {} {
     lassign $site x0 x1 y0 y1
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
   }
-  utl::info FLW 751 "[llength [denc_repeater_sites]] repeater sites blocked for global placement."
+  utl::info FLW 761 "[llength [denc_repeater_sites]] repeater sites blocked for global placement."
 }
 
 proc denc_free_sites {} {
@@ -71,9 +71,9 @@ proc denc_free_sites {} {
     }
   }
   if {$freed != [llength [denc_repeater_sites]]} {
-    utl::error FLW 755 "$freed of [llength [denc_repeater_sites]] repeater sites were blocked."
+    utl::error FLW 765 "$freed of [llength [denc_repeater_sites]] repeater sites were blocked."
   }
-  utl::info FLW 756 "$freed repeater sites freed."
+  utl::info FLW 766 "$freed repeater sites freed."
 }
 
 # -----------------------------------------------------------------------------
@@ -98,7 +98,7 @@ proc denc_site_repeaters {} {
   set sites  [denc_repeater_sites]
   set default_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   if {$default_master eq "NULL"} {
-    utl::error FLW 752 "No BUFx4f_ASAP7_75t_L."
+    utl::error FLW 762 "No BUFx4f_ASAP7_75t_L."
   }
 
   set added 0
@@ -176,5 +176,5 @@ proc denc_site_repeaters {} {
     }
     incr nets $crossed
   }
-  utl::info FLW 753 "$added repeaters in the sites between macros, on $nets nets."
+  utl::info FLW 763 "$added repeaters in the sites between macros, on $nets nets."
 }

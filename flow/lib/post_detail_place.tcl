@@ -8,5 +8,5 @@ denc_site_repeaters
 # The flow's legalization has already run, so the new repeaters are placed
 # here with the same padding
 detailed_placement
-utl::info FLW 754 "Placement violations [check_placement -verbose]."
+utl::info FLW 764 "Placement violations [check_placement -verbose]."
 source $::env(DENC_FLOW_LIB)/connect.tcl
