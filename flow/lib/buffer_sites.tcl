@@ -43,10 +43,10 @@ proc denc_repeater_sites {} {
 }
 
 # Left open, the sites filled with band logic and placer buffers in a
-# placement trial (239 flops, 24 of them compare key registers whose paths
-# to the window lost 51 ps, and 976 placer buffers). The sites are blocked
-# until global placement ends. Its bins are wider than a site, so some cells
-# still land there (192 flops and 458 placer buffers in the next trial).
+# placement trial (239 flops and 976 placer buffers), which took the rows
+# that the repeaters need. The sites are blocked until global placement
+# ends. Its bins are wider than a site, so some cells still land there (192
+# flops and 458 placer buffers in the next trial).
 proc denc_block_sites {} {
   set block [ord::get_db_block]
   foreach site [denc_repeater_sites] {
