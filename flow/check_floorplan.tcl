@@ -272,10 +272,14 @@ foreach {row edge} {north yMax south yMin} {
     if {$channel < $::env(DENC_CHANNEL_MIN_UM)} {
       fail "macros: channel of $channel um after [$west getName]"
     }
+    # The tag pair abuts the first key bank, and the two key pairs stand a
+    # repeater site apart
     if {$index < 4} {
       set next [lindex $members [expr {$index + 2}]]
-      if {[[$next getBBox] xMin] != [[$east getBBox] xMax]} {
-        fail "macros: [$east getName] and [$next getName] do not abut"
+      set gap [expr {[[$next getBBox] xMin] - [[$east getBBox] xMax]}]
+      set wanted [expr {$index == 2 ? [ord::microns_to_dbu $::env(DENC_KEY_SITE_GAP_UM)] : 0}]
+      if {abs($gap - $wanted) > ($wanted > 0 ? $pitch : 0)} {
+        fail "macros: [$east getName] and [$next getName] stand [um $gap] um apart, not [um $wanted]"
       }
     }
   }
