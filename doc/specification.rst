@@ -1049,9 +1049,13 @@ about 234.9 - 2 × 84 = 66.9 µm between them that carries the data from west
 to east. The north row is snapped down to the M4 track grid.
 Each macro has its pins on one vertical edge. The macros are therefore placed
 in facing pairs, one mirrored (MY) beside one unmirrored (R0), around a
-vertical channel, and back edges abut. The north row reads from west to east
-T0 | channel | T1, KS0 | channel | KS1, KS2 | channel | KS3, and the south row
-holds T2, T3 and KS4 to KS7 in the same pattern.
+vertical channel. Back edges abut, except between the two key pairs, which
+stand 6 µm apart. The north row reads from west to east
+T0 | channel | T1, KS0 | channel | KS1 | site | KS2 | channel | KS3, and the
+south row holds T2, T3 and KS4 to KS7 in the same pattern. The 6 µm site
+between KS1 and KS2 (KS5 and KS6) holds the repeaters of the nets that run
+from one key channel to the other, which would otherwise cross 66.5 µm of
+abutted macros with no place for a repeater.
 
 The widths across the block are derived below.
 
@@ -1066,13 +1070,16 @@ The widths across the block are derived below.
      - 35
      - row pins, ingest and CRC
    * - Tag pair
-     - 16.72 + 21.53 + 16.72
+     - 16.72 + 19.53 + 16.72
      - T0 and T1 (T2 and T3 below), way compare in the channel
    * - Key pair
-     - 33.25 + 21.53 + 33.25
+     - 33.25 + 19.53 + 33.25
      - KS0 and KS1 (KS4 and KS5 below), bank mux and compare
+   * - Repeater site
+     - 6
+     - repeaters between the key channels
    * - Key pair
-     - 33.25 + 21.53 + 33.25
+     - 33.25 + 19.53 + 33.25
      - KS2 and KS3 (KS6 and KS7 below), bank mux and compare
    * - East strip
      - 40
@@ -1082,8 +1089,9 @@ The widths across the block are derived below.
      - 306.02
      -
 
-The macros of one row take 166.44 µm, which leaves 64.58 µm for the three
-channels, 21.53 µm each against a minimum of 12 µm. Each key-store channel
+The macros of one row take 166.44 µm and the repeater site 6 µm, which
+leaves 58.58 µm for the three channels, 19.53 µm each against a minimum of
+12 µm. Each key-store channel
 holds the bank mux and a 256-bit compare for the two macros facing it. Only
 single-bit results leave the channels, and no 256-bit read bus crosses the
 block. The row's key is carried to the four channels instead. The partition
@@ -1094,9 +1102,8 @@ over each one reach its end rails, they take 140.88 µm of the height and
 near the south pins, which reach it over the south macros on M5 and M7.
 
 The channels keep their 12 µm minimum while the width is at least
-166.44 + 3 × 12 + 35 + 40 = 277.4 µm. At 1.3:1 and 56% utilization this needs
-a cell area of at least 4,070 µm². A larger measured cell area widens the
-channels and the band. The outline at freeze gives channels of 21.5 µm.
+166.44 + 6 + 3 × 12 + 35 + 40 = 283.4 µm. The frozen outline's core is
+306.02 µm wide, which gives channels of 19.53 µm.
 
 12 Power
 ========
