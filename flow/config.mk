@@ -151,6 +151,7 @@ export TNS_END_PERCENT        = 100
 # sign-off's extraction).
 export DENC_MAX_WIRE_UM       = 40
 
+export PRE_GLOBAL_PLACE_TCL   = $(DENC_FLOW_LIB)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/post_global_place.tcl
 
 # Port buffers go to their pins ahead of placement repair, so that the long
