@@ -28,6 +28,11 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # Slew, capacitance and long wires
 # -----------------------------------------------------------------------------
 
+# SDF* stays barred for synthesis and the scan swap, but a SDFHx1 whose QN
+# drives 20 um or more cannot meet the slew limit (13 flops in run record
+# 039), so from here on the repairs may size scan flops up.
+unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
+
 repair_design_helper
 denc_cells_off_macros
 global_route -start_incremental
@@ -45,6 +50,23 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup -skip_buffer_removal
 repair_design_helper
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
+denc_repair_hold
+denc_cells_off_macros
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# -----------------------------------------------------------------------------
+# Slew after hold repair
+# -----------------------------------------------------------------------------
+
+# The hold buffers and the moves off the macros come after the slew repair
+# above. In release run 036 the stage ended with 142 pins over the limit on
+# its own estimate, among them weak hold buffers on long wires and nets that
+# the moves detoured (run record 039), so slew is repaired once more on the
+# legal placement, and hold again behind it.
+repair_design_helper
 denc_repair_hold
 denc_cells_off_macros
 global_route -start_incremental
