@@ -15,7 +15,10 @@ set bottom_level [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
 
 # Every pin of the cells and ports sits below M6, so a trunk climbs to M6 at
 # each pin. A segment below M6 counts as pin access when both its ends lie
-# within 3 um of a pin of its net, and any other one fails.
+# within 3 um of a pin of its net, and any other one fails. A net that drives
+# both tree cells and sinks is judged as a trunk. Its wire into the sink pins
+# is pin access on the same terms, and the rest of its low wire is listed
+# with the kind "mixed".
 set access_reach [ord::microns_to_dbu 3.0]
 
 # -----------------------------------------------------------------------------
@@ -54,9 +57,9 @@ proc near_pin {point boxes} {
 
 # Adds the centreline length of every wire segment of a net to the dict
 # variable lengths (kind layer -> dbu) and counts vias by their lower layer.
-# Trunk segments below the trunk layers count as access near a pin, and the
-# others are listed in the variable low. Leaf nets may use any signal layer.
-# The net's own lengths by layer go to the variable net_lengths.
+# Trunk and mixed segments below the trunk layers count as access near a pin,
+# and the others are listed in the variable low. Leaf nets may use any signal
+# layer. The net's own lengths by layer go to the variable net_lengths.
 proc measure_net {net kind} {
   upvar lengths lengths vias vias low low net_lengths net_lengths
   set net_lengths [dict create]
@@ -64,7 +67,8 @@ proc measure_net {net kind} {
   if {$wire eq "NULL"} {
     return 0
   }
-  set boxes [expr {$kind eq "trunk" ? [pin_boxes $net] : {}}]
+  set judged [expr {$kind in {trunk mixed}}]
+  set boxes  [expr {$judged ? [pin_boxes $net] : {}}]
   set decoder [odb::new_dbWireDecoder]
   $decoder begin $wire
   set points [dict create]
@@ -97,12 +101,12 @@ proc measure_net {net kind} {
         if {$last ne ""} {
           set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
           if {$length > 0} {
-            set class $kind
-            if {$kind eq "trunk" && [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] < $::bottom_level} {
+            set class [expr {$judged ? "trunk" : "leaf"}]
+            if {$judged && [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] < $::bottom_level} {
               if {[near_pin $last $boxes] && [near_pin $point $boxes]} {
                 set class access
               } else {
-                lappend low [list [$net getName] $layer $last $point]
+                lappend low [list [$net getName] $layer $last $point $kind $length]
               }
             }
             dict incr lengths "$class $layer" $length
@@ -119,7 +123,7 @@ proc measure_net {net kind} {
         } else {
           set via [$decoder getVia]
         }
-        dict incr vias "$kind [[$via getBottomLayer] getName]" 1
+        dict incr vias "[expr {$judged ? "trunk" : "leaf"}] [[$via getBottomLayer] getName]" 1
         set layer [[$decoder getLayer] getName]
         if {$last ne ""} {
           dict set points [$decoder getJunctionId] $last
@@ -134,32 +138,55 @@ proc measure_net {net kind} {
 # Clock nets
 # -----------------------------------------------------------------------------
 
+# A net is a leaf only where every cell it enters ends the tree. The dummy
+# loads of the tree builder (clkload*), whose outputs drive nothing, pass no
+# clock on and are sinks here.
+proc drives_tree {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [denc_clock_sink [[$iterm getInst] getMaster]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+          && [llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] > 1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set undecoded 0
 set lengths [dict create]
 set vias    [dict create]
 set low     {}
 set trunks  0
+set mixed   0
 set leaves  0
 set unrouted {}
 set trunk_nets {}
 foreach entry [denc_clock_nets {core_clk cfg_clk}] {
   lassign $entry net leaf
-  set kind [expr {$leaf ? "leaf" : "trunk"}]
-  if {$leaf} {
-    incr leaves
+  if {!$leaf} {
+    set kind trunk
+  } elseif {[drives_tree $net]} {
+    set kind mixed
   } else {
-    incr trunks
+    set kind leaf
+  }
+  switch $kind {
+    trunk { incr trunks }
+    mixed { incr mixed }
+    leaf  { incr leaves }
   }
   if {![measure_net $net $kind]} {
     lappend unrouted [$net getName]
   }
-  if {!$leaf} {
+  if {$kind ne "leaf"} {
     set layers {}
     foreach key [lsort [dict keys $net_lengths]] {
       lassign $key class layer
       lappend layers [format "%s %s %.1f" $class $layer [ord::dbu_to_microns [dict get $net_lengths $key]]]
     }
-    lappend trunk_nets [list [$net getName] [join $layers ", "]]
+    lappend trunk_nets [list $kind [$net getName] [join $layers ", "]]
   }
 }
 
@@ -167,12 +194,20 @@ foreach entry [denc_clock_nets {core_clk cfg_clk}] {
 # Report
 # -----------------------------------------------------------------------------
 
+set low_length 0
+foreach segment $low {
+  set low_length [expr {$low_length + [lindex $segment 5]}]
+}
+
 set out [open $report w]
 puts $out "# Generated by scripts/clock_layers.tcl from $odb"
 puts $out "# Trunks run from the clock ports to the last buffer stage, leaves reach"
-puts $out "# the flops, latches and macros. Vias are counted by their lower layer."
-puts $out "# Trunk wire below M6 within 3 um of a pin of its net is pin access."
-puts $out [format "nets   trunk %d leaf %d unrouted %d undecoded %d" $trunks $leaves [llength $unrouted] $undecoded]
+puts $out "# the flops, latches and macros only, and mixed nets drive both tree cells"
+puts $out "# and sinks and are judged as trunks. Vias are counted by their lower layer."
+puts $out "# Trunk and mixed wire below M6 is pin access where both ends of a segment"
+puts $out "# lie within 3 um of a pin of its net. No other wire of a trunk or mixed"
+puts $out "# net is exempt."
+puts $out [format "nets   trunk %d mixed %d leaf %d unrouted %d undecoded %d" $trunks $mixed $leaves [llength $unrouted] $undecoded]
 puts $out [format "%-6s %-6s %-6s %12s %8s" "" layer kind "wire (um)" vias]
 set trunk_length 0
 foreach layer [$tech getLayers] {
@@ -193,26 +228,39 @@ foreach net $unrouted {
   puts $out "unrouted $net"
 }
 foreach entry $trunk_nets {
-  puts $out [format "trunk  %-40s %s" {*}$entry]
+  lassign $entry kind name layers
+  puts $out [format "%-6s %-40s %s" $kind $name $layers]
 }
 foreach segment $low {
-  lassign $segment name layer from to
-  puts $out [format "low    %-4s %.3f %.3f to %.3f %.3f  %s" $layer \
+  lassign $segment name layer from to kind
+  puts $out [format "low    %-4s %.3f %.3f to %.3f %.3f  %s (%s)" $layer \
     [ord::dbu_to_microns [lindex $from 0]] [ord::dbu_to_microns [lindex $from 1]] \
-    [ord::dbu_to_microns [lindex $to 0]] [ord::dbu_to_microns [lindex $to 1]] $name]
+    [ord::dbu_to_microns [lindex $to 0]] [ord::dbu_to_microns [lindex $to 1]] $name $kind]
 }
 close $out
 
-set access_length 0
+set access_total 0
 dict for {key length} $lengths {
   if {[lindex $key 0] eq "access"} {
-    set access_length [expr {$access_length + $length}]
+    set access_total [expr {$access_total + $length}]
   }
 }
-puts [format "CLOCK LAYERS %d trunk nets, %.1f um of trunk wire, %.1f um of it pin access, %d trunk segments below %s away from pins" \
-  $trunks [ord::dbu_to_microns $trunk_length] [ord::dbu_to_microns $access_length] [llength $low] [lindex $trunk_layers 0]]
-foreach segment [lrange $low 0 9] {
-  puts "  [lindex $segment 1] [lindex $segment 0]"
+set mixed_low 0
+foreach segment $low {
+  if {[lindex $segment 4] eq "mixed"} {
+    incr mixed_low
+  }
+}
+puts [format "CLOCK LAYERS %d trunk nets and %d mixed, %.1f um of trunk wire, %.1f um of it pin access, %d segments below %s away from pins (%.1f um, %d of them in mixed nets)" \
+  $trunks $mixed [ord::dbu_to_microns $trunk_length] [ord::dbu_to_microns $access_total] [llength $low] \
+  [lindex $trunk_layers 0] [ord::dbu_to_microns $low_length] $mixed_low]
+foreach kind {trunk mixed} {
+  set shown 0
+  foreach segment $low {
+    if {[lindex $segment 4] ne $kind || $shown == 10} continue
+    puts "  [lindex $segment 1] [lindex $segment 0] ($kind)"
+    incr shown
+  }
 }
 if {$trunks == 0 || [llength $unrouted] || [llength $low] || $undecoded} {
   puts "CLOCK LAYERS FAIL, see $report"

@@ -6,7 +6,7 @@ read_db $::env(DENC_CHECK_ODB)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set kind  $::env(DENC_BAD_KIND)
-if {$kind ni {slvt outline pin_layer utilization feed}} {
+if {$kind ni {slvt outline pin_layer utilization feed clock_wire}} {
   error "bad_odb: unknown kind $kind"
 }
 
@@ -167,6 +167,76 @@ if {$kind eq "feed"} {
     error "bad_odb: no VDD strap on M9 within 8 um of x = $bump_x"
   }
   utl::report "bad_odb: $removed VDD M9 strap shapes removed under x = $bump_x um"
+}
+
+# -----------------------------------------------------------------------------
+# Clock net to a buffer and registers routed on M4
+# -----------------------------------------------------------------------------
+
+# Reads a routed database. The first clock net that drives both a tree cell
+# that passes the clock on and a register loses its wire for one path on M4
+# from its driver to its farthest load, with corners away from the pins. The check before run record 043 took such a net for a leaf.
+if {$kind eq "clock_wire"} {
+  source scripts/clock_tree.tcl
+  set chosen ""
+  foreach entry [denc_clock_nets {core_clk cfg_clk}] {
+    lassign $entry net leaf
+    if {!$leaf || [$net getWire] eq "NULL"} continue
+    set driver ""
+    set tree   0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![denc_clock_sink [[$iterm getInst] getMaster]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+              && [llength [[$output getNet] getITerms]] > 1} {
+            set tree 1
+          }
+        }
+      }
+    }
+    if {$tree && $driver ne ""} {
+      set chosen $net
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "bad_odb: no routed clock net drives both a tree cell and a register"
+  }
+
+  set from [$driver getBBox]
+  set x0 [$from xCenter]
+  set y0 [$from yCenter]
+  set far ""
+  set farthest -1
+  foreach iterm [$chosen getITerms] {
+    if {$iterm eq $driver} continue
+    set box [$iterm getBBox]
+    set distance [expr {abs([$box xCenter] - $x0) + abs([$box yCenter] - $y0)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far $box
+    }
+  }
+
+  # The path leaves the driver 10 um away from the load's side, so both its
+  # corners lie at least 10 um from the two pins it joins
+  set detour [ord::microns_to_dbu 10.0]
+  set side   [expr {[$far yCenter] >= $y0 ? -$detour : $detour}]
+
+  odb::dbWire_destroy [$chosen getWire]
+  set wire    [odb::dbWire_create $chosen]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [[$db getTech] findLayer M4] ROUTED
+  $encoder addPoint $x0 $y0
+  $encoder addPoint $x0 [expr {$y0 + $side}]
+  $encoder addPoint [$far xCenter] [expr {$y0 + $side}]
+  $encoder addPoint [$far xCenter] [$far yCenter]
+  $encoder end
+  utl::report [format "bad_odb: %s routed on M4 alone, %.1f um to its farthest load" \
+    [$chosen getName] [ord::dbu_to_microns $farthest]]
 }
 
 write_db $::env(DENC_BAD_ODB)
