@@ -9,20 +9,41 @@
 # buffer at its centre, and the long wire ends on one input. An M6 wire of
 # over about 100 um is too slow even so, and a lone far pin gets a repeater
 # halfway along it. A weak driver is sized up first.
+#
+# The routed trunks read slower than their estimate. The first branch nets of
+# the gated trees and some slew-repair nets, 40 ps or less here, read 50 to
+# 54 ps at SS on sign-off's extraction of run 036, with 1.7 times the
+# estimated length routed, mostly on M6 and M7. With the M6 values fitted to
+# that extraction (12.0 ohm/um, 0.191 fF/um, run record 035) a BUFx24 into a
+# BUFx24 reaches 50 ps at about 108 um of wire, and with the signal values
+# (30.0 ohm/um, 0.290 fF/um), the worst case for a trunk that falls below M6,
+# at about 56 um. A net that feeds a tree buffer or gate is therefore split
+# when its pins span more than 55 um, whatever its estimated slew, and the
+# repair estimates clock wires with the fitted M6 values.
+set ::denc_trunk_span 55.0
 
-# Clock input pins over the limit (ps), by the net that drives them
+# Clock input pins over the limit (ps), by the net that drives them, and
+# trunk nets whose pins span more than the trunk segment
 proc denc_slow_clock_nets {limit} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
+    set tree [regexp {^(BUF|ICG)} [$master getName]]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       if {![sta::is_clock $pin]} continue
       set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= $limit} continue
+      if {$slew eq ""} continue
       set net [$iterm getNet]
+      if {$tree && $slew <= $limit} {
+        set span [$net getTermBBox]
+        if {[ord::dbu_to_microns [expr {[$span dx] + [$span dy]}]] > $::denc_trunk_span} {
+          set slew [expr {$limit + 0.01}]
+        }
+      }
+      if {$slew <= $limit} continue
       if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
         dict set nets [$net getName] $slew
       }
@@ -76,6 +97,7 @@ proc denc_repair_clock_slew {limit reach} {
   set block [ord::get_db_block]
   set sized 0
   set added 0
+  set_wire_rc -clock -resistance 0.0120 -capacitance 0.191
 
   # A round sizes up the weak drivers of slow nets if there are any, else it
   # adds buffers to the slow nets
@@ -165,4 +187,8 @@ proc denc_repair_clock_slew {limit reach} {
     utl::info FLW 752 [format "%s %.1f ps, driven by %s, %d pins over %.0f x %.0f um" $name $slew $driver \
       [llength [$net getITerms]] [ord::dbu_to_microns [$span dx]] [ord::dbu_to_microns [$span dy]]]
   }
+
+  # Back to the flow's own clock model
+  set_wire_rc -clock -layer M6
+  estimate_parasitics -placement
 }
