@@ -225,123 +225,21 @@ foreach inst $gates {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM clocks
-# -----------------------------------------------------------------------------
-
-# Each group of SRAM clock pins within reach of one buffer gets its own
-# BUFx24, fed from the tree net whose arrival lets the pins see the clock
-# ahead of the registers. An earlier capture clock gives the macro inputs
-# their 50 ps of hold, and the read paths gain the same time. A BUFx12f left
-# 64 ps of slew on the two clock pins of a partition buffer (run 013).
-set sram_lead    40
-set sram_buffer  BUFx24_ASAP7_75t_L
-set sram_delay   20
-set sram_reach   [ord::microns_to_dbu 20]
-set sram_target  [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
-
-# A tap further away is taken only where none within 50 um comes near the
-# wanted arrival. Near the root every tap is early, and key bank 4 stayed
-# 195 ps ahead of its target in run 013.
-proc denc_sram_tap {taps wanted x y} {
-  foreach reach {50.0 100.0 150.0} {
-    set tap [denc_nearest_tap $taps $wanted $x $y $reach]
-    if {abs([lindex $tap 1] - $wanted) <= 15.0} break
-  }
-  return $tap
-}
-
-set groups {}
-foreach entry $::denc_sram_clocks {
-  lassign $entry iterm net_name
-  if {$net_name ne "core_clk"} {
-    utl::error FLW 713 "[[$iterm getInst] getName] was clocked from $net_name, not the core_clk root."
-  }
-  set box [$iterm getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  set placed 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [lindex $groups $index] gx gy members
-    if {abs($gx - $x) < $sram_reach && abs($gy - $y) < $sram_reach} {
-      lset groups $index [list $gx $gy [concat $members [list $iterm]]]
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    lappend groups [list $x $y [list $iterm]]
-  }
-}
-
-set master  [[ord::get_db] findMaster $sram_buffer]
-set buffers {}
-set count 0
-foreach group $groups {
-  lassign $group x y members
-  set tap [denc_sram_tap $taps [expr {$sram_target - $sram_delay}] $x $y]
-  set buffer [odb::dbInst_create $block $master "sram_clkbuf_$count"]
-  set net [odb::dbNet_create $block "sram_clk_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $tap 0]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $members {
-    $iterm connect $net
-  }
-  $buffer setLocation [expr {$x + [ord::microns_to_dbu 2]}] $y
-  $buffer setPlacementStatus PLACED
-  lappend buffers [list $buffer $tap [lindex $members 0]]
-  incr count
-}
-global_connect
-
-# The wire to the tap and the macro load move the arrival, so each buffer is
-# moved once or twice to a tap that corrects for what was measured at its
-# output, a few um from the macro pins.
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  set updated {}
-  foreach entry $buffers {
-    lassign $entry buffer tap iterm
-    sta::worst_slack_cmd max
-    set error [expr {[denc_arrival [get_pins [$buffer getName]/Y] core_clk] - $sram_target}]
-    if {abs($error) > 10} {
-      set box [[$buffer findITerm A] getBBox]
-      set tap [denc_sram_tap $taps [expr {[lindex $tap 1] - $error}] [$box xCenter] [$box yCenter]]
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [lindex $tap 0]
-      incr moved
-    }
-    lappend updated [list $buffer $tap $iterm]
-  }
-  set buffers $updated
-  if {!$moved} break
-}
-estimate_parasitics -placement
-
-sta::worst_slack_cmd max
-foreach entry $buffers {
-  lassign $entry buffer tap
-  utl::info FLW 715 [format "%s on %s: tap %.1f ps, output %.1f ps, target %.1f ps" [$buffer getName] \
-    [[lindex $tap 0] getName] [lindex $tap 1] [denc_arrival [get_pins [$buffer getName]/Y] core_clk] $sram_target]
-}
-foreach entry $::denc_sram_clocks {
-  lassign $entry iterm
-  set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  utl::info FLW 711 [format "%s at %.1f ps (latest %s ps), target %.1f ps" \
-    [get_full_name $pin] [denc_arrival $pin core_clk] [denc_latest $pin] $sram_target]
-}
-
-# -----------------------------------------------------------------------------
 # Domain balance
 # -----------------------------------------------------------------------------
 
 # The two clocks come from one source, so their mean arrivals must agree at
-# both corners. The smaller tree gets buffers at its port. A chain of buffers
-# scales with the corner more than the larger tree, whose wires do not, so
-# its length is the one that keeps the larger of the two corners' gaps
-# smallest.
-set ::balance_buffer BUFx4f_ASAP7_75t_L
+# both corners. The smaller tree gets a chain of buffers at its port. Cells
+# scale with the corner more than the larger tree, which holds more wire, so
+# the chain mixes two kinds of link whose measured steps bring both gaps
+# nearest zero: buffers beside the pin, and BUFx24 spaced 25 um apart up the
+# channel, whose wires add delay that does not scale.
+set balance_kinds {
+  {BUFx4f_ASAP7_75t_L  0}
+  {BUFx12f_ASAP7_75t_L 0}
+  {BUFx24_ASAP7_75t_L  0}
+  {BUFx24_ASAP7_75t_L  25}
+}
 
 # Gap (ps) by which cfg_clk trails core_clk at a corner
 proc denc_gap {corner} {
@@ -349,68 +247,407 @@ proc denc_gap {corner} {
   expr {[mean_clock_arrival cfg_clk $corner] - [mean_clock_arrival core_clk $corner]}
 }
 
-# Buffers added at the port of the earlier clock. Each new one goes in next
-# to the pin, ahead of those before it, so they all stand there.
-proc denc_delay_root {early count first} {
+# Links added at the port of the earlier clock, returned by name. Each new
+# one goes in next to the pin, ahead of those before it. A spaced link of
+# odd index stands its spacing further up the channel than an even one.
+proc denc_delay_root {early kind count first} {
+  lassign $kind master spacing
   set block [ord::get_db_block]
   set bterm [$block findBTerm $early]
   set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set names {}
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::balance_buffer -net [[$bterm getNet] getName] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMax]] + 4}]] \
-      -buffer_name "${early}_balance_[expr {$first + $index}]"
+    set number [expr {$first + $index}]
+    set y [expr {[ord::dbu_to_microns [$box yMax]] + 4 + ($number % 2) * $spacing}]
+    insert_buffer -buffer_cell $master -net [[$bterm getNet] getName] \
+      -location [list [ord::dbu_to_microns [$box xMin]] $y] -buffer_name "${early}_balance_$number"
+    lappend names [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
   }
   estimate_parasitics -placement
+  return $names
 }
 
-# Two buffers measure the step at each corner, the bulk follows at once, and
-# the last few one at a time while they bring the worse corner closer.
+proc denc_worst_gap {slow fast} {
+  expr {max(abs($slow), abs($fast))}
+}
+
 set slow_gap [denc_gap slow]
 set fast_gap [denc_gap fast]
 utl::info FLW 712 [format "cfg_clk trails core_clk by %.1f ps at SS and %.1f ps at FF" $slow_gap $fast_gap]
 if {abs($slow_gap) > 600.0} {
   utl::error FLW 716 "The clock means lie over 600 ps apart: the tree is not built as planned."
 }
-if {abs($slow_gap) > 5.0} {
+set placed 0
+if {[denc_worst_gap $slow_gap $fast_gap] > 5.0} {
   set early [expr {$slow_gap < 0 ? "cfg_clk" : "core_clk"}]
-  denc_delay_root $early 2 0
+  set pin   [lindex [[lindex [[$block findBTerm $early] getBPins] 0] getBoxes] 0]
+
+  # Step of one link of each kind at both corners, from two
+  set measured [denc_delay_root $early [lindex $balance_kinds 0] 2 0]
   set placed 2
-  set slow_step [expr {([denc_gap slow] - $slow_gap) / 2.0}]
-  set fast_step [expr {([denc_gap fast] - $fast_gap) / 2.0}]
-  set best $placed
+  set steps [dict create]
+  foreach kind $balance_kinds {
+    lassign $kind master spacing
+    foreach name $measured number {0 1} {
+      replace_cell $name $master
+      [$block findInst $name] setLocation [$pin xMin] \
+        [expr {[$pin yMax] + [ord::microns_to_dbu [expr {4 + $number * $spacing}]]}]
+    }
+    estimate_parasitics -placement
+    dict set steps $kind [list [expr {([denc_gap slow] - $slow_gap) / 2.0}] [expr {([denc_gap fast] - $fast_gap) / 2.0}]]
+    utl::info FLW 721 [format "%s spaced %d um: %.2f ps at SS, %.2f ps at FF a link" $master $spacing {*}[dict get $steps $kind]]
+  }
+
+  # Best mix of two kinds on the measured steps
   set best_gap 1e9
-  for {set count 1} {$count <= 60} {incr count} {
-    set worst [expr {max(abs($slow_gap + $count * $slow_step), abs($fast_gap + $count * $fast_step))}]
-    if {$worst < $best_gap} {
-      set best_gap $worst
-      set best $count
+  set best_mix {}
+  foreach first $balance_kinds {
+    lassign [dict get $steps $first] first_slow first_fast
+    foreach second $balance_kinds {
+      lassign [dict get $steps $second] second_slow second_fast
+      for {set count_first 0} {$count_first <= 60} {incr count_first} {
+        for {set count_second 0} {$count_first + $count_second <= 60} {incr count_second} {
+          if {$count_first + $count_second < 2} continue
+          set worst [denc_worst_gap \
+            [expr {$slow_gap + $count_first * $first_slow + $count_second * $second_slow}] \
+            [expr {$fast_gap + $count_first * $first_fast + $count_second * $second_fast}]]
+          set worst [expr {$worst + 0.01 * ($count_first + $count_second)}]
+          if {$worst < $best_gap} {
+            set best_gap $worst
+            set best_mix [list $first $count_first $second $count_second]
+          }
+        }
+      }
     }
   }
-  if {$best - 4 > $placed} {
-    denc_delay_root $early [expr {$best - 4 - $placed}] $placed
-    set placed [expr {$best - 4}]
+  lassign $best_mix first count_first second count_second
+  set chain [concat [lrepeat $count_first $first] [lrepeat $count_second $second]]
+  foreach name $measured kind [lrange $chain 0 1] number {0 1} {
+    replace_cell $name [lindex $kind 0]
+    [$block findInst $name] setLocation [$pin xMin] \
+      [expr {[$pin yMax] + [ord::microns_to_dbu [expr {4 + $number * [lindex $kind 1]}]]}]
   }
+  estimate_parasitics -placement
+  foreach kind [lrange $chain 2 end] {
+    denc_delay_root $early $kind 1 $placed
+    incr placed
+  }
+  utl::info FLW 722 [format "chain of %d %s spaced %d um and %d %s spaced %d um, %.1f ps expected at the worse corner" \
+    $count_first {*}$first $count_second {*}$second $best_gap]
+
+  # The last links one at a time while they bring the worse corner closer
   set slow_now [denc_gap slow]
   set fast_now [denc_gap fast]
-  for {set step 0} {$step < 10} {incr step} {
-    set worst_now [expr {max(abs($slow_now), abs($fast_now))}]
-    set worst_next [expr {max(abs($slow_now + $slow_step), abs($fast_now + $fast_step))}]
-    if {$worst_next >= $worst_now} break
-    denc_delay_root $early 1 $placed
+  for {set step 0} {$step < 6} {incr step} {
+    set worst_next [denc_worst_gap $slow_now $fast_now]
+    set next ""
+    dict for {kind step_pair} $steps {
+      lassign $step_pair step_slow step_fast
+      set worst [denc_worst_gap [expr {$slow_now + $step_slow}] [expr {$fast_now + $step_fast}]]
+      if {$worst < $worst_next - 0.5} {
+        set worst_next $worst
+        set next $kind
+      }
+    }
+    if {$next eq ""} break
+    denc_delay_root $early $next 1 $placed
     incr placed
-    set slow_next [denc_gap slow]
-    set fast_next [denc_gap fast]
-    set slow_step [expr {$slow_next - $slow_now}]
-    set fast_step [expr {$fast_next - $fast_now}]
-    set slow_now $slow_next
-    set fast_now $fast_next
+    set slow_now [denc_gap slow]
+    set fast_now [denc_gap fast]
   }
-  utl::info FLW 712 [format "cfg_clk trails core_clk by %.1f ps at SS and %.1f ps at FF after %d buffers" \
-    [denc_gap slow] [denc_gap fast] $placed]
+  utl::info FLW 712 [format "cfg_clk trails core_clk by %.1f ps at SS and %.1f ps at FF after %d links" \
+    $slow_now $fast_now $placed]
 }
 
-# The SRAM clock buffers and the balance chain add wires of their own
+# The balance chain adds wires of its own
 denc_repair_clock_slew 40 30
+
+# -----------------------------------------------------------------------------
+# SRAM clocks
+# -----------------------------------------------------------------------------
+
+# Every macro gets a BUFx24 beside its clock pins, outside the macro and its
+# row halo, aimed 40 ps ahead of the mean register arrival. The macros are
+# hung on the tree last, once the slew repair has run, because slew buffers
+# added later between a tap and an SRAM buffer made macros up to 40 ps late.
+#
+# Near the macros on the north edge every tap is late, so a buffer may be fed
+# from an earlier tap further away through BUFx24 repeaters, one for every
+# 50 um of the way, which keeps each wire under the trunk segment of the
+# slew repair. Each round moves a buffer whose macro is more than 2 ps
+# off to the tap and repeater count that a model of the path predicts best,
+# with the model corrected by what was measured, and the best place found is
+# kept.
+set sram_lead    40.0
+set sram_band    10.0
+set sram_buffer  BUFx24_ASAP7_75t_L
+set sram_target  [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
+set ::denc_sram_feeds 0
+
+# Location beside the pins, across the macro edge that holds them
+proc denc_sram_site {inst iterms master} {
+  set box [$inst getBBox]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set pin [$iterm getBBox]
+    incr x [$pin xCenter]
+    incr y [$pin yCenter]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set gap_x [ord::microns_to_dbu [expr {$::env(DENC_MACRO_HALO_X) + 0.5}]]
+  set gap_y [ord::microns_to_dbu [expr {$::env(DENC_MACRO_HALO_Y) + 0.5}]]
+  set sides [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+                  south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  set side  [lindex [lsort -integer -stride 2 -index 1 $sides] 0]
+  switch $side {
+    west  { set x [expr {[$box xMin] - $gap_x - [$master getWidth]}] }
+    east  { set x [expr {[$box xMax] + $gap_x}] }
+    south { set y [expr {[$box yMin] - $gap_y - [$master getHeight]}] }
+    north { set y [expr {[$box yMax] + $gap_y}] }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  return [list $x $y $side]
+}
+
+# Ways to feed a buffer at x y: {tap repeaters distance predicted arrival at
+# the macro pins}. The delays are those of run 036's tree stage at SS.
+proc denc_sram_options {taps x y} {
+  set options {}
+  foreach tap $taps {
+    lassign $tap net arrival tx ty
+    set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+    if {$distance > 200.0} continue
+    set repeaters [expr {$distance <= 40.0 ? 0 : int(ceil($distance / 50.0))}]
+    set predicted [expr {$arrival + 34.0 + 0.17 * $distance + 28.0 * $repeaters}]
+    lappend options [list $tap $repeaters $distance $predicted]
+  }
+  return $options
+}
+
+# Hangs a buffer on a tap, with its repeaters along the way. The repeaters
+# of the earlier way go first, with any slew buffer that the repair put
+# among them, while each drives nothing else.
+proc denc_sram_hang {buffer option} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set input  [$buffer findITerm A]
+  set net    [$input getNet]
+  $input disconnect
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(sram_feed_buf|clkslew_buf)} [$driver getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+
+  lassign $option tap repeaters
+  lassign $tap net arrival tx ty
+  set box [$input getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  for {set count 1} {$count <= $repeaters} {incr count} {
+    set number   [incr ::denc_sram_feeds]
+    set share    [expr {double($count - 1) / $repeaters}]
+    set repeater [odb::dbInst_create $block $master "sram_feed_buf_$number"]
+    set feed     [odb::dbNet_create $block "sram_feed_$number"]
+    $feed setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $feed
+    $repeater setLocation [expr {round($tx + $share * ($x - $tx))}] [expr {round($ty + $share * ($y - $ty))}]
+    $repeater setPlacementStatus PLACED
+    set net $feed
+  }
+  $input connect $net
+}
+
+# Mean arrival (ps) at a macro's clock pins
+proc denc_sram_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [denc_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] core_clk]}]
+  }
+  expr {$total / [llength $iterms]}
+}
+
+# Rounds of moves, each entry {macro iterms buffer options option best best error}
+proc denc_sram_rounds {entries target rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    set updated {}
+    foreach entry $entries {
+      lassign $entry macro iterms buffer options option best best_error index
+      set error [expr {[denc_sram_arrival $iterms] - $target}]
+      if {abs($error) < abs($best_error)} {
+        set best $option
+        set best_error $error
+      }
+      if {abs($error) > 2.0} {
+        set bias [expr {$error + $target - [lindex $option 3]}]
+        set choice $option
+        set choice_cost [expr {abs($error)}]
+        foreach candidate $options {
+          lassign $candidate tap repeaters distance predicted
+          set cost [expr {abs($predicted + $bias - $target) + 0.02 * $distance + 1.0 * $repeaters}]
+          if {$cost < $choice_cost - 1.0} {
+            set choice $candidate
+            set choice_cost $cost
+          }
+        }
+        if {$choice ne $option} {
+          denc_sram_hang $buffer $choice
+          set option $choice
+          incr moved
+        }
+      }
+      lappend updated [list $macro $iterms $buffer $options $option $best $best_error $index]
+    }
+    set entries $updated
+    utl::info FLW 723 [format "round %d: %d SRAM clock buffers moved to other taps" $round $moved]
+    if {!$moved} break
+  }
+
+  # Back to the best way found
+  set restored 0
+  set updated {}
+  foreach entry $entries {
+    lassign $entry macro iterms buffer options option best best_error index
+    if {$option ne $best} {
+      denc_sram_hang $buffer $best
+      incr restored
+    }
+    lappend updated [list $macro $iterms $buffer $options $best $best $best_error $index]
+  }
+  if {$restored} {
+    estimate_parasitics -placement
+  }
+  return $updated
+}
+
+# Pins by macro
+set macros [dict create]
+foreach entry $::denc_sram_clocks {
+  lassign $entry iterm net_name
+  if {$net_name ne "core_clk"} {
+    utl::error FLW 713 "[[$iterm getInst] getName] was clocked from $net_name, not the core_clk root."
+  }
+  dict lappend macros [$iterm getInst] $iterm
+}
+
+set sram_taps [denc_taps]
+set master    [[ord::get_db] findMaster $sram_buffer]
+set entries   {}
+set index     0
+dict for {macro iterms} $macros {
+  lassign [denc_sram_site $macro $iterms $master] x y side
+  set buffer [odb::dbInst_create $block $master "sram_clkbuf_$index"]
+  set net    [odb::dbNet_create $block "sram_clk_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set options [denc_sram_options $sram_taps $x $y]
+  set option  [lindex [lsort -real -index 0 [lmap candidate $options {
+    list [expr {abs([lindex $candidate 3] - $sram_target) + 0.02 * [lindex $candidate 2] + 1.0 * [lindex $candidate 1]}] $candidate
+  }]] 0 1]
+  denc_sram_hang $buffer $option
+  lappend entries [list $macro $iterms $buffer $options $option $option 1e9 $index]
+  utl::info FLW 724 [format "%s on the %s side of %s" [$buffer getName] $side [$macro getName]]
+  incr index
+}
+global_connect
+set entries [denc_sram_rounds $entries $sram_target 8]
+
+# The SRAM buffers and repeaters load the taps, and a slew buffer added now
+# moves its macro, so the rounds run once more after the repair
+denc_repair_clock_slew 40 30
+set entries [denc_sram_rounds $entries $sram_target 3]
+
+# The taps leave steps of a few ps. A macro still more than 2 ps off gets an
+# SRAM buffer of another size where that brings it closer: a smaller one adds
+# up to 9 ps at one clock pin and keeps its slew under 40 ps, and a BUFx12f
+# is 3 ps faster than a BUFx24.
+proc denc_sram_trim {entries target} {
+  foreach master {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set tried {}
+    foreach entry $entries {
+      lassign $entry macro iterms buffer
+      set error [expr {[denc_sram_arrival $iterms] - $target}]
+      if {abs($error) <= 2.0} continue
+      if {$master ne "BUFx12f_ASAP7_75t_L" && ($error > 0 || [llength $iterms] > 1)} continue
+      if {$master eq "BUFx12f_ASAP7_75t_L" && $error < 0} continue
+      lappend tried [list $buffer $iterms $error [[$buffer getMaster] getName]]
+      replace_cell [$buffer getName] $master
+    }
+    if {![llength $tried]} continue
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach entry $tried {
+      lassign $entry buffer iterms error before
+      set now [expr {[denc_sram_arrival $iterms] - $target}]
+      set slew 0.0
+      foreach iterm $iterms {
+        set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+      }
+      if {abs($now) < abs($error) && $slew <= 40.0} {
+        utl::info FLW 738 [format "%s %s -> %s, %+.1f -> %+.1f ps" [$buffer getName] $before $master $error $now]
+      } else {
+        replace_cell [$buffer getName] $before
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+denc_sram_trim $entries [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
+
+# -----------------------------------------------------------------------------
+# Clock checks
+# -----------------------------------------------------------------------------
+
+# The stage stops on a macro outside the band around the target, measured
+# against the mean after the last clock edit, and on a domain gap beyond
+# 10 ps at either corner
+proc denc_sram_table {entries lead band id} {
+  sta::worst_slack_cmd max
+  set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
+  set missed {}
+  foreach entry $entries {
+    lassign $entry macro iterms buffer options option
+    set arrival [denc_sram_arrival $iterms]
+    set tap [lindex $option 0]
+    utl::info FLW $id [format "%-36s %6.1f ps, target %6.1f ps, %+5.1f ps, %s on %s through %d repeaters, %.0f um" \
+      [$macro getName] $arrival $target [expr {$arrival - $target}] [$buffer getName] \
+      [[lindex $tap 0] getName] [lindex $option 1] [lindex $option 2]]
+    if {abs($arrival - $target) > $band} {
+      lappend missed [$macro getName]
+    }
+  }
+  return $missed
+}
+
+estimate_parasitics -placement
+set missed [denc_sram_table $entries $sram_lead $sram_band 711]
+if {[llength $missed]} {
+  utl::error FLW 725 "[llength $missed] SRAM clocks outside the ${sram_band} ps band: [join $missed {, }]"
+}
+set slow_gap [denc_gap slow]
+set fast_gap [denc_gap fast]
+utl::info FLW 712 [format "cfg_clk trails core_clk by %.1f ps at SS and %.1f ps at FF, bound 10 ps" $slow_gap $fast_gap]
+if {[denc_worst_gap $slow_gap $fast_gap] > 10.0} {
+  utl::error FLW 726 [format "cfg_clk and core_clk means %.1f ps apart at SS and %.1f ps at FF, over 10 ps" $slow_gap $fast_gap]
+}
 
 # -----------------------------------------------------------------------------
 # Constraints
@@ -433,3 +670,23 @@ denc_repair_hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect
+
+# -----------------------------------------------------------------------------
+# Clocks after legalization
+# -----------------------------------------------------------------------------
+
+# Legalization moves the clock buffers by a few um. The figures are reported
+# again and the SRAM buffers must still stand outside their macros.
+estimate_parasitics -placement
+denc_sram_table $entries $sram_lead $sram_band 727
+foreach entry $entries {
+  lassign $entry macro iterms buffer
+  set inner [$buffer getBBox]
+  set outer [$macro getBBox]
+  if {[$inner xMax] > [$outer xMin] && [$inner xMin] < [$outer xMax]
+      && [$inner yMax] > [$outer yMin] && [$inner yMin] < [$outer yMax]} {
+    utl::error FLW 728 "[$buffer getName] stands on [$macro getName] after legalization."
+  }
+}
+utl::info FLW 729 [format "cfg_clk trails core_clk by %.1f ps at SS and %.1f ps at FF after legalization" \
+  [denc_gap slow] [denc_gap fast]]
