@@ -189,6 +189,6 @@ proc denc_repair_clock_slew {limit reach} {
   }
 
   # Back to the flow's own clock model
-  set_wire_rc -clock -layer M6
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
