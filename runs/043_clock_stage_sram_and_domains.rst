@@ -159,7 +159,8 @@ fF/um), taken as the worst case for a trunk below M6, at about 56 um. These
 lengths come from a quadratic fit of the slew of a BUFx24 pair on the
 flow's M6 model at 30 to 150 um, scaled by the fitted resistance and
 capacitance (the probe of the fitted models themselves was stopped early).
-The correlated wire model of the other work was not available.
+The trials ran on 5572ffb, before the fitted clock model of run record 040
+reached main, and did not use it.
 
 The stage's clock-slew repair (``flow/lib/clock_slew.tcl``) now estimates
 clock wires with the fitted M6 values and treats a net that feeds a tree
