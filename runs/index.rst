@@ -434,3 +434,14 @@ the stage does not give.
      - -
      - -
      - -
+   * - 046
+     - fitted Steiner model at placement (T0, T2: -243 and -274 ps), platform
+       values at global placement (P1: -4.2 ps), and a last slew repair at
+       global route (T1: 23 slew pins on the stage's model, run 036 142)
+     - ef27a01
+     - -19.4 (T1, flow)
+     - -50.9 (T1, flow)
+     - +7.2 (T1, flow)
+     - 0
+     - -
+     - 12,189 (T1, flow)
