@@ -413,6 +413,29 @@ the stage does not give.
      - -
      - -
      - -
+   * - 041
+     - placement and clock tree with repeater sites between the key pairs
+       (trial, from the release build's synthesis): nets over 40 um of
+       macro 533 -> 16, longest stretch over a macro 69.5 -> 53.0 um
+     - 2f5e0b2
+     - -10.5 (place), -1.0 (tree)
+     - -
+     - +4.6 (tree, FF)
+     - 0 (first global route)
+     - -
+     - -
+   * - 043
+     - clock tree stage (trial): 16 of 16 SRAM clocks inside the 10 ps
+       band, domain gap +2.0 ps at SS and -3.8 ps at FF, trunk-segment rule
+       (register clocks about 74 ps later), clock-layers judges mixed nets
+       (596.6 um on run 036's layout); not routed
+     - 82d0f38
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - 044
      - record latency measured at the partition buffer write (make bench,
        12 runs), and the bad-input row with one more stage
