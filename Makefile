@@ -78,6 +78,7 @@ cts: $(GRADE)
 route: $(GRADE)
 	$(ORFS) grt
 	DENC_STAGE=5_1_grt $(REPORT) RUN_LOG_NAME_STEM=5_1_report
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_trunks.tcl RUN_LOG_NAME_STEM=5_1_clock_trunks
 	$(ORFS_ROUTE) route
 	DENC_STAGE=5_route $(REPORT) RUN_LOG_NAME_STEM=5_report
 

@@ -178,6 +178,13 @@ export SKIP_REPORT_METRICS    = 1
 # Clock nets above the leaf stage
 export MIN_CLK_ROUTING_LAYER  = M6
 
+# The global router leaves parts of some clock trunks on M4 and M5. The
+# trunk step (flow/lib/clock_trunks.tcl, make route) moves their guides up
+# to M6 and M7, routes the trunks alone and fixes their wires in 5_1_grt.odb,
+# so the detailed router routes every other net around them. Its pass counts
+# can miss a marker beside a fixed trunk, so the layout is checked after it.
+export POST_DETAIL_ROUTE_TCL   = $(DENC_FLOW_LIB)/clock_trunk_spacing.tcl
+
 # The stock repair at global route leaves wire repeaters over the macros,
 # where the detailed placer cannot reach a row, so the hook repairs and moves
 # them off before each legalization.

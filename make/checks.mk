@@ -14,7 +14,7 @@ FINAL_ODB    ?= $(subst $$layout,$(LAYOUT_VARIANT),$(shell sed -n 's/^odb *= *"\
 SIGNOFF_JOBS ?= 8
 
 .PHONY: lint xcheck scan-sim check-slvt check-outline check-utilization \
-        check-clock-slew timing-report clock-layers checks signoff feed-points feed-points-update views \
+        check-clock-slew timing-report clock-layers clock-trunk-wires checks signoff feed-points feed-points-update views \
         spef signoff-run ci ci-signoff ci-layout FORCE
 
 FORCE:
@@ -103,6 +103,19 @@ clock-layers:
 	rm -f $(CHECKS)/clock_layers/clock_layers.rpt
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_layers.tcl RUN_LOG_NAME_STEM=clock_layers \
 	  DENC_REPORT=$(CURDIR)/$(CHECKS)/clock_layers/clock_layers.rpt
+
+# The detailed router must leave the trunk step's clock trunks as they were
+# (flow/lib/clock_trunks.tcl)
+TRUNK_ROUTED  ?= $(FINAL_DIR)/5_2_route.odb
+
+clock-trunk-wires:
+	test -s "$(TRUNK_ROUTED)"
+	test -s "$(FINAL_DIR)/5_1_trunk_wires.txt"
+	@mkdir -p $(CHECKS)/clock_layers
+	$(ORFS) run NUM_CORES=1 LOG_DIR=$(CURDIR)/$(CHECKS)/logs DENC_CHECK_ODB=$(abspath $(TRUNK_ROUTED)) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/clock_trunk_wires.tcl RUN_LOG_NAME_STEM=clock_trunk_wires \
+	  DENC_TRUNK_WIRES=$(abspath $(FINAL_DIR))/5_1_trunk_wires.txt \
+	  DENC_REPORT=$(CURDIR)/$(CHECKS)/clock_layers/clock_trunk_wires.rpt
 
 # Parasitics
 # One extraction serves every mode and corner, since the kit has one set of
