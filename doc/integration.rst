@@ -236,11 +236,15 @@ paths between the two clocks as a synchronous path, with this skew in its
 uncertainty, and has no synchronizer between them.
 
 Inside the block the ``cfg_clk`` tree is much shorter than the
-``core_clk`` tree and is delayed at its pin by a chain of buffers. The
-chain scales with the corner more than the larger tree, so the mean
-arrivals of the two trees differ by 2.5 ps at SS and 28.2 ps at FF, of
-opposite sign. The parent sees none of this: both clock pins take the same
-edge.
+``core_clk`` tree and is delayed at its pin by a chain of buffers. The tree
+stage picks the chain's links on their measured delays at SS and FF and
+stops unless the mean arrivals of the two trees agree within 15 ps at both
+corners. The links scale more with the corner than the larger tree does, so
+the worse corner keeps about 10 ps. In the tree stage of candidate run C1
+(run record 047) ``cfg_clk`` trailed ``core_clk`` by -2.2 ps at SS and
+-11.4 ps at FF. The judged layout of release 1.0, built before this bound,
+differs by 2.5 ps at SS and 28.2 ps at FF. The parent sees none of this:
+both clock pins take the same edge.
 
 The clock arrivals at the flip-flops from the clock pins, as the sign-off
 command measured them on the judged layout in the release run (run record

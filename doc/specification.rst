@@ -829,14 +829,16 @@ check-clock-slew`` holds the clock limit at the slow and fast corners too.
 ---------------
 
 The SRAM clock pins hang on the register tree. The clock tree stage aims
-them 40 ps before the mean clock arrival at the flip-flops and moves each
-macro's clock buffer for at most six rounds towards that target, without a
-stop when it is missed. In the tree stage of run record 025, whose tree the
-judged layout keeps, the mean was 450.3 ps at SS and the target 410.3 ps.
-Eleven of the 16 macros landed within 10 ps of it. Key-store banks 0, 1 and
-6 and tag banks 2 and 3 landed 14.6 to 24.9 ps late, so their clocks lead
-the flip-flops by 15 to 26 ps only. Hold at their inputs is met at sign-off,
-where buffers make up the rest.
+them 40 ps before the mean clock arrival at the flip-flops. Each macro gets
+one clock buffer outside the macro on the side of its pins, fed from a tap
+of the register tree or through repeaters from an earlier one. The stage
+stops when it finds fewer than 16 macros with a clock pin, and when a macro
+lands more than 10 ps from the target after the last clock edit. In the tree
+stage of candidate run C1 (run record 047) all 16 landed within 9.7 ps of
+the target. The judged layout of release 1.0 keeps the tree of run 025,
+where key-store banks 0, 1 and 6 and tag banks 2 and 3 landed 14.6 to
+24.9 ps late. Hold at their inputs is met at sign-off, where buffers make up
+the rest.
 
 The macros have a single typical timing view that asks 50 ps of hold on each
 input, 58 ps with the hold uncertainty. The derates scale the macros' delays
