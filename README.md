@@ -17,34 +17,51 @@ run 032, scaled to 700 pixels wide with ImageMagick (`convert -resize 700x
 -colors 256`). The release run 036 rebuilt the same layout, and its picture,
 scaled the same way, is pixel for pixel this one. Runs 028 to 030, 032 and
 036 change only the threshold-voltage flavour of cells on run 025's routed
-database, whose picture is `runs/025_final.png`. Runs 031, 033, 034, 035 and
-038 are trials and are not part of the judged layout.
+database, whose picture is `runs/025_final.png`. Runs 031, 033 to 035, 038
+and 041 to 047 are trials and are not part of the judged layout.
 
 ## Status
 
-Release 1.0 is **not signed off**. The judged layout is run 030's: run
-025's routed database (the flow of 34eab1f from a clean tree) after the ECO
-stage of ae6b177 and the clock-driver stage of abd0d7f, which swap cells
-between their LVT, SLVT and RVT flavours in place and route nothing (`make
-eco`, `make eco-vt`, variant `ecovt`, the layout that the configuration
-names). The flow code that builds it is that of 6e891c2. The commits since
-change documents, comments, the own checks (the verdict of `make
-signoff-run`, a count line in `check-clock-slew`, the grade's comparison
-with the kit, the sections and pin layers of `check-outline`, the outputs
-of `xcheck`, the comparison in `feed-points`), the testbench's one-row page
-latency bound, `make bad-inputs`, and an error path of
-`flow/lib/hold_cells.tcl` that the flow does not take.
+Release 1.0 is **not signed off**. Its judged layout is run 030's, rebuilt
+by the release run 036 from a fresh clone of f8f0efb: run 025's routed
+database after the ECO stage of ae6b177 and the clock-driver stage of
+abd0d7f, which swap cells between their LVT, SLVT and RVT flavours in
+place and route nothing (`make eco`, `make eco-vt`, variant `ecovt`, the
+layout that the configuration names). Every figure in the table below is
+that layout's unless the row names another run.
 
-Run 030's whole sign-off run with `--record` ended in SIGNOFF OPEN, with 26
-groups passed and electrical open. The release run 036 rebuilt the same
-layout from a fresh clone of f8f0efb, with no pull while it ran, and ended in
-SIGNOFF OPEN in `make signoff` and SIGNOFF FAIL with `--release`, each with
-28 groups passed (the lock check among them) and electrical open or failed.
-Setup and hold are met at every corner in both modes (+1.6 ps and +2.0 ps),
-and so is port skew (49.0 ps at SS). Open are data slew (194 pins over 75
-ps at SS) and two own checks, clock slew at SS (54.2 ps) and trunk wire
-below M6. The misses stand in `signoff/pending`
+Release 1.0's `make signoff` ended in SIGNOFF OPEN and `--release` in
+SIGNOFF FAIL, each with 28 groups passed (the lock check among them) and
+electrical open or failed. Setup and hold are met at every corner in both
+modes (+1.6 ps and +2.0 ps), and so is port skew (49.0 ps at SS). Open are
+data slew (194 pins over 75 ps at SS) and two own checks, clock slew at SS
+(54.2 ps) and trunk wire below M6. The misses stand in `signoff/pending`
 with their figures, causes and attempts.
+
+The flow on main is no longer the flow of release 1.0. For release 1.1 it
+has changed at the causes that runs 039 to 046 found, and it has not yet
+built a routed layout that sign-off judged:
+
+- the layer model and both Steiner models are fitted to sign-off's
+  extraction (run 040), with the platform's Steiner values kept only in
+  timing-driven global placement (run 046), and repair_design leaves no
+  wire over 40 um between repeaters (run 040);
+- the two key pairs of each row stand a 6 um repeater site apart, and the
+  nets from one key channel to the other get a repeater in it (run 041;
+  specification, section 11.2);
+- the repair at global route may size scan flops and repairs slew once more
+  after hold repair (run 046);
+- the tree stage hangs the SRAM clocks on the pin side of each macro inside
+  a 10 ps band and stops outside it, balances `cfg_clk` against `core_clk`
+  at SS and FF within 15 ps and stops beyond, and splits trunk nets whose
+  pins span over 55 um (run 043);
+- the clock trunks are routed first and fixed, and after detailed routing
+  the signal nets that touch a trunk in a marker of the router's own checker
+  are routed again (run 042).
+
+The testbench now measures the record latency (run 044), the shift
+constraints and the views stop where they were silent (run 045), and
+check-floorplan, clock-layers and `make bad-inputs` follow these changes.
 
 ## Targets and measured results
 
@@ -102,38 +119,47 @@ so fault coverage is not measured).
 
 Open (`signoff/pending`, each row with its cause and attempts):
 
-- Data slew on 194 pins at SS, worst 129.4 ps. The repair at global route
-  judges long nets on a wire model that reads about a fifth to a third
-  below sign-off's extraction. A slew repair on the routed layout (run 033)
-  made slew and setup worse, and a layer model fitted to the extraction
-  (run 035) made the repair at global route add about 1,800 buffers and
-  lose 99 ps of setup.
+- Data slew on 194 pins at SS, worst 129.4 ps. Run 039 classes them: 72
+  on nets across the abutted key pairs, 50 on SDFHx1 scan flops and HB4xp67
+  hold buffers, 45 that the repair at global route passed on its estimate
+  and 27 that it left over the limit. Run 040 finds the flow's layer model
+  within 4% of sign-off's extraction in the median, so the 45 are the
+  coupling tail that no layer model sees. Runs 041 and 046 put the fixes
+  for the other classes into the flow (repeater sites, scan flop sizing, a
+  last slew repair), which have not reached a routed layout yet.
 - The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
-  below M6 (589.1 um). The clock-layer item has had three attempts (runs
-  009, 031 and 034). Run 034 routed the trunks alone first and left 43.5 um
-  below M6. Run 038 built that change from a clean tree on the release
-  commit and judged it in full: 43.5 um below M6, clock slew 52.5 ps on one
-  pin at SS, 168 slew pins, setup and hold met, port skew 46.0 ps, but
-  routing and DRC failed on two corner-spacing violations between clock nets
-  and signal nets routed beside them. It is not the judged layout.
+  below M6 (589.1 um). Run 038 routed the trunks first (43.5 um below M6,
+  clock slew 52.5 ps on one pin) but failed routing and DRC on two
+  corner-spacing violations. Run 042 removes those with a check and reroute
+  after detailed routing (sign-off's routing and drc groups passed on run
+  038's route) and traces the 43.5 um to two runs from pins under power
+  straps and to track steps on M6-only guides, which remain. Run 043 adds a
+  trunk-segment rule to the tree stage for clock slew.
 
 Known weaknesses, none of which fails a check today:
 
-- The SRAM clocks miss the tree stage's 10 ps band on five of the 16 macros
-  (up to 24.9 ps late in run 025), and the stage does not stop on it
-  (specification, section 9.1).
+- In candidate run C1 the tree stage's own table puts all 16 SRAM clocks
+  within 9.7 ps of a target 40 ps before the register mean, while the stage
+  report of the written database reads them from 0.6 ps before to 16.8 ps
+  after that mean (run record 047). The two measures were not reconciled.
+- The tree stage stops on a macro outside its band and on a domain gap over
+  15 ps, so a miss of a few ps ends a flow run: trial C2 stopped on one
+  partition buffer 11.0 ps early (run record 047). The domain bound is 15 ps
+  and not 10, because the balance chain cannot bring both corners nearer
+  than about 10 ps.
+- The register clock mean at SS rose from 477.7 ps (run 036) to 583.5 ps in
+  C1's tree stage, with the trunk-segment rule and the SRAM feeds; its
+  effect on the port budgets was not judged.
+- Timing-driven global placement keeps the platform's Steiner values,
+  because with the fitted ones it drew dictionary output logic 165 um from
+  its registers (run record 046); why the placer reacts this way was not
+  traced.
+- The detailed router's pass count misses corner-spacing markers between
+  its own wires and FIXED trunk wires, which its checker sees. The check and
+  reroute after detailed routing (run record 042) adds about 42 minutes.
 - The clock-driver stage reads the flow's own extraction, not sign-off's,
   and does not test the same kind of check under a swapped driver; sign-off
   judges both.
-- The clock-domain balance of the tree stage is made on the SS gap only. The
-  mean arrivals differ by 2.5 ps at SS and 28.2 ps at FF (run 032).
-- The clock-layer check treats a net that drives any register as a leaf and
-  exempts its wire.
-- The clock tree stage counts the SRAM clock pins that it takes off the tree
-  but does not stop when fewer than expected are found, and it places each
-  SRAM clock buffer 2 um east of the pin, which for a macro whose pins face
-  west is inside the macro, so legalization decides its place (read in
-  `flow/lib/post_cts.tcl`, not measured).
 - Every own check was seen to fail on a bad input: model-check, scan-sim,
   power-units, check-clock-slew, clock-layers, signoff-run and the timing
   and clock-slew verdicts in run records 015, 023 and 033, and lint, xcheck,
@@ -147,7 +173,7 @@ Known weaknesses, none of which fails a check today:
   (run record 044). The sign-off bench may not reach inside the block, so
   sign-off, gate-level simulation and the mutants run the bench without it.
 
-The causes, the attempts and the next steps are in run records 013 to 045.
+The causes, the attempts and the next steps are in run records 013 to 047.
 
 ### Mutant survivors
 
