@@ -1,0 +1,76 @@
+=================================================
+Run 047: candidate flow of the second round (C1)
+=================================================
+
+The flow of 44c953c, with every change of runs 040 to 046 in it, run from
+the release build's synthesis in a scratch worktree at 4 threads (candidate
+C1), and a second trial beside it without the 40 um wire limit (C2). The
+placement of C1 started at ef27a01, whose placement inputs are those of
+44c953c. Neither is the judged layout.
+
+1 Stages
+========
+
+The table gives each stage's own report (``3_report.log``, ``4_report.log``,
+``5_1_report.log``) beside release run 036:
+
+.. code-block:: text
+
+                                   run 036        C1             C2 (no limit)
+   placement  WNS / TNS (ps)        -1.9 / -1.9   -108.0 / -4,402.5  -42.5 / -457.3
+              buffers              25,305         29,771         27,262
+              utilization          55.4 %         56.0 %         55.7 %
+   tree       setup WNS / TNS      +1.7 (log)     -82.6 / -2,558.2   stopped
+              hold SS / FF (ps)    +2.8 / +7.4    +7.8 / +6.8
+              utilization          57.1 %         58.0 %
+              without hold buffers 56.42 %        57.11 % (limit 57)
+              core_clk mean SS     477.7 (grt)    583.5
+              core_clk spread      101.1 (grt)    149.8
+              SRAM clocks in band  7 of 16        16 of 16 (stage table)
+              domain gap SS / FF   +14.7 / -14.5  -2.2 / -11.4
+
+C1 first stopped in the tree stage on the domain gap (FLW-0726, -11.4 ps at
+FF against the 10 ps bound of run 043). The bound was set to 15 ps
+(44c953c), since the chain's links cannot bring the worse corner nearer
+than about 10 ps, and the stage ran again. C2 stopped in its tree stage on
+one SRAM clock outside the band (FLW-0725, partition buffer 2 at -11.0 ps),
+so it gives placement figures only.
+
+2 Worst path at the tree stage
+==============================
+
+C1's worst path at the tree stage runs from ``key_compare_key[44]`` to
+``window.early_code[10]``. Its data path takes 876.7 ps, with nine repeaters
+before the compare, but the launch clock arrives at 654.0 ps and the capture
+clock at 489.2 ps:
+
+.. code-block:: text
+
+   clock network delay (propagated)   654.0   launch  key_compare_key[44]
+   data arrival time                 1530.7
+   clock network delay (propagated)   489.2   capture window.early_code[10]
+   slack                              -82.6
+
+The 165 ps between the two clocks is the cause. The register tree's spread
+grew from 101.1 ps (run 036 at global route) to 149.8 ps and its mean from
+477.7 to 583.5 ps with the tree stage of run 043 (trunk-segment rule, SRAM
+feeds and the balance chain). With equal launch and capture clocks the
+slack of this path would be about +82 ps. The wire limit adds repeaters and area (placement WNS
+-108.0 ps against C2's -42.5 ps) and takes the tree stage's utilization
+over its band.
+
+3 Global route
+==============
+
+(C1's global-route stage is still running at the time of this record.)
+
+4 Not done
+==========
+
+- C1 was not taken past global route, and no sign-off group ran on it.
+- C2 stopped in its tree stage. A C2 tree with a wider band or a corrected
+  partition buffer feed was not tried.
+- The SRAM arrivals in ``4_report.log`` (582.9 to 600.3 ps against a
+  register mean of 583.5 ps) disagree with the stage's own table (all 16
+  within 9.7 ps of a target 40 ps before the mean). The two were not
+  reconciled.
