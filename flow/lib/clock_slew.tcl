@@ -15,12 +15,14 @@
 # 54 ps at SS on sign-off's extraction of run 036, with 1.7 times the
 # estimated length routed, mostly on M6 and M7. With the M6 values fitted to
 # that extraction (12.0 ohm/um, 0.191 fF/um, run record 035) a BUFx24 into a
-# BUFx24 reaches 50 ps at about 108 um of wire, and with the signal values
-# (30.0 ohm/um, 0.290 fF/um), the worst case for a trunk that falls below M6,
-# at about 56 um. A net that feeds a tree buffer or gate is therefore split
-# when its pins span more than 55 um, whatever its estimated slew, and the
-# repair estimates clock wires with the fitted M6 values.
-set ::denc_trunk_span 55.0
+# BUFx24 reaches 50 ps at about 108 um of wire. A net that feeds a tree
+# buffer or gate is therefore split when its pins span more than 108 um,
+# whatever its estimated slew, and the repair estimates clock wires with the
+# fitted M6 values. The trunks are routed first on M6 and M7 (run record
+# 042). A span of 55 um, taken from run 035's signal values for a trunk that
+# falls below M6, made the register tree about 90 ps deeper and its spread
+# 149.8 ps (run record 047).
+set ::denc_trunk_span 108.0
 
 # Clock input pins over the limit (ps), by the net that drives them, and
 # trunk nets whose pins span more than the trunk segment
