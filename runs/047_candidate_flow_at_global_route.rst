@@ -65,28 +65,30 @@ over its band.
 The tree stage was run twice more on C1's ``3_place.odb``, to tell the
 placement's share from the tree's: V1 with the tree stage of release 1.0
 (``clock.tcl``, ``post_cts.tcl`` and ``clock_slew.tcl`` of 5572ffb), and V2
-with C1's tree stage but without the trunk-segment rule of run 043:
+with C1's tree stage but without the trunk-segment rule of run 043, and V3
+with the rule's span set to 108 um, the M6 reach that run 043 derived:
 
 .. code-block:: text
 
-                                   C1             V1 (1.0 tree)   V2 (no span rule)
-   setup WNS / TNS at SS (ps)      -82.6 / -2,558  -39.8 / -848.0  -17.0 / -163.6
-   hold SS / FF (ps)               +7.8 / +6.8     -3.0 / +5.8     +7.9 / +5.0
-   core_clk mean SS / FF (ps)      583.5 / 371.1   510.5 / 329.9   496.4 / 322.4
-   core_clk spread (ps)            149.8           108.1           60.8
-   worst clock slew, estimate      52.3 ps         53.5 ps         57.6 ps
-   domain gap SS / FF (ps)         -2.2 / -11.4    +28.2 / -21.1   +8.9 / -13.5
-   SRAM clocks, stage table        -9.7 to +3.2    -               -7.4 to +8.0
-   utilization without hold bufs   57.11 %         57.06 %         57.08 %
+                                   C1             V1 (1.0 tree)   V2 (no rule)     V3 (108 um)
+   setup WNS / TNS at SS (ps)      -82.6 / -2,558  -39.8 / -848.0  -17.0 / -163.6   -23.5 / -295.3
+   hold SS / FF (ps)               +7.8 / +6.8     -3.0 / +5.8     +7.9 / +5.0      +7.9 / +1.8
+   core_clk mean SS / FF (ps)      583.5 / 371.1   510.5 / 329.9   496.4 / 322.4    496.8 / 322.6
+   core_clk spread (ps)            149.8           108.1           60.8             63.7
+   worst clock slew, estimate      52.3 ps         53.5 ps         57.6 ps          57.6 ps
+   domain gap SS / FF (ps)         -2.2 / -11.4    +28.2 / -21.1   +8.9 / -13.5     +8.5 / -13.7
+   SRAM clocks, stage table        -9.7 to +3.2    -               -7.4 to +8.0     -7.0 to +7.6
+   utilization without hold bufs   57.11 %         57.06 %         57.08 %          57.08 %
 
 Before its balance chain, C1's ``cfg_clk`` trailed ``core_clk`` by 485 ps
 at SS, V2's by 396 ps: the rule alone made the register tree about 90 ps
 deeper. It splits every net into a tree cell whose pins span over 55 um,
 a figure taken from run 035's signal values (0.290 fF a micron), which run
 040 replaced with 0.190. Without it the tree stage of run 043 gives the
-smallest spread of the three and 22.8 ps better setup than release 1.0's
-tree on the same placement. All three trees leave the utilization over its
-band on this placement, which holds 1,264 more tap cells in the repeater
+smallest spread and 22.8 ps better setup than release 1.0's tree on the
+same placement. V3 comes within 6.5 ps of V2, and its span is the one main
+keeps (c4ee3b7). V1 does not apply the domain bound, which is why its gap is
+larger. Every tree leaves the utilization over its band on this placement, which holds 1,264 more tap cells in the repeater
 sites' rows and the wire limit's buffers.
 
 4 Global route
