@@ -54,7 +54,7 @@ built a routed layout that sign-off judged:
 - the tree stage hangs the SRAM clocks on the pin side of each macro inside
   a 10 ps band and stops outside it, balances `cfg_clk` against `core_clk`
   at SS and FF within 15 ps and stops beyond, and splits trunk nets whose
-  pins span over 55 um (run 043);
+  pins span over 108 um (runs 043 and 047);
 - the clock trunks are routed first and fixed, and after detailed routing
   the signal nets that touch a trunk in a marker of the router's own checker
   are routed again (run 042).
@@ -147,9 +147,11 @@ Known weaknesses, none of which fails a check today:
   partition buffer 11.0 ps early (run record 047). The domain bound is 15 ps
   and not 10, because the balance chain cannot bring both corners nearer
   than about 10 ps.
-- The register clock mean at SS rose from 477.7 ps (run 036) to 583.5 ps in
-  C1's tree stage, with the trunk-segment rule and the SRAM feeds; its
-  effect on the port budgets was not judged.
+- Main's placement fails the utilization band at the tree stage: 57.06% to
+  57.11% without hold buffers on C1's placement with every tree tried (run
+  record 047), against 56% +- 1 point. The wire limit's buffers and the tap
+  cells of the repeater sites' rows make the difference; check-utilization
+  would fail on a layout of this flow.
 - Timing-driven global placement keeps the platform's Steiner values,
   because with the fitted ones it drew dictionary output logic 165 um from
   its registers (run record 046); why the placer reacts this way was not
