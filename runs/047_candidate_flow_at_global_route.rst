@@ -94,7 +94,13 @@ sites' rows and the wire limit's buffers.
 4 Global route
 ==============
 
-(C1's global-route stage is still running at the time of this record.)
+C1's global-route stage was still running when this record was written.
+Its first repair (``repair_design`` with the 40 um limit) took 1,986 s,
+inserted 2,291 buffers in 1,832 nets and found 1,581 long wires, and 927
+cells were then moved off the macros. The setup estimate before the repair
+was -122.6 ps on the fitted layer model. V3's tree was not taken further,
+and V2's tree went into its own global-route stage, whose first repair took
+1,870 s.
 
 5 Not done
 ==========
