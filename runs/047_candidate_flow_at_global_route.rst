@@ -94,13 +94,17 @@ sites' rows and the wire limit's buffers.
 4 Global route
 ==============
 
-C1's global-route stage was still running when this record was written.
-Its first repair (``repair_design`` with the 40 um limit) took 1,986 s,
-inserted 2,291 buffers in 1,832 nets and found 1,581 long wires, and 927
-cells were then moved off the macros. The setup estimate before the repair
-was -122.6 ps on the fitted layer model. V3's tree was not taken further,
-and V2's tree went into its own global-route stage, whose first repair took
-1,870 s.
+C1's global-route stage did not finish. Its first repair (``repair_design``
+with the 40 um limit) took 1,986 s, inserted 2,291 buffers in 1,832 nets
+and found 1,581 long wires, and 927 cells were then moved off the macros.
+The incremental global route that follows wrote nothing to the log for 85
+minutes at 131% CPU, and the run was stopped at 14:06. The setup estimate
+before the repair was -122.6 ps on the fitted layer model.
+
+V2's tree went into its own global-route stage. Its first repair took
+1,870 s and moved 930 cells off the macros, and its setup repair ended at
+-57.7 ps (TNS -617.4 ps, 13 endpoints) on the fitted layer model, with
+``window.early_code[2]`` at the top. V3's tree was not taken further.
 
 5 Not done
 ==========
