@@ -149,7 +149,14 @@ export TNS_END_PERCENT        = 100
 # layout carry on sign-off's extraction (41.9 um). Derived by make layer-fit
 # with OpenSTA on the kit's Liberty (Run 040: layer model correlated with
 # sign-off's extraction).
-export DENC_MAX_WIRE_UM       = 40
+#
+# The limit is left empty, so repair_design runs without it. With 40 um each
+# repair at global route put hundreds of repeaters over the macros, the moves
+# off the macros took them to the bank edges, and the incremental global
+# route after the moves stalled for over 40 minutes in two runs; the
+# placement also lost 65 ps and the tree stage's utilization left its band
+# (run record 047).
+export DENC_MAX_WIRE_UM       =
 
 export PRE_GLOBAL_PLACE_TCL   = $(DENC_FLOW_LIB)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(DENC_FLOW_LIB)/post_global_place.tcl

@@ -106,6 +106,12 @@ V2's tree went into its own global-route stage. Its first repair took
 -57.7 ps (TNS -617.4 ps, 13 endpoints) on the fitted layer model, with
 ``window.early_code[2]`` at the top. V3's tree was not taken further.
 
+The wire limit puts repeaters over the macros at every repair, the moves
+off the macros take hundreds of cells to the bank edges, and the
+incremental global route after them stalls. Trial T1 of run 046, without
+the limit, took the same stage through in 3,765 s. Main leaves the limit
+empty from 2554e8b's successor on, and keeps its derivation.
+
 5 Not done
 ==========
 

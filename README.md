@@ -44,8 +44,9 @@ built a routed layout that sign-off judged:
 
 - the layer model and both Steiner models are fitted to sign-off's
   extraction (run 040), with the platform's Steiner values kept only in
-  timing-driven global placement (run 046), and repair_design leaves no
-  wire over 40 um between repeaters (run 040);
+  timing-driven global placement (run 046); the 40 um repeater wire limit
+  of run 040 is derived but not applied, since it stalled the global-route
+  stage (run 047);
 - the two key pairs of each row stand a 6 um repeater site apart, and the
   nets from one key channel to the other get a repeater in it (run 041;
   specification, section 11.2);
@@ -147,11 +148,11 @@ Known weaknesses, none of which fails a check today:
   partition buffer 11.0 ps early (run record 047). The domain bound is 15 ps
   and not 10, because the balance chain cannot bring both corners nearer
   than about 10 ps.
-- Main's placement fails the utilization band at the tree stage: 57.06% to
-  57.11% without hold buffers on C1's placement with every tree tried (run
-  record 047), against 56% +- 1 point. The wire limit's buffers and the tap
-  cells of the repeater sites' rows make the difference; check-utilization
-  would fail on a layout of this flow.
+- C1's placement failed the utilization band at the tree stage: 57.06% to
+  57.11% without hold buffers with every tree tried (run record 047),
+  against 56% +- 1 point. The wire limit's buffers and the tap cells of the
+  repeater sites' rows made the difference. The limit is now off; a tree
+  stage of main's flow without it has not been measured.
 - Timing-driven global placement keeps the platform's Steiner values,
   because with the fitted ones it drew dictionary output logic 165 um from
   its registers (run record 046); why the placer reacts this way was not
