@@ -110,7 +110,7 @@ The wire limit puts repeaters over the macros at every repair, the moves
 off the macros take hundreds of cells to the bank edges, and the
 incremental global route after them stalls. Trial T1 of run 046, without
 the limit, took the same stage through in 3,765 s. Main leaves the limit
-empty from 2554e8b's successor on, and keeps its derivation.
+empty from 23d7fa9 on, and keeps its derivation.
 
 5 Not done
 ==========
