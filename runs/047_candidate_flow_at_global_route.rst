@@ -104,7 +104,11 @@ before the repair was -122.6 ps on the fitted layer model.
 V2's tree went into its own global-route stage. Its first repair took
 1,870 s and moved 930 cells off the macros, and its setup repair ended at
 -57.7 ps (TNS -617.4 ps, 13 endpoints) on the fitted layer model, with
-``window.early_code[2]`` at the top. V3's tree was not taken further.
+``window.early_code[2]`` at the top. The second repair took 1,284 s
+(1,153 buffers in 954 nets) and moved 686 cells off the macros, and the
+incremental global route after it took about 47 minutes. The last slew
+repair was running when the session ended, so the stage's end figures are
+not known. V3's tree was not taken further.
 
 The wire limit puts repeaters over the macros at every repair, the moves
 off the macros take hundreds of cells to the bank edges, and the

@@ -213,7 +213,7 @@ writes it.
 (layout exit 0, sign-off exit 0), and CI passed on 84d0e86 in 1,938 s.
 `.ci/run` passed on clean clones with `env -i` and an empty HOME, of
 73f2aef in 22 min 30 s, of fb3b505 in 1,402 s, of c1d3328 in 1,366 s and
-of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), and of 3f84e13 in 1,369 s.
+of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), of 3f84e13 in 1,369 s, and of 2365249 in 887 s (the wire limit left empty).
 
 ## Tools
 
