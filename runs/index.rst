@@ -424,6 +424,16 @@ the stage does not give.
      - 0 (first global route)
      - -
      - -
+   * - 042
+     - clock trunks: check and reroute after detailed routing, on run 038's
+       route (trial); sign-off routing and drc only
+     - 270b311, f31728a
+     - -
+     - -
+     - -
+     - -
+     - 0, drc passed
+     - -
    * - 043
      - clock tree stage (trial): 16 of 16 SRAM clocks inside the 10 ps
        band, domain gap +2.0 ps at SS and -3.8 ps at FF, trunk-segment rule
@@ -468,3 +478,15 @@ the stage does not give.
      - 0
      - -
      - 12,189 (T1, flow)
+   * - 047
+     - candidate flow C1 and tree variants V1 to V3 (trials): C1 tree stage
+       -82.6 ps (register spread 149.8 ps), V3 with a 108 um trunk span
+       -23.5 ps; utilization 57.06 to 57.11%; no global-route stage
+       finished (incremental global route stalled with the 40 um limit)
+     - 44c953c
+     - -82.6 (C1, tree)
+     - -2,558.2 (C1, tree)
+     - +6.8 (C1, tree, FF)
+     - -
+     - -
+     - 12,580 (C1, tree)
