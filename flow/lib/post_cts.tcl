@@ -574,11 +574,15 @@ denc_repair_clock_slew 40 30
 set entries [denc_sram_rounds $entries $sram_target 3]
 
 # The taps leave steps of a few ps. A macro still more than 2 ps off gets an
-# SRAM buffer of another size where that brings it closer: a smaller one adds
-# up to 9 ps at one clock pin and keeps its slew under 40 ps, and a BUFx12f
-# is 3 ps faster than a BUFx24.
+# SRAM buffer of another size where that brings it closer and keeps the slew
+# at its clock pins under 40 ps: a smaller one adds up to 9 ps at one clock
+# pin, more at a macro with two, and a BUFx12f is 3 ps faster than a BUFx24.
+# Early macros with two clock pins are tried too: in a tree stage on the
+# placement of 44c953c without the wire limit, the repacker macro
+# buffer[2] stood 11.0 ps early through three repeaters with no smaller
+# buffer tried, and the stage stopped on the band (run record 047).
 proc denc_sram_trim {entries target} {
-  foreach master {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+  foreach master {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set tried {}
@@ -586,7 +590,7 @@ proc denc_sram_trim {entries target} {
       lassign $entry macro iterms buffer
       set error [expr {[denc_sram_arrival $iterms] - $target}]
       if {abs($error) <= 2.0} continue
-      if {$master ne "BUFx12f_ASAP7_75t_L" && ($error > 0 || [llength $iterms] > 1)} continue
+      if {$master ne "BUFx12f_ASAP7_75t_L" && $error > 0} continue
       if {$master eq "BUFx12f_ASAP7_75t_L" && $error < 0} continue
       lappend tried [list $buffer $iterms $error [[$buffer getMaster] getName]]
       replace_cell [$buffer getName] $master
