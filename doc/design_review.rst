@@ -115,7 +115,9 @@ argument.
      - medium
      - None needed, because a table-write cycle is contention for the table
        ports. A row without contention lands in cycle 8, each hold adds one,
-       and the worst case is derived in the DENC specification, section 5.
+       and the worst case is derived in the DENC specification, section 5.2.
+       The bench measures it at the partition buffer write (run record 044:
+       8 cycles without a hold, 9 to 13 behind table writes).
      - test=short_pages
    * - R11
      - The unit estimates summed to 33,000 cells, and ``WINDOW_DEPTH`` from

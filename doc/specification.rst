@@ -472,12 +472,18 @@ before the wait can still cause table-write cycles, and the wait ends within
 five cycles. A row accepted behind a waiting row meets the same table-write
 cycles, because the ingest holds no more than three rows. With both output
 streams ready and at any depth of 5 or more, the worst record latency is
-therefore 13 cycles, after five consecutive holds. This figure is derived and
-is not a measurement.
+therefore 13 cycles, after five consecutive holds. Run record 044 measured
+it in every row of every ``make bench`` run: 8 cycles for each of the
+87,242 rows that met no hold and 9 to 13 cycles for the 7,806 rows behind
+table writes.
 
-Holds caused by a stalled output stream last as long as the stall, and a clear
-or the reset sweep holds rows for 256 cycles and the drain before it. These
-are contention, and the 9-cycle limit does not apply to them.
+A table-write cycle is contention for the tag and key ports, and a credit
+hold is contention for the partition buffer, as the plan's latency line
+counts them: a row that meets neither lands in 8 cycles, within the 9-cycle
+limit, and each one adds a cycle. Holds caused by a stalled output stream
+last as long as the stall, and a clear or the reset sweep holds rows for 256
+cycles and the drain before it. These are contention too, and the 9-cycle
+limit does not apply to them.
 
 5.3 Line latency at the port
 ----------------------------

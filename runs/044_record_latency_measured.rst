@@ -182,4 +182,6 @@ window depth 4 bench has no probe, since its window holds are neither
 contention nor covered by the bound of section 5.2. The contended rows
 have no limit. The DENC design review, item R10, still calls a table-write
 cycle contention for the table ports, which section 5.2 of the
-specification does not.
+specification did not when this run was made. Section 5.2 now names
+table-write cycles and credit holds contention, as item R10 and the plan's
+latency line do, and gives this run's measured figures.
