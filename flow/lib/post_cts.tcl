@@ -571,7 +571,7 @@ set entries [denc_sram_rounds $entries $sram_target 8]
 # The SRAM buffers and repeaters load the taps, and a slew buffer added now
 # moves its macro, so the rounds run once more after the repair
 denc_repair_clock_slew 40 30
-set entries [denc_sram_rounds $entries $sram_target 3]
+set entries [denc_sram_rounds $entries [expr {[mean_clock_arrival core_clk slow] - $sram_lead}] 3]
 
 # The taps leave steps of a few ps. A macro still more than 2 ps off gets an
 # SRAM buffer of another size where that brings it closer and keeps the slew
@@ -615,6 +615,57 @@ proc denc_sram_trim {entries target} {
   estimate_parasitics -placement
 }
 denc_sram_trim $entries [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
+
+# A macro still over half the band off is tried on the six ways that the
+# corrected model ranks nearest the target, each measured, and kept on the
+# best. In the tree stage of aeec6b3 on the placement of 44c953c without the
+# wire limit, repacker macro buffer[0] stood 12.2 ps early on a tap 32 um
+# away, with the smaller buffers over the 40 ps slew at its two clock pins,
+# and the stage stopped on the band (run record 048).
+proc denc_sram_rescue {entries lead band} {
+  set updated {}
+  foreach entry $entries {
+    lassign $entry macro iterms buffer options option best best_error index
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
+    set error  [expr {[denc_sram_arrival $iterms] - $target}]
+    if {abs($error) <= $band / 2.0} {
+      lappend updated $entry
+      continue
+    }
+    set bias   [expr {$error + $target - [lindex $option 3]}]
+    set ranked [lsort -real -index 0 [lmap candidate $options {
+      list [expr {abs([lindex $candidate 3] + $bias - $target)}] $candidate
+    }]]
+    set kept     $option
+    set kept_abs [expr {abs($error)}]
+    set hung     $option
+    foreach pair [lrange $ranked 0 5] {
+      set candidate [lindex $pair 1]
+      if {$candidate eq $kept} continue
+      denc_sram_hang $buffer $candidate
+      set hung $candidate
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set now [expr {[denc_sram_arrival $iterms] - $target}]
+      if {abs($now) < $kept_abs} {
+        set kept     $candidate
+        set kept_abs [expr {abs($now)}]
+      }
+    }
+    if {$hung ne $kept} {
+      denc_sram_hang $buffer $kept
+    }
+    utl::info FLW 739 [format "%s %+.1f ps on %s, best of %d measured ways %.1f ps off on %s" \
+      [$macro getName] $error [[lindex $option 0 0] getName] [expr {min(6, [llength $ranked])}] \
+      $kept_abs [[lindex $kept 0 0] getName]]
+    lappend updated [list $macro $iterms $buffer $options $kept $kept $kept_abs $index]
+  }
+  estimate_parasitics -placement
+  return $updated
+}
+set entries [denc_sram_rescue $entries $sram_lead $sram_band]
 
 # -----------------------------------------------------------------------------
 # Clock checks
