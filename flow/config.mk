@@ -217,4 +217,5 @@ export POST_DETAIL_ROUTE_TCL   = $(DENC_FLOW_LIB)/clock_trunk_spacing.tcl
 # where the detailed placer cannot reach a row, so the hook repairs and moves
 # them off before each legalization.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(DENC_FLOW_LIB)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(DENC_FLOW_LIB)/post_grt.tcl

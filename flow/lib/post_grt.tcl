@@ -8,6 +8,21 @@
 # repair here is followed by a move of such cells to the nearest macro edge.
 source $::env(DENC_FLOW_LIB)/macro_keepout.tcl
 
+# After each repair the cells are legalized and every net is routed again
+# from the start. The incremental global route of the stock flow, which
+# reroutes only the nets that the repair touched and widens the set around
+# any overflow, ran for over 40 minutes after each repair in the candidate
+# runs of the second round (C1 stopped after 85 minutes, run record 047;
+# the trial of 9bbf57d sat in its maze routing for over 30 minutes after the
+# first repair, run record 048), where a whole global route of the block
+# takes about three minutes.
+proc denc_legalize_and_route {} {
+  detailed_placement
+  global_route -congestion_report_file $::global_route_congestion_report \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -35,10 +50,7 @@ unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
 
 repair_design_helper
 denc_cells_off_macros
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+denc_legalize_and_route
 
 # -----------------------------------------------------------------------------
 # Setup and hold
@@ -52,10 +64,7 @@ repair_design_helper
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
 denc_repair_hold
 denc_cells_off_macros
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+denc_legalize_and_route
 
 # -----------------------------------------------------------------------------
 # Slew after hold repair
@@ -69,10 +78,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 denc_repair_hold
 denc_cells_off_macros
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+denc_legalize_and_route
 
 report_worst_slack -max
 report_worst_slack -min
