@@ -8,18 +8,29 @@
 # repair here is followed by a move of such cells to the nearest macro edge.
 source $::env(DENC_FLOW_LIB)/macro_keepout.tcl
 
-# After each repair the cells are legalized and every net is routed again
-# from the start. The incremental global route of the stock flow, which
-# reroutes only the nets that the repair touched and widens the set around
-# any overflow, ran for over 40 minutes after each repair in the candidate
-# runs of the second round (C1 stopped after 85 minutes, run record 047;
-# the trial of 9bbf57d sat in its maze routing for over 30 minutes after the
-# first repair, run record 048), where a whole global route of the block
-# takes about three minutes.
-proc denc_legalize_and_route {} {
-  detailed_placement
-  global_route -congestion_report_file $::global_route_congestion_report \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
+# After the first two repairs the cells are legalized and every net is
+# routed again from the start. The incremental global route of the stock
+# flow, which reroutes only the nets that a repair touched and widens the
+# set around any overflow, ran for over 40 minutes after each large repair
+# in the candidate runs of the second round (C1 stopped after 85 minutes,
+# run record 047; the trial of 9bbf57d sat in its maze routing for over 30
+# minutes after the first repair, run record 048), where a whole global
+# route of the block takes two to three minutes. A whole route also moves
+# nets that no repair touched: in the trial of 05bf694, whose last route was
+# a whole one, the dictionary data outputs came out of it 175 ps short after
+# setup repair had left them at +0.9 ps (run record 048). The last route
+# after the last, small repair is therefore incremental, and setup is
+# repaired once more ahead of it on the second whole route's wires.
+proc denc_legalize_and_route {mode} {
+  if {$mode eq "whole"} {
+    detailed_placement
+    global_route -congestion_report_file $::global_route_congestion_report \
+      {*}$::env(GLOBAL_ROUTE_ARGS)
+  } else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+  }
   estimate_parasitics -global_routing
 }
 
@@ -50,7 +61,7 @@ unset_dont_use {SDFHx2_ASAP7* SDFHx3_ASAP7* SDFHx4_ASAP7*}
 
 repair_design_helper
 denc_cells_off_macros
-denc_legalize_and_route
+denc_legalize_and_route whole
 
 # -----------------------------------------------------------------------------
 # Setup and hold
@@ -64,7 +75,7 @@ repair_design_helper
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
 denc_repair_hold
 denc_cells_off_macros
-denc_legalize_and_route
+denc_legalize_and_route whole
 
 # -----------------------------------------------------------------------------
 # Slew after hold repair
@@ -74,11 +85,13 @@ denc_legalize_and_route
 # above. In release run 036 the stage ended with 142 pins over the limit on
 # its own estimate, among them weak hold buffers on long wires and nets that
 # the moves detoured (run record 039), so slew is repaired once more on the
-# legal placement, and hold again behind it.
+# legal placement, and hold again behind it. Setup is repaired first, on
+# the wires of the second whole route.
+repair_timing_helper -setup -skip_buffer_removal
 repair_design_helper
 denc_repair_hold
 denc_cells_off_macros
-denc_legalize_and_route
+denc_legalize_and_route incremental
 
 report_worst_slack -max
 report_worst_slack -min
