@@ -69,9 +69,13 @@ denc_legalize_and_route whole
 
 # Buffer removal in setup repair took out the repeaters of a 212 um output
 # wire in run 013 (609 ps of slew in this stage's report, 544 ps at sign-off).
-# The repeaters stay, and slew is repaired once more after setup repair.
-repair_timing_helper -setup -skip_buffer_removal
+# The repeaters stay. Slew is repaired before setup: repair_design buffers a
+# long net for slew alone, and in the trial of 569043f the slew repair after
+# the last setup repair strung six BUFx2 and BUFx3 on the wires from the
+# dictionary output multiplexers to the m_dict_data pins and took the worst
+# path from +1.1 to -113.0 ps (run record 048).
 repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
 denc_repair_hold
 denc_cells_off_macros
@@ -85,10 +89,10 @@ denc_legalize_and_route whole
 # above. In release run 036 the stage ended with 142 pins over the limit on
 # its own estimate, among them weak hold buffers on long wires and nets that
 # the moves detoured (run record 039), so slew is repaired once more on the
-# legal placement, and hold again behind it. Setup is repaired first, on
-# the wires of the second whole route.
-repair_timing_helper -setup -skip_buffer_removal
+# legal placement, then setup on the wires of the second whole route, and
+# hold again behind them.
 repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
 denc_repair_hold
 denc_cells_off_macros
 denc_legalize_and_route incremental

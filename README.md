@@ -139,20 +139,20 @@ Open (`signoff/pending`, each row with its cause and attempts):
 
 Known weaknesses, none of which fails a check today:
 
-- In candidate run C1 the tree stage's own table puts all 16 SRAM clocks
-  within 9.7 ps of a target 40 ps before the register mean, while the stage
-  report of the written database reads them from 0.6 ps before to 16.8 ps
-  after that mean (run record 047). The two measures were not reconciled.
 - The tree stage stops on a macro outside its band and on a domain gap over
-  15 ps, so a miss of a few ps ends a flow run: trial C2 stopped on one
-  partition buffer 11.0 ps early (run record 047). The domain bound is 15 ps
-  and not 10, because the balance chain cannot bring both corners nearer
-  than about 10 ps.
-- C1's placement failed the utilization band at the tree stage: 57.06% to
-  57.11% without hold buffers with every tree tried (run record 047),
-  against 56% +- 1 point. The wire limit's buffers and the tap cells of the
-  repeater sites' rows made the difference. The limit is now off; a tree
-  stage of main's flow without it has not been measured.
+  15 ps. Trial C2 stopped on one partition buffer 11.0 ps early (run record
+  047) and trial R1 at aeec6b3 on another 12.2 ps early; since 9bbf57d the
+  stage aims its late rounds at the mean as it then stands and tries the six
+  best-ranked ways of a macro still off, each measured, and R1 then passed
+  with all 16 within -3.3 to +7.3 ps (run record 048). A macro that no
+  measured way brings inside the band still ends the run. The domain bound
+  is 15 ps and not 10, because the balance chain cannot bring both corners
+  nearer than about 10 ps.
+- The stage report's SRAM arrival column is derated (OpenSTA's
+  `arrival_max_rise`, 1.09 times the underated figure on R1), while its
+  register mean and the tree stage's table are not, so the report shows
+  the SRAM clocks at the mean where they stand about 40 ps before it (run
+  record 048). The report was not changed.
 - Timing-driven global placement keeps the platform's Steiner values,
   because with the fitted ones it drew dictionary output logic 165 um from
   its registers (run record 046); why the placer reacts this way was not
@@ -169,9 +169,10 @@ Known weaknesses, none of which fails a check today:
   check-slvt, check-outline, check-utilization and feed-points in `make
   bad-inputs` (run record 037), and the record latency of `make bench`
   (run record 044), the shift constraints and the views' arc kinds (run
-  record 045) there too. Those runs read the placed and tree-stage
-  databases, not a routed one, and the view-arcs rows need `make views`
-  first.
+  record 045) there too. `make bad-inputs` ran in full once, all 22 rows
+  as expected, on main's placement with release 1.0's tree stage, views
+  and judged layout (run record 048). It is not part of CI, since it needs
+  a tree stage, the views and a routed layout.
 - The record latency is measured only by the probe top of `make bench`
   (run record 044). The sign-off bench may not reach inside the block, so
   sign-off, gate-level simulation and the mutants run the bench without it.
