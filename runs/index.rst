@@ -490,3 +490,16 @@ the stage does not give.
      - -
      - -
      - 12,580 (C1, tree)
+   * - 048
+     - main's flow from C2's placement (trials R1 to R6): tree stage -7.7
+       ps, utilization 56.77% without hold buffers, 16 SRAM clocks in band;
+       global route overflowed (R2) or ended 113 to 175 ps short on the
+       m_dict_data outputs (R3 to R5); R3's detailed routing did not
+       converge in the strip west of the repacker column
+     - a235882
+     - -116.3 (R5, grt)
+     - -1,285.5 (R5, grt)
+     - +9.3 (R5, grt, FF)
+     - 0 (R3 to R5)
+     - see run record
+     - 12,375 (R5, grt)

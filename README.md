@@ -18,7 +18,7 @@ run 032, scaled to 700 pixels wide with ImageMagick (`convert -resize 700x
 scaled the same way, is pixel for pixel this one. Runs 028 to 030, 032 and
 036 change only the threshold-voltage flavour of cells on run 025's routed
 database, whose picture is `runs/025_final.png`. Runs 031, 033 to 035, 038
-and 041 to 047 are trials and are not part of the judged layout.
+and 041 to 048 are trials and are not part of the judged layout.
 
 ## Status
 
@@ -55,7 +55,12 @@ built a routed layout that sign-off judged:
 - the tree stage hangs the SRAM clocks on the pin side of each macro inside
   a 10 ps band and stops outside it, balances `cfg_clk` against `core_clk`
   at SS and FF within 15 ps and stops beyond, and splits trunk nets whose
-  pins span over 108 um (runs 043 and 047);
+  pins span over 108 um (runs 043 and 047); an SRAM clock still off after
+  the rounds is tried on its six best-ranked ways, each measured (run 048);
+- the global-route stage routes the whole block again after its first two
+  repairs and incrementally after the last, derates M6 and M7 by 10%
+  instead of 25%, and repairs slew before setup in its later repairs
+  (run 048);
 - the clock trunks are routed first and fixed, and after detailed routing
   the signal nets that touch a trunk in a marker of the router's own checker
   are routed again (run 042).
@@ -63,6 +68,18 @@ built a routed layout that sign-off judged:
 The testbench now measures the record latency (run 044), the shift
 constraints and the views stop where they were silent (run 045), and
 check-floorplan, clock-layers and `make bad-inputs` follow these changes.
+
+Run 048 took this flow from placement through global route in trials R1
+to R5, and one trial (R3) into detailed routing. The tree stage ends at
+-7.7 ps with every SRAM clock in its band, the domain gap within 15 ps and
+the utilization at 56.77% without hold buffers, inside its band. The
+global-route stage does not yet close: after setup repair reached +0.3 to
++1.1 ps, the last legalization and reroute left it 113 to 175 ps short on
+the `m_dict_data` outputs, whose wires run from the dictionary output stage
+through the crowded strip west of the repacker column to the east pins,
+and R3's detailed routing did not converge in that strip. Release 1.1 has
+not been built: a release run takes about 5.5 hours from a fresh clone,
+and the flow's global-route stage changed four times in this round.
 
 ## Targets and measured results
 
@@ -177,7 +194,7 @@ Known weaknesses, none of which fails a check today:
   (run record 044). The sign-off bench may not reach inside the block, so
   sign-off, gate-level simulation and the mutants run the bench without it.
 
-The causes, the attempts and the next steps are in run records 013 to 047.
+The causes, the attempts and the next steps are in run records 013 to 048.
 
 ### Mutant survivors
 
