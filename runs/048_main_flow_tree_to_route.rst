@@ -181,7 +181,24 @@ east side.
 
 R3's routing stage started at 18:22 UTC. Its trunk step moved the guides of
 92 of 962 clock trunk nets up to M6 and M7, routed the 962 trunk nets alone
-in 451 s and fixed them. The detailed router then ran on the rest.
+in 451 s and fixed them. The detailed router then ran on the rest, at 8
+threads, beside the other trials. Its violation counts by iteration, with
+release run 036's route (no trunk step, platform derating) beside them:
+
+.. code-block:: text
+
+   iteration    0       1      2      3     4     5    6    8    10   15   20   22   25   26
+   R3        24,302  3,872  2,351    912   608   487  436  377  355  323  364  198  152  2,033
+   run 036   21,717  5,365  5,008    667   352   231  190  146   47    0 (ended at 15)
+
+Run 036 routed clean by its 14th iteration. R3 stood at 152 after its 25th,
+and 2,033 after the 26th, where the router widens its search. Its
+report after iteration 5 holds 487 markers, every one at x 260 to 280 um
+and y 100 to 180 um, 443 of them at y 120 to 160 um (M2 shorts, end-of-line
+keep-out on M2 to M4, M3 spacing, V3 cut spacing); of the 355 after
+iteration 10, five touch a clock net and the rest signal and supply nets. The run
+was still in detailed routing when this record was written, so no layout
+of it reached the final stage or sign-off.
 
 4 Own checks seen to fail: make bad-inputs in full
 ==================================================

@@ -130,7 +130,11 @@ proc denc_dict_stage {} {
   }
 
   # The port buffers stay at their pins (port_buffers.tcl). An output's gates
-  # go 2 um west of the stage edge, and its two registers 5.5 and 9 um.
+  # go 4 um west of the stage edge, and its two registers 11 and 18 um. At
+  # 2, 5.5 and 9 um the 10 um column beside the partition-buffer macros held
+  # 83% of its area in cells at y 130 to 160 um after global route, with 22
+  # to 55% in the 30 um west of it, and the wires to the m_dict_data pins
+  # detoured there (run record 048).
   set moved 0
   set registers 0
   set shared {}
@@ -145,12 +149,12 @@ proc denc_dict_stage {} {
       lappend shared $inst
       continue
     }
-    set offset 2.0
+    set offset 4.0
     if {[$inst findITerm CLK] ne "NULL"} {
       if {![string match {dict_output.slot*} $name]} {
         error "dict_output_stage: register $name in the cone of [lindex $ports_of 0]"
       }
-      set offset [expr {[string match {dict_output.slot1*} $name] ? 9.0 : 5.5}]
+      set offset [expr {[string match {dict_output.slot1*} $name] ? 18.0 : 11.0}]
       incr registers
     }
     set x [expr {$stage_x - [ord::microns_to_dbu $offset] - [$master getWidth]}]
