@@ -176,6 +176,41 @@ to 700 pixels wide with ImageMagick, ``convert -resize 700x -colors
 256``); the strip is the dense band left of the four small macros on the
 east side.
 
+R6 (d69bd93 on branch trial/r6, the same flow as main's af072f8: the
+dictionary output stage spread to 4, 11 and 18 um west of its edge,
+instead of 2, 5.5 and 9 um, so that its gates and its two output registers
+of each pin take three columns 7 um apart). It ran from C2's global
+placement (``3_3_place_gp.odb``), since the stage is placed in the hook
+before placement repair, through the tree stage and global route:
+
+.. code-block:: text
+
+                                   R5 (2, 5.5, 9 um)    R6 (4, 11, 18 um)
+   placement WNS / TNS (ps)        -42.5 / -457.3 (C2)  -43.1 / -469.4
+   tree stage setup WNS / TNS      -7.7 / -44.0 (R1)    -16.1 / -120.7
+   tree stage hold SS / FF         +7.3 / +4.1          +7.3 / +3.5
+   SRAM clocks after legalization  -3.3 to +7.3 ps      -4.0 to +7.7 ps
+   domain gap SS / FF              +10.8 / -11.6        +10.9 / -11.7
+   utilization without hold bufs   56.77 %              56.80 %
+   first repair at global route    562 slew, 486 bufs   397 slew, 374 bufs
+   cells moved off macros          57, 41, 69           49, 16, 7
+   last slew repair                154 slew, 186 bufs   37 slew, 37 bufs
+   hold buffers (second repair)    409                  264
+   global-route hook               1,886 s              1,170 s
+   overflow                        0                    0
+   end of stage WNS / TNS (ps)     -114.7 / -1,235.2    +0.2 / 0.0
+   stage report setup SS           -116.3 / -1,285.5    +0.2 / 0.0
+   stage report hold SS / FF       +25.0 / +9.3         +23.1 / +9.6
+   worst slew pin, stage end       182.6 ps (row_index[11] D)  126.2 ps (wire82785/A)
+   core_clk spread, clock slew     55.2 ps, 52.6 ps     63.5 ps, 49.5 ps
+   column x 272-282, y 130-160 um  83 % cells (R3)      64 %
+   column x 262-272, y 130-160 um  56 % (R3)            68 %
+
+With the stage spread the global-route stage closes setup and hold on its
+own estimate (its worst slew pin at 126.2 ps; the stage prints only the
+worst), and every repair is smaller. Main took the spread
+in af072f8. R6's routing stage was started at 21:19 UTC.
+
 3 Detailed route
 ================
 
@@ -226,10 +261,8 @@ good utilization row reads release 1.0's tree stage (56.42 %).
 - No sign-off group ran on any layout of this run, so data slew, clock
   slew and the trunk layers of main's flow remain unjudged; the figures in
   ``signoff/pending`` stay release 1.0's.
-- R4 and R5 were stopped at the start of their routing stages.
-- Next: relieve the strip west of the repacker column before the tree stage
-  (a density limit or a partial placement blockage over x 262 to 282 um,
-  or the dictionary output stage's registers drawn nearer the pins east of
-  the column), judge it at global route by the worst ``m_dict_data`` path
-  after the last reroute and by the guide length of its nets, and only then
-  route; then the release run.
+- R4 and R5 were stopped at the start of their routing stages, and R3 in
+  its 27th detailed-routing iteration at 21:18 UTC.
+- Next: R6's detailed routing (whether the strip now routes clean), the
+  final stage, the ECO stages and a sign-off run on it; then the release
+  run of main from a fresh clone.

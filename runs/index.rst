@@ -495,11 +495,12 @@ the stage does not give.
        ps, utilization 56.77% without hold buffers, 16 SRAM clocks in band;
        global route overflowed (R2) or ended 113 to 175 ps short on the
        m_dict_data outputs (R3 to R5); R3's detailed routing did not
-       converge in the strip west of the repacker column
-     - a235882
-     - -116.3 (R5, grt)
-     - -1,285.5 (R5, grt)
-     - +9.3 (R5, grt, FF)
-     - 0 (R3 to R5)
-     - see run record
-     - 12,375 (R5, grt)
+       converge in the strip west of the repacker column; R6 with the
+       dictionary output stage spread closes global route
+     - af072f8
+     - +0.2 (R6, grt)
+     - 0.0 (R6, grt)
+     - +9.6 (R6, grt, FF)
+     - 0 (R3 to R6)
+     - R3 not converged (152 after 25 iterations)
+     - 12,419 (R6, grt)

@@ -61,6 +61,8 @@ built a routed layout that sign-off judged:
   repairs and incrementally after the last, derates M6 and M7 by 10%
   instead of 25%, and repairs slew before setup in its later repairs
   (run 048);
+- the dictionary output stage stands in three columns 4, 11 and 18 um west
+  of the partition-buffer macros instead of 2, 5.5 and 9 um (run 048);
 - the clock trunks are routed first and fixed, and after detailed routing
   the signal nets that touch a trunk in a marker of the router's own checker
   are routed again (run 042).
@@ -70,16 +72,20 @@ constraints and the views stop where they were silent (run 045), and
 check-floorplan, clock-layers and `make bad-inputs` follow these changes.
 
 Run 048 took this flow from placement through global route in trials R1
-to R5, and one trial (R3) into detailed routing. The tree stage ends at
--7.7 ps with every SRAM clock in its band, the domain gap within 15 ps and
-the utilization at 56.77% without hold buffers, inside its band. The
-global-route stage does not yet close: after setup repair reached +0.3 to
-+1.1 ps, the last legalization and reroute left it 113 to 175 ps short on
-the `m_dict_data` outputs, whose wires run from the dictionary output stage
-through the crowded strip west of the repacker column to the east pins,
-and R3's detailed routing did not converge in that strip. Release 1.1 has
-not been built: a release run takes about 5.5 hours from a fresh clone,
-and the flow's global-route stage changed four times in this round.
+to R6. The tree stage ends at -7.7 ps with every SRAM clock in its band,
+the domain gap within 15 ps and the utilization at 56.77% without hold
+buffers, inside its band. With the dictionary output stage packed into the
+10 um column beside the partition-buffer macros (83% of its area in cells
+after global route), the global-route stage of R3 to R5 ended 113 to 175
+ps short on the `m_dict_data` outputs, whose repeaters zigzagged and whose
+wires detoured there, and R3's detailed routing did not converge in that
+strip. Main now spreads the stage over three columns (af072f8); with that,
+trial R6 ends the global-route stage at +0.2 ps, TNS 0, hold +23.1 and
++9.6 ps, no overflow, utilization inside its band. Its detailed routing was
+started at the end of the session; no layout of main's flow has been
+routed clean or judged by sign-off yet. Release 1.1 has not been built: a
+release run takes about 5.5 hours from a fresh clone, and the flow changed
+until the last hours of the session.
 
 ## Targets and measured results
 
@@ -231,7 +237,7 @@ writes it.
 (layout exit 0, sign-off exit 0), and CI passed on 84d0e86 in 1,938 s.
 `.ci/run` passed on clean clones with `env -i` and an empty HOME, of
 73f2aef in 22 min 30 s, of fb3b505 in 1,402 s, of c1d3328 in 1,366 s and
-of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), of 3f84e13 in 1,369 s, and of 2365249 in 887 s (the wire limit left empty).
+of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), of 3f84e13 in 1,369 s, of 2365249 in 887 s (the wire limit left empty), of 9bbf57d in 846 s and of 569043f in 974 s.
 
 ## Tools
 
