@@ -69,11 +69,13 @@ denc_legalize_and_route whole
 
 # Buffer removal in setup repair took out the repeaters of a 212 um output
 # wire in run 013 (609 ps of slew in this stage's report, 544 ps at sign-off).
-# The repeaters stay. Slew is repaired before setup: repair_design buffers a
-# long net for slew alone, and in the trial of 569043f the slew repair after
-# the last setup repair strung six BUFx2 and BUFx3 on the wires from the
-# dictionary output multiplexers to the m_dict_data pins and took the worst
-# path from +1.1 to -113.0 ps (run record 048).
+# The repeaters stay. Slew is repaired before setup, since repair_design
+# buffers a long net for slew alone: in the trial of 569043f the slew repair
+# after the last setup repair strung six BUFx2 and BUFx3 on a wire from a
+# dictionary output multiplexer to its m_dict_data pin. With this order the
+# trial of a235882 still ended 115 ps short there; the cause was the crowded
+# column of the dictionary output stage (dict_output_stage.tcl, run record
+# 048).
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 source $::env(DENC_FLOW_LIB)/hold_cells.tcl
