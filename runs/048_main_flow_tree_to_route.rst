@@ -97,7 +97,7 @@ whole route took 7 or 8 extra iterations):
    repair_design, hold                174 buffers; 59 hold endpoints, 17 resized
    moves off macros                   65 cells
    end of stage                       WNS -172.1 ps, TNS -3,264.2 ps, hold +6.6 ps,
-                                      1 slew pin (wire88890/A, 161.6 ps)
+                                      worst slew pin wire88890/A, 161.6 ps
    stage report                       setup -174.8 / -3,397.7 ps, hold +24.8 / +6.6 ps,
                                       utilization 57.7 %, core_clk spread 54.9 ps
 
@@ -222,18 +222,19 @@ release run 036's route (no trunk step, platform derating) beside them:
 
 .. code-block:: text
 
-   iteration    0       1      2      3     4     5    6    8    10   15   20   22   25   26
-   R3        24,302  3,872  2,351    912   608   487  436  377  355  323  364  198  152  2,033
-   run 036   21,717  5,365  5,008    667   352   231  190  146   47    0 (ended at 15)
+   iteration    0       1      2      3     4     5    6    8    10   15   20   22   24   25
+   R3        24,302  3,872  2,351    912   608   487  436  377  355  323  255  198  152  2,033
+   run 036   21,717  5,365  5,008    667   352   231  190  146   47    0 (ended after 15)
 
-Run 036 routed clean by its 14th iteration. R3 stood at 152 after its 25th,
-and 2,033 after the 26th, where the router widens its search. Its
+Iterations count from 0. Run 036 routed clean in its iteration 14. R3
+stood at 152 after iteration 24 and 2,033 after iteration 25, where the
+router widens its search. Its
 report after iteration 5 holds 487 markers, every one at x 260 to 280 um
 and y 100 to 180 um, 443 of them at y 120 to 160 um (M2 shorts, end-of-line
 keep-out on M2 to M4, M3 spacing, V3 cut spacing); of the 355 after
-iteration 10, five touch a clock net and the rest signal and supply nets. The run
-was still in detailed routing when this record was written, so no layout
-of it reached the final stage or sign-off.
+iteration 10, five touch a clock net and the rest signal and supply nets.
+R3 was stopped in detailed routing, so no layout of it reached the final
+stage or sign-off.
 
 4 Own checks seen to fail: make bad-inputs in full
 ==================================================
@@ -262,7 +263,7 @@ good utilization row reads release 1.0's tree stage (56.42 %).
   slew and the trunk layers of main's flow remain unjudged; the figures in
   ``signoff/pending`` stay release 1.0's.
 - R4 and R5 were stopped at the start of their routing stages, and R3 in
-  its 27th detailed-routing iteration at 21:18 UTC.
+  its detailed-routing iteration 26 at 21:18 UTC.
 - Next: R6's detailed routing (whether the strip now routes clean), the
   final stage, the ECO stages and a sign-off run on it; then the release
   run of main from a fresh clone.
