@@ -39,7 +39,7 @@ data slew (194 pins over 75 ps at SS) and two own checks, clock slew at SS
 with their figures, causes and attempts.
 
 The flow on main is no longer the flow of release 1.0. For release 1.1 it
-has changed at the causes that runs 039 to 046 found, and it has not yet
+has changed at the causes that runs 039 to 048 found, and it has not yet
 built a routed layout that sign-off judged:
 
 - the layer model and both Steiner models are fitted to sign-off's
@@ -81,11 +81,12 @@ ps short on the `m_dict_data` outputs, whose repeaters zigzagged and whose
 wires detoured there, and R3's detailed routing did not converge in that
 strip. Main now spreads the stage over three columns (af072f8); with that,
 trial R6 ends the global-route stage at +0.2 ps, TNS 0, hold +23.1 and
-+9.6 ps, no overflow, utilization inside its band. Its detailed routing was
-started at the end of the session; no layout of main's flow has been
-routed clean or judged by sign-off yet. Release 1.1 has not been built: a
-release run takes about 5.5 hours from a fresh clone, and the flow changed
-until the last hours of the session.
++9.6 ps, no overflow, utilization inside its band. Its detailed routing
+had not finished when these lines were written; no layout of main's flow
+has been routed clean or judged by sign-off yet. Release 1.1 has not been
+built: a release run takes about 5.5 hours from a fresh clone, and the
+flow's tree, global-route and placement stages changed five times during
+run 048 (9bbf57d, 05bf694, 569043f, a235882, af072f8).
 
 ## Targets and measured results
 
