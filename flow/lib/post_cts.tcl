@@ -620,8 +620,8 @@ denc_sram_trim $entries [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
 # corrected model ranks nearest the target, each measured, and kept on the
 # best. In the tree stage of aeec6b3 on the placement of 44c953c without the
 # wire limit, repacker macro buffer[0] stood 12.2 ps early on a tap 32 um
-# away, with the smaller buffers over the 40 ps slew at its two clock pins,
-# and the stage stopped on the band (run record 048).
+# away, no smaller buffer was kept (none came closer with both clock pins
+# under 40 ps of slew), and the stage stopped on the band (run record 048).
 proc denc_sram_rescue {entries lead band} {
   set updated {}
   foreach entry $entries {
