@@ -236,6 +236,28 @@ iteration 10, five touch a clock net and the rest signal and supply nets.
 R3 was stopped in detailed routing, so no layout of it reached the final
 stage or sign-off.
 
+R6's routing stage ran from 21:19 to 22:17 UTC with the other trials
+stopped. The trunk step routed the trunks clean, and the detailed router
+then converged in 1,958 s:
+
+.. code-block:: text
+
+   iteration    0       1      2      3     4     5    6    7    8
+   R6        22,050  2,837  1,758    160    24    12    2    2    0
+
+The check after detailed routing (run record 042) found one signal net
+against a clock trunk among 419 markers of the router's own checker,
+rerouted it in 726 s, and found 0 markers in its box afterwards. The
+stage report of the routed database (``5_report.log``, which reads the
+flow's estimate on the global-route guides, not an extraction) gives setup
+-5.3 ps (TNS -11.9 ps) and hold -51.5 ps at SS and -43.0 ps at FF (TNS
+-1,027.0 and -2,281.9 ps), with the ``core_clk`` mean at 375.4 ps against
+488.4 ps at global route and a spread of 44.8 ps. The worst hold path at
+FF printed there, ``tag_compare_columns[189]`` to ``key_read_columns[189]``,
+fails on 48.4 ps between its launch and capture clocks. The final stage
+was running when this was written; the ECO stages, which repair hold on
+sign-off's extraction, and the sign-off run did not run on R6.
+
 4 Own checks seen to fail: make bad-inputs in full
 ==================================================
 
@@ -264,6 +286,7 @@ good utilization row reads release 1.0's tree stage (56.42 %).
   ``signoff/pending`` stay release 1.0's.
 - R4 and R5 were stopped at the start of their routing stages, and R3 in
   its detailed-routing iteration 26 at 21:18 UTC.
-- Next: R6's detailed routing (whether the strip now routes clean), the
-  final stage, the ECO stages and a sign-off run on it; then the release
+- Next: R6's final stage, the ECO stages and a sign-off run on it (hold
+  at the routed stage is -51.5 ps on the flow's estimate, and data slew,
+  clock slew and the trunk layers are judged only there); then the release
   run of main from a fresh clone.

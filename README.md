@@ -81,9 +81,10 @@ ps short on the `m_dict_data` outputs, whose repeaters zigzagged and whose
 wires detoured there, and R3's detailed routing did not converge in that
 strip. Main now spreads the stage over three columns (af072f8); with that,
 trial R6 ends the global-route stage at +0.2 ps, TNS 0, hold +23.1 and
-+9.6 ps, no overflow, utilization inside its band. Its detailed routing
-had not finished when these lines were written; no layout of main's flow
-has been routed clean or judged by sign-off yet. Release 1.1 has not been
++9.6 ps, no overflow, utilization inside its band, and its detailed
+routing converged to 0 violations in iteration 8 (R3's stood at 152 after
+24). On the flow's estimate of that routed layout setup is -5.3 ps and
+hold -51.5 ps at SS; no ECO stage or sign-off group has run on it yet. Release 1.1 has not been
 built: a release run takes about 5.5 hours from a fresh clone, and the
 flow's tree, global-route and placement stages changed five times during
 run 048 (9bbf57d, 05bf694, 569043f, a235882, af072f8).
