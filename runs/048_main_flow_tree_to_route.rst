@@ -254,8 +254,9 @@ flow's estimate on the global-route guides, not an extraction) gives setup
 -1,027.0 and -2,281.9 ps), with the ``core_clk`` mean at 375.4 ps against
 488.4 ps at global route and a spread of 44.8 ps. The worst hold path at
 FF printed there, ``tag_compare_columns[189]`` to ``key_read_columns[189]``,
-fails on 48.4 ps between its launch and capture clocks. The final stage
-was running when this was written; the ECO stages, which repair hold on
+fails on 48.4 ps between its launch and capture clocks. The flow's picture of
+R6's routed database is ``runs/048_r6_route.png``, scaled the same way. The
+final stage was running when this was written; the ECO stages, which repair hold on
 sign-off's extraction, and the sign-off run did not run on R6.
 
 4 Own checks seen to fail: make bad-inputs in full
