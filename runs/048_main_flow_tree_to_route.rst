@@ -256,8 +256,14 @@ flow's estimate on the global-route guides, not an extraction) gives setup
 FF printed there, ``tag_compare_columns[189]`` to ``key_read_columns[189]``,
 fails on 48.4 ps between its launch and capture clocks. The flow's picture of
 R6's routed database is ``runs/048_r6_route.png``, scaled the same way. The
-final stage was running when this was written; the ECO stages, which repair hold on
-sign-off's extraction, and the sign-off run did not run on R6.
+final stage then ran in 505 s. Its report reads the flow's own extraction
+of the final database (``6_final.spef``) and gives setup -8.7 ps (TNS
+-62.2 ps) and hold +5.6 ps at SS and +0.1 ps at FF, the ``core_clk`` mean
+at 470.8 ps and a spread of 48.4 ps, and a worst clock slew of 54.1 ps at
+``clkslew_buf83564/A``, over the 50 ps limit on that extraction. The
+routed-stage hold misses were the estimate's, not the layout's. The ECO
+stages, which read sign-off's extraction, and the sign-off run did not run
+on R6.
 
 4 Own checks seen to fail: make bad-inputs in full
 ==================================================
@@ -287,7 +293,7 @@ good utilization row reads release 1.0's tree stage (56.42 %).
   ``signoff/pending`` stay release 1.0's.
 - R4 and R5 were stopped at the start of their routing stages, and R3 in
   its detailed-routing iteration 26 at 21:18 UTC.
-- Next: R6's final stage, the ECO stages and a sign-off run on it (hold
-  at the routed stage is -51.5 ps on the flow's estimate, and data slew,
-  clock slew and the trunk layers are judged only there); then the release
-  run of main from a fresh clone.
+- Next: the ECO stages and a sign-off run on R6's final database (setup
+  -8.7 ps and clock slew 54.1 ps on the flow's extraction; data slew and
+  the trunk layers are judged only there); then the release run of main
+  from a fresh clone.

@@ -497,12 +497,12 @@ the stage does not give.
        m_dict_data outputs (R3 to R5); R3's detailed routing did not
        converge in the strip west of the repacker column; R6 with the
        dictionary output stage spread closes global route and routes clean
-       (detailed route 0 violations, setup -5.3 ps and hold -51.5 ps on the
-       flow's estimate)
+       (detailed route 0 violations; final stage on the flow's extraction
+       setup -8.7 ps, hold +0.1 ps at FF)
      - af072f8
-     - +0.2 (R6, grt)
-     - 0.0 (R6, grt)
-     - +9.6 (R6, grt, FF)
+     - -8.7 (R6, final)
+     - -62.2 (R6, final)
+     - +0.1 (R6, final, FF)
      - 0 (R3 to R6)
      - 0 (R6); R3 152 after 25 iterations
      - 12,419 (R6, grt)

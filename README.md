@@ -83,8 +83,9 @@ strip. Main now spreads the stage over three columns (af072f8); with that,
 trial R6 ends the global-route stage at +0.2 ps, TNS 0, hold +23.1 and
 +9.6 ps, no overflow, utilization inside its band, and its detailed
 routing converged to 0 violations in iteration 8 (R3's stood at 152 after
-24). On the flow's estimate of that routed layout setup is -5.3 ps and
-hold -51.5 ps at SS; no ECO stage or sign-off group has run on it yet. Release 1.1 has not been
+24). Its final stage, on the flow's own extraction, gives setup -8.7 ps,
+hold +5.6 ps at SS and +0.1 ps at FF, and a worst clock slew of 54.1 ps;
+no ECO stage or sign-off group has run on it yet. Release 1.1 has not been
 built: a release run takes about 5.5 hours from a fresh clone, and the
 flow's tree, global-route and placement stages changed five times during
 run 048 (9bbf57d, 05bf694, 569043f, a235882, af072f8).
