@@ -133,7 +133,7 @@ proc denc_dict_stage {} {
   # go 4 um west of the stage edge, and its two registers 11 and 18 um. At
   # 2, 5.5 and 9 um the 10 um column beside the partition-buffer macros held
   # 83% of its area in cells at y 130 to 160 um after global route, with 22
-  # to 55% in the 30 um west of it, and the wires to the m_dict_data pins
+  # to 56% in the 30 um west of it, and the wires to the m_dict_data pins
   # detoured there (run record 048).
   set moved 0
   set registers 0

@@ -177,7 +177,7 @@ Known weaknesses, none of which fails a check today:
 - The stage report's SRAM arrival column is derated (OpenSTA's
   `arrival_max_rise`, 1.09 times the underated figure on R1), while its
   register mean and the tree stage's table are not, so the report shows
-  the SRAM clocks at the mean where they stand about 40 ps before it (run
+  the SRAM clocks at the mean where they stand 33 to 40 ps before it (run
   record 048). The report was not changed.
 - Timing-driven global placement keeps the platform's Steiner values,
   because with the fitted ones it drew dictionary output logic 165 um from
