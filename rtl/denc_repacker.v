@@ -572,21 +572,37 @@ module denc_repacker (
 
   wire [15:0] head_in_page;
   wire [15:0] pair_in_page;
-  wire [15:0] others_two;
   wire [15:0] request_open;
   wire [15:0] request_closed;
 
   wire        two_heads = at_least_two(head_in_page);
 
-  // While the output page is open, every listed record belongs to it. A
-  // pair is only taken then if another pair stays behind, so the most
-  // recent complete line waits for the next one or for the page end.
+  // Most recent complete line of the input page
+  reg  [15:0] page_odd;
+  reg  [15:0] last_complete;
+  wire [15:0] write_select = write_valid ? (16'd1 << write_partition) : 16'd0;
+  wire        pair_done    = |(write_select & page_odd);
+
+  always @(posedge clk) begin
+    if (reset | page_close) begin
+      page_odd      <= 16'd0;
+      last_complete <= 16'd0;
+    end else begin
+      page_odd <= page_odd ^ write_select;
+      if (pair_done)
+        last_complete <= write_select;
+    end
+  end
+
+  // While the output page is open, every listed record belongs to it, and
+  // the list of the partition whose pair completed last keeps that pair
+  // back until another pair of the page completes or the page ends. Its
+  // older pair may go once it holds four records.
   generate
     for (part = 0; part < PARTITIONS; part = part + 1) begin : qualify
       assign head_in_page[part]   = count_any[part] & head_match[part];
       assign pair_in_page[part]   = count_two[part] & head_match[part] & second_match[part];
-      assign others_two[part]     = |(count_two & ~(16'd1 << part));
-      assign request_open[part]   = count_two[part] & (count_four[part] | others_two[part]) & can_full;
+      assign request_open[part]   = count_two[part] & (count_four[part] | ~last_complete[part]) & can_full;
       assign request_closed[part] = head_in_page[part] & (pair_in_page[part] ? can_full : can_half);
     end
   endgenerate
