@@ -525,7 +525,11 @@ rising ``core_clk`` edge ahead of the edge that accepts the read address, and
 all 32 bits come from one edge. For ROWS an event is a row accepted on
 ``s_row``, for LINES a line accepted on ``m_line``, and for FLAGGED such a
 line that ends its page with a nonzero ``m_line_tuser``. Each takes place on
-the edge that completes the transfer. A read of STATUS or CTRL
+the edge that completes the transfer. For NEW_KEYS and UNCODED an event takes
+place on the edge that ends the row's RESOLVE cycle, and for PAGES on the edge
+that ends the admission cycle of the page's last row. STATUS.CODES counts on
+the NEW_KEYS edge. CLEAR_PAGES is read as a counter, and changes on the edge
+that ends the cycle in which the sweep starts. A read of STATUS or CTRL
 returns the core state of the ``core_clk`` cycle that ends on the edge that
 accepts the read address.
 
@@ -559,7 +563,8 @@ in the meantime. INIT_BUSY reads 0 from the 261st edge on.
      - 2,048 codes have been issued
    * - 27:16
      - CODES
-     - codes issued since reset or the last clear, 0 to 2,048
+     - codes issued since reset or the last clear, 0 to 2,048. It returns to 0
+       on the edge that sets CLEAR_BUSY
    * - 31:28, 15:4
      - zero
      -
@@ -637,7 +642,8 @@ address or resource.
      - The lines of the page wait, and later pages are admitted until the
        slots or the 31 page-end entries run out. No line of a later page
        leaves first, and a line once offered stays on the port until
-       accepted.
+       accepted. Lines chosen into the six-record line queue free their
+       slots and page-end entries.
    * - New keys against a stalled dictionary stream
      - Exactly ``WINDOW_DEPTH`` new keys are admitted and wait in the window,
        the oldest on ``m_dict_data``. The two output registers hold the two

@@ -344,7 +344,9 @@ registers, the ``m_dict_valid`` flip-flop and a registered accept, and never a
 clock gate or a wide select or enable. The registered accept marks the oldest
 waiting entry as accepted in the next cycle. A new key is sent at the end of
 cycle 7 and offered on ``m_dict_data`` from cycle 8. With ``m_dict_ready``
-high it is accepted in that cycle and marked in cycle 9. An entry retires, in
+high it is accepted in that cycle and marked at the end of cycle 9. An entry
+accepted on the port in cycle X is marked at the end of cycle X+1 and retires
+at the end of cycle X+2 at the earliest. An entry retires, in
 insertion order, at the end of the cycle in which it is four cycles old and
 its dictionary entry has been marked as accepted. Its place can be reserved
 again in the next cycle. With ``m_dict_ready`` high the age alone sets the
@@ -635,8 +637,10 @@ the choice of a line to its acceptance at an idle port, so the queue would
 still carry one-row pages if an entry were freed only when its last line is
 accepted.
 
-While ``m_line_tready`` is low, no line is chosen and no entry is freed. Last
-rows then stop at admission once all 31 entries are reserved.
+While ``m_line_tready`` is low, lines are still chosen into the line queue
+until its six records are taken, and their slots and page-end entries are
+freed. After that no line is chosen, and last rows stop at admission once all
+31 entries are reserved.
 
 6.4 Lines
 ---------
@@ -662,11 +666,13 @@ turns into a pending request. The clear then runs in these steps:
    resolved, its table writes are done and the window is empty. An empty
    window needs all entries accepted on the dictionary stream, and a clear can
    therefore wait on ``m_dict_ready``.
-3. The sweep starts. CLEAR_PAGES takes the value of PAGES, the pending request
-   ends and CLEAR_BUSY is set.
+3. In the first cycle in which the drain is complete the sweep starts:
+   CLEAR_PAGES takes the value of PAGES and the pending request ends.
+   CLEAR_BUSY is set from the next cycle for the 256 cycles of step 4.
 4. For 256 cycles the sweep writes zeros to one word of all four tag banks in
    each cycle, and the code counter returns to 0.
-5. CLEAR_BUSY falls and admission resumes.
+5. CLEAR_BUSY falls, and admission resumes in the cycle after the last sweep
+   cycle.
 
 Draining first keeps an old window entry from giving a row of the next page a
 code that the new dictionary will give to another key. It also keeps an old
