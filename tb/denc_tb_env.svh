@@ -349,6 +349,7 @@ always @(posedge core_clk) begin
 
   // Partition buffer writes
   latency_edge();
+  holdback_edge();
 
   // Transfers
   if (row_handshake) begin
@@ -359,9 +360,12 @@ always @(posedge core_clk) begin
       line_latency_accept = core_cycle;
     model_accept(s_row_tdata, s_row_tlast, traffic.rows.size() != 0 ? traffic.rows[0].label : "");
     latency_accept(accepted_outcome == OUTCOME_NEW);
+    holdback_accept(s_row_tlast);
   end
-  if (line_handshake)
+  if (line_handshake) begin
+    holdback_line(m_line_tkeep, m_line_tdest, m_line_tuser, m_line_tlast);
     scoreboard_line(m_line_tdata, m_line_tkeep, m_line_tdest, m_line_tuser, m_line_tlast);
+  end
   if (dict_handshake)
     scoreboard_dict(m_dict_data);
 

@@ -1681,14 +1681,269 @@ task automatic test_page_rate();
 endtask
 
 // ----------------------------------------------------------------------------
+// Line hold-back check
+// ----------------------------------------------------------------------------
+
+// A full line is complete on the edge that writes the second record of its
+// pair into the partition buffer, and a half line on the write of the last
+// record of its page. The held line of the open page is freed by the next
+// completion in that page or by the page end. A line freed while no other
+// freed line waits, with both outputs ready from then on, must leave before
+// any line of its page that completes HOLDBACK_TOLERANCE or more cycles
+// after it was freed. Lines freed behind others are not judged, because
+// the order between partitions is free.
+//
+// A line freed with nothing else waiting is chosen within the 4 cycles
+// after the freeing write (DENC specification, section 5.3), or 2 cycles
+// later if the newly held line is sent first. The check allows 8, since
+// that bound is given for a page end rather than a hold-back, and it
+// assumes that newer lines do not pass a waiting line for longer. Without
+// the partition buffer probe a record is taken as written 8 cycles after
+// its acceptance, and the tolerance grows by the 5 cycles that table-write
+// holds can add. Arm the check with the block drained and no clear ahead.
+localparam int HOLDBACK_TOLERANCE = 8;
+
+typedef struct {
+  longint      accept;
+  int          page;
+  logic [3:0]  partition;
+  bit          last;
+} holdback_row_t;
+
+typedef struct {
+  int          page;
+  logic [3:0]  partition;
+  longint      complete;
+  longint      freed;
+  bit          alone;
+  bit          reported;
+} holdback_line_t;
+
+typedef struct {
+  longint      cycle;
+  logic [3:0]  partition;
+  bit          full;
+  bit          last;
+  logic [2:0]  flags;
+} holdback_exit_t;
+
+bit              holdback_armed = 0;
+int              holdback_freed = 0;
+holdback_row_t   holdback_rows[$];
+holdback_line_t  holdback_lines[$];
+holdback_exit_t  holdback_exits[$];
+bit              holdback_unpaired[16];
+
+function automatic void holdback_arm();
+  if (outputs_outstanding()) begin
+    fail("line hold-back check armed with outputs outstanding");
+    return;
+  end
+  holdback_rows.delete();
+  holdback_lines.delete();
+  holdback_exits.delete();
+  foreach (holdback_unpaired[partition])
+    holdback_unpaired[partition] = 0;
+  holdback_freed = 0;
+  holdback_armed = 1;
+endfunction
+
+function automatic int holdback_tolerance();
+  if (probe_attached)
+    return HOLDBACK_TOLERANCE;
+  return HOLDBACK_TOLERANCE + RECORD_HELD_LIMIT - RECORD_DERIVED;
+endfunction
+
+function automatic void holdback_free();
+  int  held  = -1;
+  bit  alone = m_line_tready === 1'b1 && m_dict_ready === 1'b1;
+  foreach (holdback_lines[i]) begin
+    if (holdback_lines[i].freed < 0)
+      held = i;
+    else
+      alone = 0;
+  end
+  if (held >= 0) begin
+    holdback_lines[held].freed = core_cycle;
+    holdback_lines[held].alone = alone;
+    holdback_freed += int'(alone);
+  end
+endfunction
+
+function automatic void holdback_write(holdback_row_t row);
+  if (holdback_unpaired[row.partition]) begin
+    holdback_free();
+    holdback_lines.push_back('{row.page, row.partition, core_cycle, -1, 1'b0, 1'b0});
+  end
+  holdback_unpaired[row.partition] = !holdback_unpaired[row.partition];
+
+  // Page end
+  if (row.last) begin
+    holdback_free();
+    foreach (holdback_unpaired[partition]) begin
+      if (holdback_unpaired[partition])
+        holdback_lines.push_back('{row.page, 4'(partition), core_cycle, core_cycle, 1'b0, 1'b0});
+      holdback_unpaired[partition] = 0;
+    end
+  end
+endfunction
+
+// Called on every core_clk edge before the transfers of that edge
+function automatic void holdback_edge();
+  if (!holdback_armed)
+    return;
+  if (!core_rst_n) begin
+    holdback_armed = 0;
+    return;
+  end
+
+  // Ready outputs
+  if (m_line_tready !== 1'b1 || m_dict_ready !== 1'b1)
+    foreach (holdback_lines[i])
+      holdback_lines[i].alone = 0;
+
+  // Partition buffer writes
+  if (probe_attached) begin
+    if (probe_write === 1'b1 && holdback_rows.size() != 0)
+      holdback_write(holdback_rows.pop_front());
+  end else begin
+    while (holdback_rows.size() != 0 && holdback_rows[0].accept + RECORD_DERIVED <= core_cycle)
+      holdback_write(holdback_rows.pop_front());
+  end
+endfunction
+
+// Called after the model has taken an accepted row
+function automatic void holdback_accept(bit last);
+  if (!holdback_armed)
+    return;
+  holdback_rows.push_back('{core_cycle, expected_records[$].page, expected_records[$].partition, last});
+endfunction
+
+function automatic void holdback_line(input logic [63:0] keep, input logic [3:0] dest,
+                                      input logic [2:0] user, input logic last);
+  int              index = -1;
+  holdback_line_t  line;
+
+  if (!holdback_armed)
+    return;
+  holdback_exits.push_back('{core_cycle, dest, keep === 64'hFFFF_FFFF_FFFF_FFFF, last === 1'b1, user});
+
+  // Oldest line of the partition
+  foreach (holdback_lines[i])
+    if (index < 0 && holdback_lines[i].partition == dest)
+      index = i;
+  if (index < 0) begin
+    fail($sformatf("line of partition %0d left before the hold-back check saw it complete", dest));
+    return;
+  end
+  line = holdback_lines[index];
+  holdback_lines.delete(index);
+
+  // Lines freed well before it completed
+  foreach (holdback_lines[i]) begin
+    if (holdback_lines[i].page == line.page && holdback_lines[i].alone && !holdback_lines[i].reported &&
+        holdback_lines[i].freed >= 0 && holdback_lines[i].freed + holdback_tolerance() <= line.complete) begin
+      holdback_lines[i].reported = 1;
+      fail($sformatf("page %0d: the line of partition %0d, complete in cycle %0d and free from cycle %0d, still waits while the line of partition %0d, complete in cycle %0d, leaves",
+                     line.page, holdback_lines[i].partition, holdback_lines[i].complete, holdback_lines[i].freed,
+                     dest, line.complete));
+    end
+  end
+endfunction
+
+// ----------------------------------------------------------------------------
+// line_holdback
+// ----------------------------------------------------------------------------
+
+// One page of invalid rows, sent as two rows of one partition back to back
+// with the pairs 30 cycles apart. Each pair completes a line, which frees
+// the line of the pair before it, and the last pair ends the page.
+localparam int HOLDBACK_PAIR_GAP = 30;
+
+task automatic test_line_holdback();
+  int      partitions [6] = '{5, 7, 2, 9, 1, 8};
+  key_t    key;
+  longint  start = 0;
+  longint  planned;
+  string   order    = "";
+  string   expected = "";
+  string   times    = "";
+
+  cycle_limit = core_cycle + 3000;
+  holdback_arm();
+
+  // Pairs
+  // core_cycle is read on the falling edge, where it has settled. A row
+  // pushed there is driven on the next rising edge and taken on the one
+  // after.
+  foreach (partitions[pair]) begin
+    while (pair > 0 && core_cycle < start + HOLDBACK_PAIR_GAP * pair - 2)
+      @(negedge core_clk);
+    // Built at length 32 and sent at 40, which hashes the same 32 bytes
+    for (int row = 0; row < 2; row++) begin
+      key        = traffic.with_hash({4'(partitions[pair]), 28'b0}, 32'hF000_0000, 32);
+      key.length = 6'd40;
+      push_planned(key, pair == $size(partitions) - 1 && row == 1,
+                   $sformatf("partition %0d, row %0d", partitions[pair], row), OUTCOME_INVALID, 0, row == 1);
+    end
+    wait_rows_taken();
+    @(negedge core_clk);
+    if (pair == 0)
+      start = watched_rows[0].cycle;
+  end
+  wait_drained();
+
+  // Stimulus
+  foreach (partitions[pair]) begin
+    planned = start + HOLDBACK_PAIR_GAP * pair;
+    if (2 * pair < watched_rows.size() && watched_rows[2 * pair].cycle != planned)
+      fail($sformatf("pair of partition %0d accepted in cycle t+%0d, planned t+%0d",
+                     partitions[pair], watched_rows[2 * pair].cycle - start, planned - start));
+  end
+
+  // Order at the port
+  foreach (holdback_exits[i]) begin
+    order = {order, $sformatf(" %0d", holdback_exits[i].partition)};
+    times = {times, $sformatf(" %0d at t+%0d", holdback_exits[i].partition, holdback_exits[i].cycle - start)};
+  end
+  foreach (partitions[i])
+    expected = {expected, $sformatf(" %0d", partitions[i])};
+  note($sformatf("lines left in order%s, partitions%s", order, times));
+  if (order != expected)
+    fail($sformatf("lines left for partitions%s, expected%s", order, expected));
+  foreach (holdback_exits[i]) begin
+    if (!holdback_exits[i].full)
+      fail($sformatf("line %0d, partition %0d, is a half line", i, holdback_exits[i].partition));
+    if (holdback_exits[i].last != (i == holdback_exits.size() - 1))
+      fail($sformatf("line %0d, partition %0d, has tlast %0d", i, holdback_exits[i].partition,
+                     holdback_exits[i].last));
+    if (holdback_exits[i].flags != (i == holdback_exits.size() - 1 ? 3'b100 : 3'b000))
+      fail($sformatf("line %0d, partition %0d, has tuser %03b", i, holdback_exits[i].partition,
+                     holdback_exits[i].flags));
+  end
+
+  // Coverage of the check
+  if (holdback_rows.size() != 0 || holdback_lines.size() != 0)
+    fail($sformatf("hold-back check: %0d rows never written, %0d lines never left",
+                   holdback_rows.size(), holdback_lines.size()));
+  if (holdback_freed == 0)
+    fail("no line was held back and then freed, so the hold-back check judged none");
+  else
+    note($sformatf("hold-back check: %0d lines freed with nothing waiting, tolerance %0d cycles",
+                   holdback_freed, holdback_tolerance()));
+  holdback_armed = 0;
+  check_plans("line_holdback");
+endtask
+
+// ----------------------------------------------------------------------------
 // Run
 // ----------------------------------------------------------------------------
 
-localparam int TEST_COUNT = 12;
+localparam int TEST_COUNT = 13;
 
 string  test_names [TEST_COUNT] = '{"workload", "dict_bucket_full", "alias", "invalid_length", "stalls",
                                    "short_pages", "clear", "registers", "reset_core", "reset_cfg",
-                                   "reset_both", "page_rate"};
+                                   "reset_both", "page_rate", "line_holdback"};
 bit     test_running = 0;
 
 // Each test runs in a process of its own, which keeps the generated
@@ -1705,6 +1960,7 @@ initial begin wait (test_running); if (test_name == "reset_core")       begin te
 initial begin wait (test_running); if (test_name == "reset_cfg")        begin test_reset_cfg();        test_running = 0; end end
 initial begin wait (test_running); if (test_name == "reset_both")       begin test_reset_both();       test_running = 0; end end
 initial begin wait (test_running); if (test_name == "page_rate")        begin test_page_rate();        test_running = 0; end end
+initial begin wait (test_running); if (test_name == "line_holdback")    begin test_line_holdback();    test_running = 0; end end
 
 initial begin
   bit           known_test;
