@@ -25,8 +25,7 @@
       "+test=reset_core +seed=10",
       "+test=reset_cfg +seed=11",
       "+test=reset_both +seed=12",
-      "+test=page_rate +seed=13",
-      "+test=line_holdback +seed=14"
+      "+test=page_rate +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -646,6 +646,7 @@ endtask
 // Buckets are filled first, because no key inserts once the dictionary is
 // full.
 task automatic test_dict_bucket_full();
+  holdback_arm();
   window_bucket_merge();
   bucket_full();
   dict_full();
@@ -989,6 +990,8 @@ task automatic test_short_pages();
   int          first;
   int          second;
   logic [31:0] lines_before;
+
+  line_holdback_page();
 
   cycle_limit = core_cycle + 30000;
   traffic.learn_partitions(2);
@@ -1852,7 +1855,7 @@ function automatic void holdback_line(input logic [63:0] keep, input logic [3:0]
 endfunction
 
 // ----------------------------------------------------------------------------
-// line_holdback
+// Line hold-back page, run first in short_pages
 // ----------------------------------------------------------------------------
 
 // One page of invalid rows, sent as two rows of one partition back to back
@@ -1860,7 +1863,7 @@ endfunction
 // the line of the pair before it, and the last pair ends the page.
 localparam int HOLDBACK_PAIR_GAP = 30;
 
-task automatic test_line_holdback();
+task automatic line_holdback_page();
   int      partitions [6] = '{5, 7, 2, 9, 1, 8};
   key_t    key;
   longint  start = 0;
@@ -1939,11 +1942,11 @@ endtask
 // Run
 // ----------------------------------------------------------------------------
 
-localparam int TEST_COUNT = 13;
+localparam int TEST_COUNT = 12;
 
 string  test_names [TEST_COUNT] = '{"workload", "dict_bucket_full", "alias", "invalid_length", "stalls",
                                    "short_pages", "clear", "registers", "reset_core", "reset_cfg",
-                                   "reset_both", "page_rate", "line_holdback"};
+                                   "reset_both", "page_rate"};
 bit     test_running = 0;
 
 // Each test runs in a process of its own, which keeps the generated
@@ -1960,7 +1963,6 @@ initial begin wait (test_running); if (test_name == "reset_core")       begin te
 initial begin wait (test_running); if (test_name == "reset_cfg")        begin test_reset_cfg();        test_running = 0; end end
 initial begin wait (test_running); if (test_name == "reset_both")       begin test_reset_both();       test_running = 0; end end
 initial begin wait (test_running); if (test_name == "page_rate")        begin test_page_rate();        test_running = 0; end end
-initial begin wait (test_running); if (test_name == "line_holdback")    begin test_line_holdback();    test_running = 0; end end
 
 initial begin
   bit           known_test;
