@@ -342,6 +342,221 @@ foreach port {scan_in scan_out} {
   }
 }
 
+# Flops by the kit's Liberty
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# A logic cell without a Liberty model could be a flop that goes uncounted
+set unmodelled {}
+foreach cell $cells {
+  set master [$cell getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[sta::find_liberty_cell [$master getName]] eq "NULL"} {
+    lappend unmodelled [$master getName]
+  }
+}
+foreach master [lsort -unique $unmodelled] {
+  fail "scan: $master has no Liberty model, so its flops cannot be counted"
+}
+
+# The reset synchronizer stages stay out of the chains, because they set and
+# reset asynchronously and no ASAP7 scan flop can (rtl/denc_reset_sync.v)
+set unscanned {
+  core_reset_sync.stage1 core_reset_sync.stage2
+  cfg_reset_sync.stage1  cfg_reset_sync.stage2
+}
+
+set scan_flops [dict create]
+foreach cell $cells {
+  if {[regexp {^SDF} [[$cell getMaster] getName]]} {
+    dict set scan_flops [$cell getName] 0
+  }
+}
+set flops    0
+set left_out {}
+set plain    {}
+foreach register [all_registers -edge_triggered] {
+  set inst [sta::sta_to_db_inst $register]
+  if {[[$inst getMaster] isBlock]} continue
+  incr flops
+  set name [$inst getName]
+  if {[dict exists $scan_flops $name]} continue
+  if {$name in $unscanned} {
+    lappend left_out $name
+  } else {
+    lappend plain "$name ([[$inst getMaster] getName])"
+  }
+}
+if {[llength $plain]} {
+  fail "scan: [llength $plain] flops are no scan flops, first [join [lrange $plain 0 2] ", "]"
+}
+foreach name $unscanned {
+  if {$name ni $left_out} {
+    fail "scan: reset synchronizer stage $name is not a flop of the design"
+  }
+}
+if {$flops != [dict size $scan_flops] + [llength $left_out]} {
+  fail "scan: $flops flops by Liberty, [dict size $scan_flops] scan flops and [llength $left_out] left out"
+}
+
+# The one driver of a net, as {port bterm} or {pin iterm}
+proc scan_driver {net where} {
+  if {$net eq "NULL"} {
+    error "$where has no net"
+  }
+  set drivers {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [list pin $iterm]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "net [$net getName] at $where has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+# Chain traced back from scan_out to scan_in, through the SI of each flop,
+# the D of a lockup latch and the A of a buffer or inverter. Returns the
+# flops in shift order and the counts of lockups and repeaters.
+proc scan_trace {block chain} {
+  set where "scan_out\[$chain\]"
+  set port  [$block findBTerm $where]
+  if {$port eq "NULL"} {
+    error "no port $where"
+  }
+  set net       [$port getNet]
+  set flops     {}
+  set lockups   0
+  set repeaters 0
+  set seen      [dict create]
+  while {1} {
+    set back "[llength $flops] flops back from scan_out\[$chain\]"
+    if {[catch {scan_driver $net $where} found]} {
+      error "$found, $back"
+    }
+    lassign $found kind driver
+    if {$kind eq "port"} {
+      if {[$driver getName] ne "scan_in\[$chain\]"} {
+        error "it starts at [$driver getName]"
+      }
+      return [list [lreverse $flops] $lockups $repeaters]
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin    "[$inst getName]/[[$driver getMTerm] getName]"
+    if {[dict exists $seen $inst]} {
+      error "it loops back to $pin, $back"
+    }
+    dict set seen $inst 1
+    switch -regexp -- $master {
+      {^SDF}          { lappend flops $inst; set input SI }
+      {^DLL}          { incr lockups; set input D }
+      {^(BUF|HB|INV)} { incr repeaters; set input A }
+      default {
+        error "net [$net getName] is driven by $pin ($master), which the trace does not follow, $back"
+      }
+    }
+    set where "[$inst getName]/$input"
+    set net   [[$inst findITerm $input] getNet]
+  }
+}
+
+# Chains
+set lengths   {}
+set lockups   0
+set repeaters 0
+for {set chain 0} {$chain < 12} {incr chain} {
+  if {[catch {scan_trace $block $chain} trace]} {
+    fail "scan: chain $chain cannot be traced, $trace"
+    continue
+  }
+  lassign $trace members chain_lockups chain_repeaters
+  lappend lengths [llength $members]
+  incr lockups   $chain_lockups
+  incr repeaters $chain_repeaters
+  foreach inst $members {
+    dict incr scan_flops [$inst getName]
+  }
+}
+set lengths [lsort -integer $lengths]
+if {[llength $lengths] && [lindex $lengths end] - [lindex $lengths 0] > 1} {
+  fail "scan: chains of [lindex $lengths 0] to [lindex $lengths end] flops, more than one apart"
+}
+
+# Every scan flop on exactly one chain
+set unchained {}
+set doubled   {}
+dict for {name count} $scan_flops {
+  if {$count == 0} {
+    lappend unchained $name
+  } elseif {$count > 1} {
+    lappend doubled $name
+  }
+}
+if {[llength $unchained]} {
+  fail "scan: [llength $unchained] scan flops on no chain, first [join [lrange $unchained 0 2] ", "]"
+}
+if {[llength $doubled]} {
+  fail "scan: [llength $doubled] scan flops on more than one chain, first [join [lrange $doubled 0 2] ", "]"
+}
+
+# What drives an SE pin, through buffers and inverters: a port name, with
+# "inverted" before it after an odd number of inverters, or the cell or fault
+# where the walk stops
+proc scan_enable_source {net where} {
+  set inverted 0
+  for {set steps 0} {$steps < 64} {incr steps} {
+    if {[catch {scan_driver $net $where} driver]} {
+      return "nothing ($driver)"
+    }
+    lassign $driver kind driver
+    if {$kind eq "port"} {
+      return [expr {$inverted ? "inverted [$driver getName]" : [$driver getName]}]
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master -> family]} {
+      return "[$inst getName] ($master)"
+    }
+    set inverted [expr {$inverted ^ ($family eq "INV")}]
+    set where    "[$inst getName]/A"
+    set net      [[$inst findITerm A] getNet]
+  }
+  return "a path of more than 64 cells"
+}
+
+# Every scan enable from scan_en
+set enable_sources [dict create]
+set disabled {}
+foreach name [dict keys $scan_flops] {
+  set net [[[$block findInst $name] findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    set source "nothing (no net)"
+  } elseif {[dict exists $enable_sources $net]} {
+    set source [dict get $enable_sources $net]
+  } else {
+    set source [scan_enable_source $net $name/SE]
+    dict set enable_sources $net $source
+  }
+  if {$source ne "scan_en"} {
+    lappend disabled "$name/SE from $source"
+  }
+}
+if {[llength $disabled]} {
+  fail "scan: [llength $disabled] scan enables not driven by scan_en, first [lindex $disabled 0]"
+}
+
+set chain_summary [format "%d chains of %s flops, %d of %d flops on them, %d reset synchronizer stages out, %d lockup latches and %d repeaters on the chains" \
+  [llength $lengths] [expr {[llength $lengths] ? "[lindex $lengths 0] to [lindex $lengths end]" : "no"}] \
+  [expr {[dict size $scan_flops] - [llength $unchained] - [llength $doubled]}] $flops \
+  [llength $left_out] $lockups $repeaters]
+
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
@@ -369,6 +584,7 @@ puts [format "check_floorplan: die %.3f x %.3f um, aspect %.4f (%s +- %.4f)" \
   $die_width $die_height $aspect $::env(DENC_ASPECT) $aspect_tolerance]
 puts [format "check_floorplan: core %.3f x %.3f um, utilization %.2f%% (%.0f%% +- %.0f point)" \
   $core_width $core_height [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $band}]]
+puts "check_floorplan: scan $chain_summary"
 puts "check_floorplan: sections $sections"
 foreach failure $failures {
   puts "check_floorplan: FAIL $failure"
