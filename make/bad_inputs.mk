@@ -8,7 +8,8 @@ BAD_BASE      = $(CI_PLACED)
 .PHONY: bad-inputs bad-odb
 
 # The placed database of ci-flow with one fault of kind BAD_KIND (slvt,
-# outline, pin_layer, utilization or feed), written to $(BAD_INPUTS)/$(BAD_KIND).odb
+# outline, pin_layer, utilization, feed, scan_cut or scan_skip), written to
+# $(BAD_INPUTS)/$(BAD_KIND).odb
 bad-odb:
 	test -s "$(BAD_BASE)"
 	@mkdir -p $(BAD_INPUTS)/logs

@@ -6,7 +6,7 @@ read_db $::env(DENC_CHECK_ODB)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set kind  $::env(DENC_BAD_KIND)
-if {$kind ni {slvt outline pin_layer utilization feed clock_wire}} {
+if {$kind ni {slvt outline pin_layer utilization feed clock_wire scan_cut scan_skip}} {
   error "bad_odb: unknown kind $kind"
 }
 
@@ -237,6 +237,54 @@ if {$kind eq "clock_wire"} {
   $encoder end
   utl::report [format "bad_odb: %s routed on M4 alone, %.1f um to its farthest load" \
     [$chosen getName] [ord::dbu_to_microns $farthest]]
+}
+
+# -----------------------------------------------------------------------------
+# Scan chain cut or bypassed
+# -----------------------------------------------------------------------------
+
+# Chain 5 is walked back from its scan output to its middle flop, through
+# the SI of each flop, the D of a lockup latch and the A of a repeater.
+# scan_cut lets go of that flop's SI. scan_skip moves the next flop's SI onto
+# the same net, so the chain runs on one flop shorter and the middle flop
+# stays stitched at its SI but shifts into nothing.
+if {$kind in {scan_cut scan_skip}} {
+  set chain 5
+  set net   [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    switch -regexp -- [[$inst getMaster] getName] {
+      {^SDF}  { lappend flops $inst; set input SI }
+      {^DLL}  { set input D }
+      default { set input A }
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  if {[llength $flops] < 3} {
+    error "bad_odb: chain $chain has [llength $flops] flops"
+  }
+
+  set index  [expr {[llength $flops] / 2}]
+  set middle [lindex $flops $index]
+  set next   [lindex $flops [expr {$index - 1}]]
+  set si     [$middle findITerm SI]
+  if {$kind eq "scan_cut"} {
+    utl::report "bad_odb: chain $chain cut at [$middle getName]/SI (net [[$si getNet] getName]), flop [expr {$index + 1}] of [llength $flops] back from its scan output"
+    $si disconnect
+  } else {
+    set next_si [$next findITerm SI]
+    $next_si disconnect
+    $next_si connect [$si getNet]
+    utl::report "bad_odb: [$next getName]/SI moved to net [[$si getNet] getName], so chain $chain bypasses [$middle getName]"
+  }
 }
 
 write_db $::env(DENC_BAD_ODB)

@@ -149,6 +149,19 @@ if build_input check-outline "3_place.odb, s_row_tdata[0] on M6" bad_odb pin_lay
     "$floorplan_one" FINAL_ODB="$out/pin_layer.odb"
 fi
 
+# A cut chain cannot be traced, and its flops are then on no chain
+if build_input check-outline "3_place.odb, chain 5 cut at its middle" bad_odb scan_cut; then
+  run_case bad check-outline "3_place.odb, chain 5 cut at its middle" \
+    '^check_floorplan: FAIL scan: chain 5 cannot be traced, [^ ]+/SI has no net, [0-9]+ flops back from scan_out\[5\]$' \
+    '^check_floorplan: 2 failures on .*/scan_cut\.odb$' FINAL_ODB="$out/scan_cut.odb"
+fi
+
+if build_input check-outline "3_place.odb, chain 5 bypasses a flop" bad_odb scan_skip; then
+  run_case bad check-outline "3_place.odb, chain 5 bypasses a flop" \
+    '^check_floorplan: FAIL scan: 1 scan flops on no chain, first .*' \
+    "$floorplan_one" FINAL_ODB="$out/scan_skip.odb"
+fi
+
 if build_input check-utilization "3_place.odb less cells, as TREE_ODB" bad_odb utilization; then
   run_case bad check-utilization "3_place.odb less cells, as TREE_ODB" \
     '^check_floorplan: FAIL utilization: [0-9.]+% of the core without hold buffers, outside .*' \
