@@ -137,6 +137,101 @@ capture report_checks -path_delay min -group_path_count 10 -endpoint_path_count 
 capture report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 \
   -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
+section "Macro paths"
+
+# Macros of the grade's typical-only view
+set macro_names [lsort -unique [lmap lib_cell [get_lib_cells $grade_typical_only] {get_name $lib_cell}]]
+set macros {}
+set macro_counts {}
+foreach name $macro_names {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $name"]
+  lappend macros {*}$cells
+  lappend macro_counts "$name [llength $cells]"
+}
+set macro_set [dict create]
+foreach cell $macros {
+  dict set macro_set [get_full_name $cell] 1
+}
+
+# Startpoints and endpoints, macro or not
+set macro_starts [get_pins -quiet -of_objects $macros -filter "is_register_clock"]
+set other_starts {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $macro_set [get_full_name [$pin instance]]]} {
+    lappend other_starts $pin
+  }
+}
+set register_starts [llength $other_starts]
+lappend other_starts {*}[all_inputs -no_clocks]
+
+# The endpoints come from the timing graph, since all_registers leaves out
+# the clock gates, whose enable pins are endpoints too.
+set macro_ends {}
+set other_ends {}
+foreach pin [sta::endpoints] {
+  if {[dict exists $macro_set [get_full_name [$pin instance]]]} {
+    lappend macro_ends $pin
+  } else {
+    lappend other_ends $pin
+  }
+}
+
+puts $out [format "%-24s %d (%s)" macros [llength $macros] [join $macro_counts ", "]]
+puts $out [format "%-24s %d macro clock pins, %d register clock pins, %d input ports" \
+  startpoints [llength $macro_starts] $register_starts [expr {[llength $other_starts] - $register_starts}]]
+puts $out [format "%-24s %d macro input pins, %d others" endpoints [llength $macro_ends] [llength $other_ends]]
+puts $out ""
+puts $out "Paths that start or end at a macro rest on the macros' single timing view"
+puts $out "(0.7 V, 25 C). Its delays are scaled by the macro derate and its setup and"
+puts $out "hold constraints stay typical at every corner, so these rows are marked"
+puts $out "estimate. Rows marked corner are timed on the corner's own Liberty files."
+puts $out ""
+
+# Worst path of each class
+set classes [list \
+  macro-start [list -from $macro_starts] \
+  macro-end   [list -to $macro_ends] \
+  rest        [list -from $other_starts -to $other_ends]]
+set split_faults {}
+puts $out [format "%-12s %-6s %10s  %-9s %s" class check "WNS (ps)" basis "worst path"]
+foreach {check delay overall} [list setup max $setup_wns hold min $hold_wns] {
+  set least ""
+  foreach {class selection} $classes {
+    set basis [expr {$class eq "rest" ? "corner" : "estimate"}]
+    set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack {*}$selection] 0]
+    if {$path_end eq ""} {
+      puts $out [format "%-12s %-6s %10s  %s" $class $check none $basis]
+      lappend split_faults "$class finds no $check path"
+      continue
+    }
+    set slack [$path_end slack]
+    puts $out [format "%-12s %-6s %10.1f  %-9s %s -> %s" $class $check [sta::time_sta_ui $slack] $basis \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+      set least_basis $basis
+    }
+  }
+
+  # The classes together must hold the worst path of the whole design
+  if {$least eq ""} {
+    continue
+  }
+  puts $out [format "%-12s %-6s %10.1f  %s" all $check [sta::time_sta_ui $overall] $least_basis]
+  if {$least != $overall} {
+    lappend split_faults [format "%s worst of the classes %.4f ps, of the design %.4f ps" \
+      $check [sta::time_sta_ui $least] [sta::time_sta_ui $overall]]
+  }
+}
+
+puts $out ""
+if {[llength $split_faults]} {
+  puts $out "split check  FAIL, [join $split_faults {; }]"
+} else {
+  puts $out "split check  PASS, the worst of the classes equals the design's for setup and hold"
+}
+
 section "End"
 close $out
 puts "timing_report: wrote $report"
