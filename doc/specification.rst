@@ -890,6 +890,13 @@ room for this, as the table shows.
 The flip-flops that capture macro outputs lose 40 ps of hold, which the macro
 clock-to-output delay of 218 ps in the typical view covers.
 
+Every slack of a path that starts or ends at a macro rests on the typical
+view and is an estimate. For each corner and mode, the end-of-life timing
+report (``make timing-report``) gives the worst setup and hold slack of
+these paths apart from the worst of the other paths, and marks the macro
+figures as estimates. The report fails unless the worst of these classes is
+the worst slack of the whole design.
+
 10 Timing budgets
 =================
 
