@@ -161,31 +161,47 @@ proc denc_scan_stitch {chain_count {to_pins 0}} {
 
   set total [llength $sequence]
   set start 0
-  set reversed 0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set stop [expr {(($chain + 1) * $total) / $chain_count}]
-    set members [lrange $sequence $start [expr {$stop - 1}]]
+  set groups {}
+  for {set group 0} {$group < $chain_count} {incr group} {
+    set stop [expr {(($group + 1) * $total) / $chain_count}]
+    lappend groups [lrange $sequence $start [expr {$stop - 1}]]
     set start $stop
+  }
 
-    # With to_pins (the second stitching, once the pins are placed), a chain
-    # on one clock ends at whichever of its two ends lies nearer its scan
-    # output's pin. Run 023's chains ended up to 220 um from their pins, on
-    # nets into the port that placement repair leaves bare (scan_out[5] at
-    # 476.7 ps of slew at SS; run 024's placement: six near 400 ps). The
-    # chain that crosses from cfg_clk into core_clk keeps its order.
+  # With to_pins (the second stitching, once the pins are placed), each
+  # group of flops takes the scan port pair whose pins lie nearest its ends,
+  # and a group on one clock may run either way. Run 023's chains ended up
+  # to 220 um from their pins (scan_out[5] at 476.7 ps of slew at SS), and
+  # run 049's placement, with the chain index fixed by the serpentine, left
+  # the line buffer's column 320 um from scan_out[5] behind 38 repeaters
+  # (-79.1 ps). The group that crosses from cfg_clk into core_clk keeps its
+  # order.
+  set chain_of {}
+  set flip_of {}
+  if {$to_pins} {
+    lassign [denc_scan_assign $block $groups] chain_of flip_of
+  } else {
+    for {set group 0} {$group < $chain_count} {incr group} {
+      lappend chain_of $group
+      lappend flip_of 0
+    }
+  }
+
+  set reversed 0
+  set moved 0
+  for {set group 0} {$group < $chain_count} {incr group} {
+    set members [lindex $groups $group]
+    set chain [lindex $chain_of $group]
+    if {$chain != $group} {
+      incr moved
+    }
+    if {[lindex $flip_of $group]} {
+      set members [lreverse $members]
+      incr reversed
+    }
     set out_pin ""
     if {$to_pins} {
       set out_pin [denc_scan_pin_point [$block findBTerm "scan_out\[$chain\]"]]
-      if {$out_pin eq ""} {
-        error "scan: scan_out\[$chain\] has no placed pin to end its chain at"
-      }
-    }
-    if {$out_pin ne "" && [denc_scan_one_clock $members]} {
-      if {[denc_scan_distance [lindex $members 0] $out_pin] <
-          [denc_scan_distance [lindex $members end] $out_pin]} {
-        set members [lreverse $members]
-        incr reversed
-      }
     }
 
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -248,9 +264,97 @@ proc denc_scan_stitch {chain_count {to_pins 0}} {
     }
     utl::report "scan: chain $chain has [llength $members] flops and $lockups lockup latches"
   }
-  if {$reversed > 0} {
-    utl::report "scan: $reversed chains reversed to end nearer their scan output pins"
+  if {$to_pins} {
+    utl::report "scan: $reversed chains reversed and $moved moved to the scan ports nearest their ends"
   }
+}
+
+# Scan port pair for each group of flops, and whether the group runs
+# reversed. The pairing minimizes the longest wire from a group's ends to
+# its scan_in and scan_out pins, by matchings under a rising bound.
+proc denc_scan_assign {block groups} {
+  set count [llength $groups]
+  set in_pins {}
+  set out_pins {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    foreach {list port} [list in_pins scan_in out_pins scan_out] {
+      set point [denc_scan_pin_point [$block findBTerm "$port\[$chain\]"]]
+      if {$point eq ""} {
+        error "scan: $port\[$chain\] has no placed pin to stitch its chain to"
+      }
+      lappend $list $point
+    }
+  }
+
+  # Cost of each pairing, the longer of the two port wires
+  set cost [dict create]
+  set flip [dict create]
+  set bounds {}
+  for {set group 0} {$group < $count} {incr group} {
+    set members [lindex $groups $group]
+    set ways [expr {[denc_scan_one_clock $members] ? 2 : 1}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set best ""
+      for {set way 0} {$way < $ways} {incr way} {
+        set first [lindex $members [expr {$way ? "end" : 0}]]
+        set last  [lindex $members [expr {$way ? 0 : "end"}]]
+        set wire [expr {max([denc_scan_distance $first [lindex $in_pins $chain]],
+                            [denc_scan_distance $last [lindex $out_pins $chain]])}]
+        if {$best eq "" || $wire < $best} {
+          set best $wire
+          dict set flip $group $chain $way
+        }
+      }
+      dict set cost $group $chain $best
+      lappend bounds $best
+    }
+  }
+
+  foreach bound [lsort -integer -unique $bounds] {
+    set match [denc_scan_match $cost $count $bound]
+    if {$match ne ""} {
+      break
+    }
+  }
+  set flips {}
+  for {set group 0} {$group < $count} {incr group} {
+    lappend flips [dict get $flip $group [lindex $match $group]]
+  }
+  set dbu [$block getDefUnits]
+  utl::report [format "scan: longest port wire %.1f um after pairing" [expr {double($bound) / $dbu}]]
+  return [list $match $flips]
+}
+
+# Perfect matching of groups to chains over pairings within the bound, by
+# augmenting paths; "" when there is none
+proc denc_scan_match {cost count bound} {
+  set ::denc_scan_owner [lrepeat $count -1]
+  for {set group 0} {$group < $count} {incr group} {
+    set ::denc_scan_seen [lrepeat $count 0]
+    if {![denc_scan_augment $cost $count $bound $group]} {
+      return ""
+    }
+  }
+  set match [lrepeat $count -1]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lset match [lindex $::denc_scan_owner $chain] $chain
+  }
+  return $match
+}
+
+proc denc_scan_augment {cost count bound group} {
+  for {set chain 0} {$chain < $count} {incr chain} {
+    if {[dict get $cost $group $chain] > $bound || [lindex $::denc_scan_seen $chain]} {
+      continue
+    }
+    lset ::denc_scan_seen $chain 1
+    set owner [lindex $::denc_scan_owner $chain]
+    if {$owner < 0 || [denc_scan_augment $cost $count $bound $owner]} {
+      lset ::denc_scan_owner $chain $group
+      return 1
+    }
+  }
+  return 0
 }
 
 # The centre of a port's pin in database units, or "" while it is unplaced
