@@ -215,6 +215,58 @@ for {set round 0} {$round < 3} {incr round} {
   set taps [denc_taps]
 }
 
+# A gate whose registers still stand more than the port skew limit late can
+# lie where no tap within reach is early enough (run 049: ingest.spare_gate
+# on the die's west edge, 58 um from the nearest tree buffer, its port
+# registers 85 ps late). It is tried on the six taps within 120 um that
+# rank nearest its wanted arrival, counting 0.5 ps/um of wire at SS (the
+# balance chain's BUFx24 links spaced 0 and 25 um), each one measured, and
+# keeps the best. The slew repair after buffers the longer wire.
+proc denc_gate_rescue {gates taps limit} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set register_mean [mean_clock_arrival core_clk slow]
+  foreach inst $gates {
+    set output [[$inst findITerm GCLK] getNet]
+    set mean [denc_branch_mean $output]
+    if {$mean eq "" || $mean - $register_mean <= $limit} continue
+    set late   [expr {$mean - $register_mean}]
+    set input  [$inst findITerm CLK]
+    set old    [$input getNet]
+    set wanted [expr {[denc_arrival [get_pins [$inst getName]/CLK] core_clk] - $late}]
+    set box    [$input getBBox]
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net arrival tx ty
+      if {$net eq $old} continue
+      set distance [ord::dbu_to_microns [expr {abs($tx - [$box xCenter]) + abs($ty - [$box yCenter])}]]
+      if {$distance > 120.0} continue
+      lappend ranked [list [expr {abs($arrival + 0.5 * $distance - $wanted)}] $net]
+    }
+    set kept     $old
+    set kept_off $late
+    foreach pair [lrange [lsort -real -index 0 $ranked] 0 5] {
+      $input disconnect
+      $input connect [lindex $pair 1]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set off [expr {[denc_branch_mean $output] - $register_mean}]
+      if {abs($off) < abs($kept_off)} {
+        set kept     [lindex $pair 1]
+        set kept_off $off
+      }
+    }
+    $input disconnect
+    $input connect $kept
+    if {$kept ne $old} {
+      denc_prune_buffers $old
+    }
+    utl::info FLW 743 [format "%s: registers %+.1f ps, best of %d measured taps %+.1f ps on %s" \
+      [$inst getName] $late [expr {min(6, [llength $ranked])}] $kept_off [$kept getName]]
+  }
+}
+denc_gate_rescue $gates [denc_taps] 50.0
+
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set register_mean [mean_clock_arrival core_clk slow]
