@@ -199,6 +199,21 @@ Known weaknesses, none of which fails a check today:
   as expected, on main's placement with release 1.0's tree stage, views
   and judged layout (run record 048). It is not part of CI, since it needs
   a tree stage, the views and a routed layout.
+- The line hold-back check of the bench (specification, section 6.4; run
+  record 049) judges only lines freed while no other freed line waits and
+  both outputs are ready, with a tolerance of 8 cycles (13 without the
+  write probe), so it has little power in dense or stalled traffic. It is
+  armed in `short_pages` and `dict_bucket_full` only. The line order of its
+  directed page at the page end (partition 1 before 8) follows the
+  hold-back rule, which the interface leaves free.
+- The scan section of the floorplan check traces the chains through scan
+  flops, lockup latches, buffers and inverters. It does not check inverter
+  parity along a chain, the lockup latch's clock, or that only one chain
+  crosses between the clocks. The scan simulation of `make signoff` shifts
+  through every chain of the final netlist.
+- The timing report's macro split takes its rest class from every
+  non-macro register clock pin and input port, and checks its startpoints
+  only through the overall worst slack.
 - The record latency is measured only by the probe top of `make bench`
   (run record 044). The sign-off bench may not reach inside the block, so
   sign-off, gate-level simulation and the mutants run the bench without it.
