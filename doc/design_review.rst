@@ -106,8 +106,9 @@ argument.
      - medium
      - The SRAM clocks are scheduled early (S2), and buffers fix any
        remaining hold.
-     - hold at SS, TT and FF in the whole sign-off run of run record 030
-       (worst +2.0 ps)
+     - hold at SS, TT and FF in the whole sign-off run of run record 049,
+       layout B (worst +1.3 ps; paths into a macro +8.6 ps at FF, an
+       estimate on the macros' typical view)
    * - R10
      - Two new keys resolve back to back while a later row waits for
        admission. It meets two table-write cycles and lands in cycle 10,

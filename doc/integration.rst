@@ -242,17 +242,21 @@ stops unless the mean arrivals of the two trees agree within 15 ps at both
 corners. The links scale more with the corner than the larger tree does, so
 the worse corner keeps about 10 ps. In the tree stage of candidate run C1
 (run record 047) ``cfg_clk`` trailed ``core_clk`` by -2.2 ps at SS and
--11.4 ps at FF. The judged layout of release 1.0, built before this bound,
-differs by 2.5 ps at SS and 28.2 ps at FF. The parent sees none of this:
-both clock pins take the same edge.
+-11.4 ps at FF. The bound holds on the tree stage's own estimate only: in
+run 049's layout B the stage left the two within +9.3 ps at SS and -12.9 ps
+at FF, and after routing the sign-off command's mean arrivals put
+``cfg_clk`` 34.6 ps after ``core_clk`` at SS and 13.3 ps after it at FF
+(table below; release 1.0: 2.5 ps and -28.2 ps). The paths between the two
+clocks are timed and met in sign-off at every corner. The parent sees none
+of this: both clock pins take the same edge.
 
 The clock arrivals at the flip-flops from the clock pins, as the sign-off
-command measured them on the judged layout in the release run (run record
-032, the same in 036), are given below. The port budgets count from the register nearest
+command measured them on run 049's layout B (run record 049, section 6),
+are given below. The port budgets count from the register nearest
 each mean (DENC specification, section 10), and every port register of
 ``core_clk`` must take its clock within 50 ps of the mean.
 
-.. list-table:: Clock arrival at the flip-flops, run records 032 and 036 (ps)
+.. list-table:: Clock arrival at the flip-flops, run record 049, layout B (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -261,26 +265,26 @@ each mean (DENC specification, section 10), and every port register of
      - TT
      - FF
    * - ``core_clk`` mean arrival
-     - 469.0
-     - 362.4
-     - 301.1
+     - 475.7
+     - 364.4
+     - 301.0
    * - ``cfg_clk`` mean arrival
-     - 471.5
-     - 346.4
-     - 272.9
+     - 510.3
+     - 384.7
+     - 314.3
    * - worst ``core_clk`` port register from the mean
-     - 49.0
-     - 38.7
-     - 33.5
+     - 44.6
+     - 34.2
+     - 28.4
    * - worst ``cfg_clk`` port register from the mean
-     - 3.7
-     - 2.0
-     - 2.1
+     - 4.3
+     - 3.6
+     - 3.4
 
-The sign-off command gives a clock skew of 119.5 ps at SS over the block's
-registers. The worst clock slew is 41.2 ps at TT, where sign-off judges it,
-and 54.2 ps at SS, over the 50 ps limit (DENC specification, section 9),
-which is an open item.
+The sign-off command gives a clock skew of 123.5 ps at SS over the block's
+registers. The worst clock slew is 36.6 ps at TT, where sign-off judges it,
+and 48.3 ps at SS and 46.1 ps at FF in the block's own check, within the
+50 ps limit (DENC specification, section 9).
 
 5 Resets
 ========
@@ -320,15 +324,15 @@ centre and at its two edges. The sign-off configuration holds these points,
 ``make feed-points`` fails when they differ from the final layout's straps, and
 ``make feed-points-update`` writes them from the layout.
 
-The block draws 141.8 mW at TT on the workload in the sign-off command's
-power analysis of the release runs (run records 032 and 036), about 203 mA on each
+The block draws 141.9 mW at TT on the workload in the sign-off command's
+power analysis of run 049's layout B (run record 049), about 203 mA on each
 rail at 0.7 V. The figure is an estimate, since the macros' part rests on
 their typical-only views and stated powers.
 
 The limit of 2% static drop on each rail is the block's share of the supply
-budget, counted from these feed points. In run record 025 the drop is 1.85%
-on VDD and 1.74% on VSS, worst among the east strip's cells beside the
-partition buffers. The partition buffers draw the most power for their area
+budget, counted from these feed points. On run 049's layout B the drop is 1.89%
+on VDD and 1.55% on VSS, worst among the east strip's cells beside the
+partition buffers (release 1.0, run record 025: 1.85% and 1.74%). The partition buffers draw the most power for their area
 and have their own straps (M5 at 0.675 µm, M6 and M7 at 2.7 µm), without
 which the drop at them was 2.52% (run record 015). The drop in the parent's
 grid up to the bumps belongs to the parent's budget. A parent
@@ -351,15 +355,18 @@ with the ``cfg_clk`` flip-flops first in the scan order. At most one chain
 passes from ``cfg_clk`` to ``core_clk``, and it does so through a lockup latch
 (``scan_lockup_*``) on the clock net of the ``cfg_clk`` flip-flop ahead of it.
 The chains are stitched again after placement has moved the port buffers to
-their pins: each chain on one clock then ends at whichever of its ends lies
-nearer its ``scan_out`` pin, and every scan port has a buffer at its pin
-(``scan_in_buffer_N``, ``scan_out_buffer_N``). The chains of run record 025,
-as its stitching reported them, are given below; seven of them were reversed
-to end near their pins. The ECO stages of runs 028 to 030 change no
-connection. The scan simulation of run 030's final netlist passed (run
-record 030).
+their pins: each group of flip-flops then takes the scan port pair whose
+pins lie nearest its ends (the pairing that makes the longest port wire
+shortest), a group on one clock may run either way, and every scan port has
+a buffer at its pin (``scan_in_buffer_N``, ``scan_out_buffer_N``). So
+``scan_in[i]`` and ``scan_out[i]`` always end the same chain, but which
+flip-flops chain ``i`` holds is the layout's. The chains of run 049's
+layout B, as its stitching reported them, are given below; 11 were
+reversed and 12 moved to other port pairs, and the longest port wire is
+209.5 um. The ECO stages change no connection. The scan simulation of its
+final netlist passed (run record 049, section 6).
 
-.. list-table:: Scan chains, run record 025
+.. list-table:: Scan chains, run record 049, layout B
    :header-rows: 1
    :widths: 34 33 33
 
@@ -367,8 +374,8 @@ record 030).
      - Scan flip-flops
      - Flip-flops per chain
    * - 12
-     - 12,187
-     - 1,015 (5 chains) and 1,016 (7 chains)
+     - 12,219
+     - 1,018 (9 chains) and 1,019 (3 chains)
 
 ``scan_en`` reaches the scan flip-flops' SE pins through a network that is
 held constant in both modes, so it is not timed. It should change only while

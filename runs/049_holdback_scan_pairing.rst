@@ -33,7 +33,10 @@ it holds four records. Both clear on reset and on the page's last record.
 
 ``make bench`` passed 12 of 12 runs on 8e1291f with the workload figures
 unchanged (12,506 cycles, 11,601 rows, 907 new keys), and the sign-off
-bench group 16 of 16. The check takes a line as complete at the partition
+bench group 16 of 16. Run again at 1e2d944 (31 s), it passed 12 of 12 and
+measured the record latency at 8 cycles for all 87,265 rows admitted
+without a hold and 9 to 13 cycles for the 7,819 behind table writes
+(8,227 under contention, not judged). The check takes a line as complete at the partition
 buffer write of its second record (the probe top of ``make bench``) or 8
 cycles after that record's acceptance without the probe, and judges only
 lines freed while no other freed line waits, with both outputs ready,
@@ -158,3 +161,91 @@ gate enables included). On the placed database of fe28cc6 with the
 placement estimate the split matched in all four sessions, and the verdict
 failed on a report with the section removed, a mangled number, a changed
 number and a class with no path.
+
+6 The two layouts and their sign-off
+====================================
+
+Layout A is ``make signoff`` from a fresh clone of 962e109 (12,126 s, exit
+2). Layout B is the layout of record: the same placement (a fresh clone of
+955c528 builds the same one, since 955c528 changes only the tree stage),
+and the tree stage onward run with 955c528's tree stage in a worktree of
+962e109 whose ``flow/scripts/post_cts.tcl`` is 955c528's, file for file.
+Its sign-off steps (the command, the views with their model check, the own
+checks and power by unit) ran in a fresh clone of 589d8b9, whose flow is
+955c528's, on that build. So layout B was not made by one ``make signoff``
+from a fresh clone; a fresh clone of this flow rebuilds it stage by stage
+from committed files, which was not run in one go.
+
+Stage figures are setup at SS on the flow's own estimate (placement,
+tree, global route) or extraction (final), and the ECO stage's figure on
+its extraction.
+
+.. code-block:: text
+
+                                     layout A (962e109)     layout B (955c528)
+   placement WNS (ps)                -49.2                  -49.2 (same placement)
+   tree stage WNS / TNS (ps)         -84.0 / -6,266.8       -12.6 / -111.2
+   hold buffers at the tree stage    3,682                  1,191
+   global route WNS / TNS (ps)       -31.0 / -134.5         +0.9 / 0, no overflow
+   detailed route                    0 violations, 37 min   0 violations, 44 min
+   final stage WNS (ps)              -37.8                  -6.0
+   ECO stage setup (ps)              +0.5                   +0.9
+   slew pins after the ECO stage     7                      4 (56 at its input)
+
+Sign-off of layout A failed, 26 groups passed. The clocks group failed on
+port skew at SS: ``ingest.spare[316]`` 91.5 ps from the mean, 455 of 3,099
+``core_clk`` port registers over 50 ps (69.2 ps at TT, 56.4 ps at FF),
+which is the ``ingest.spare`` gate left on its far tap (section 3).
+Electrical was open on 7 pins at SS, worst ``_56945_/E`` 79.6 ps, and the
+record failed on the old wire length (829,220 um against 852,746). The
+first sign-off run of layout A stopped on a stale ``build/signoff/denc``
+left by a stopped earlier build and was run again by hand after it was
+removed. Of the own checks, clock slew passed (47.8 ps SS, 45.1 ps FF) and
+clock-layers failed at 96.3 um (M3 34.2, M4 17.0, M5 45.1 um).
+
+Sign-off of layout B, from ``build/checks/signoff_run.log`` and the
+command's report of its ``--record`` run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN denc (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   pass port_skew/func/SS/core_clk | 0.044562 ns (at most 0.05), repacker.lines.record[3].data[73]$_DFF_P_/CLK at 0.4312, mean 0.4757; 0 of 3099 port registers over
+   pass setup/func/SS | 0.000497 ns (at least 0), s_row_tdata[113] to ingest.head[113]$_DFF_P_/D
+   pass hold/func/FF | 0.001289 ns (at least 0), scan_in[9] to ingest.spare[128]$_DFF_P_/SI
+   fail slew/func/SS | 4 pins over; worst place60409/A 0.08139 ns (at most 0.075), _56159_/Y 0.08101 ns (at most 0.075)
+   pass slew/func/TT | 0 pins over; worst _67105_/A2 0.0668 ns (at most 0.075)
+   pass drop/VDD | 1.8874 % (at most 2), 13.2 mV at sram_feed_buf_106 (294.354, 107.73)
+   pass drop/VSS | 1.5533 % (at most 2), 10.9 mV at sram_clkbuf_8 (280.098, 79.92)
+
+The sign-off run inside the sign-off steps (before ``--record``) ended
+SIGNOFF FAIL with the same 27 passed, electrical open and the record
+failed on wire length (822,698 um against the 852,746 of release 1.0's
+figures); the ``--record`` run then wrote ``runs/signoff.csv`` from this
+layout. The four slew pins lie on three nets, each driven by an SLVT OR
+gate of size 1 or 2 over 18 to 38 um (``signoff/pending``).
+
+Own checks on layout B (``build/checks/*summary.txt`` at 589d8b9): lint,
+x-propagation, scan simulation (12 chains of 1,018 and 1,019 flops),
+SLVT (5,302 of 84,005 standard cells, 6.3%), outline with the scan trace
+(12 chains of 1,018 to 1,019 flops, 12,219 of 12,223 flops on them),
+utilization (56.87% without hold buffers at the tree stage, 56.92% final),
+check-clock-slew (48.3 ps SS, 46.1 ps FF), timing-report, feed-points,
+spef, views, model-check (28 rows within 0.7 ps) and power by unit passed;
+clock-layers failed at 110.8 um (48 segments: M2 0.2, M3 46.6, M4 17.1, M5
+46.9 um). The timing report's split at func mode:
+
+.. code-block:: text
+
+   corner  check  macro-start      macro-end        rest
+   SS      setup  +87.7 estimate   +82.7 estimate   +0.5
+   SS      hold   +112.2 estimate  +65.7 estimate   +18.8
+   FF      setup  +369.6 estimate  +442.9 estimate  +205.2
+   FF      hold   +146.1 estimate  +8.6 estimate    +1.3
+
+The worst setup and hold of the block are on the rest, which rests on the
+corners' own Liberty; the closest macro path is the FF hold of a
+partition-buffer write at +8.6 ps, an estimate. Shift mode gives the same
+hold figures and setup of 834.2 ps (SS) and 906.1 ps (FF) on the rest.
+
+The layout picture ``runs/049_final.png`` is layout B's final picture
+(``ecovt/6_final.png``), scaled with ``convert -resize 700x -colors 256``.

@@ -506,3 +506,16 @@ the stage does not give.
      - 0 (R3 to R6)
      - 0 (R6); R3 152 after 25 iterations
      - 12,419 (R6, grt)
+   * - 049
+     - repacker hold-back (8e1291f), scan ports paired with their chains,
+       tree-stage gate rescue; layout A (962e109, make signoff) failed
+       port skew (91.5 ps); layout B (955c528 flow) sign-off OPEN, 27
+       groups passed, electrical open on 4 pins at SS (worst 81.4 ps),
+       clock-layers 110.8 um
+     - 955c528
+     - +0.5 (B, sign-off)
+     - 0 (B, sign-off)
+     - +1.3 (B, sign-off, FF)
+     - 0 (A, B)
+     - 0 (B, sign-off routing and drc)
+     - 12,151 (B, sign-off)

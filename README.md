@@ -5,42 +5,54 @@ DENC takes one 64-byte row per 1.0 GHz cycle, gives each distinct key a dense
 partitions, which leave as 64-byte lines. New keys leave on a dictionary
 stream, and the registers sit on AXI4-Lite at 500 MHz. It is one flat block,
 `denc`, on ASAP7 with 16 kit SRAM macros, 308.18 x 237.06 um. The RTL was
-frozen at commit 2780467 (run record 010) and changed twice after that, both
-times for the dictionary outputs of design-review item C13: the output
-registers (commits e119414 and 804bb10, run record 016) and the read pointer
-held in eight copies (commit 47f0556, run record 019).
+frozen at commit 2780467 (run record 010) and changed three times after
+that: twice for the dictionary outputs of design-review item C13, the
+output registers (commits e119414 and 804bb10, run record 016) and the read
+pointer held in eight copies (commit 47f0556, run record 019), and once for
+the repacker's line hold-back of the DENC specification, section 6.4
+(commit 8e1291f, run record 049).
 
-![DENC routed layout, run 032](runs/032_final.png)
+![DENC routed layout, run 049](runs/049_final.png)
 
-The layout picture is the flow's final picture of the judged variant from
-run 032, scaled to 700 pixels wide with ImageMagick (`convert -resize 700x
--colors 256`). The release run 036 rebuilt the same layout, and its picture,
-scaled the same way, is pixel for pixel this one. Runs 028 to 030, 032 and
-036 change only the threshold-voltage flavour of cells on run 025's routed
-database, whose picture is `runs/025_final.png`. Runs 031, 033 to 035, 038
-and 041 to 048 are trials and are not part of the judged layout.
+The layout picture is the flow's final picture (`ecovt/6_final.png`) of
+run 049's layout of record, scaled to 700 pixels wide with ImageMagick
+(`convert -resize 700x -colors 256`). Release 1.0's layout (runs 030, 032
+and 036) is `runs/032_final.png`. Runs 031, 033 to 035, 038 and 041 to 048
+are trials and are not part of a judged layout.
 
 ## Status
 
-Release 1.0 is **not signed off**. Its judged layout is run 030's, rebuilt
-by the release run 036 from a fresh clone of f8f0efb: run 025's routed
-database after the ECO stage of ae6b177 and the clock-driver stage of
-abd0d7f, which swap cells between their LVT, SLVT and RVT flavours in
-place and route nothing (`make eco`, `make eco-vt`, variant `ecovt`, the
-layout that the configuration names). Every figure in the table below is
-that layout's unless the row names another run.
+The layout of record is run 049's layout B (run record 049, section 6):
+the flow of 955c528, the flow of this commit, from placement to the
+clock-driver stage, judged by the sign-off command, the views and the own
+checks at 589d8b9 (which changes documents only). It is **not signed off**.
+The sign-off command ended in SIGNOFF OPEN with 27 groups passed and
+electrical open: 4 pins over the 75 ps data slew at SS (worst 81.4 ps at
+`place60409/A`), none at TT or FF. Of the own checks only clock-layers
+fails, with 110.8 um of trunk wire on M2 to M5 away from pins. Setup and
+hold are met at every corner in both modes (+0.5 ps and +1.3 ps), port
+skew is 44.6 ps at SS, and clock slew is 48.3 ps at SS and 46.1 ps at FF.
+Slacks of paths that start or end at an SRAM macro are estimates
+(specification, section 9.1) and are given apart in the table. The misses
+stand in `signoff/pending` with their figures, causes and attempts.
 
-Release 1.0's `make signoff` ended in SIGNOFF OPEN and `--release` in
-SIGNOFF FAIL, each with 28 groups passed (the lock check among them) and
-electrical open or failed. Setup and hold are met at every corner in both
-modes (+1.6 ps and +2.0 ps), and so is port skew (49.0 ps at SS). Open are
-data slew (194 pins over 75 ps at SS) and two own checks, clock slew at SS
-(54.2 ps) and trunk wire below M6. The misses stand in `signoff/pending`
-with their figures, causes and attempts.
+Layout B was not made by one `make signoff` from a fresh clone: its
+placement is that of a fresh clone of 962e109 (the same as 955c528's,
+whose change is in the tree stage), its tree stage onward ran in a
+worktree with 955c528's tree stage, and its sign-off steps in a fresh
+clone of 589d8b9 on that build. Run 049's layout A, one `make signoff`
+from a fresh clone of 962e109, failed port skew (91.5 ps at SS on the
+`ingest.spare` registers), which 955c528's tree stage mends.
 
-The flow on main is no longer the flow of release 1.0. For release 1.1 it
-has changed at the causes that runs 039 to 048 found, and it has not yet
-built a routed layout that sign-off judged:
+Release 1.0 (run 036, f8f0efb) is still the last release, handed over not
+signed off with 194 slew pins, clock slew of 54.2 ps at SS and 589.1 um of
+trunk below M6. Release 1.1 has not been built: its release run is `make
+signoff` from a fresh clone of one commit and `signoff run
+signoff/denc.toml --release`, about 3.5 to 5.5 hours, and the electrical
+and clock-layer misses would fail it.
+
+Since release 1.0 the flow has changed at the causes that runs 039 to 049
+found:
 
 - the layer model and both Steiner models are fitted to sign-off's
   extraction (run 040), with the platform's Steiner values kept only in
@@ -57,111 +69,98 @@ built a routed layout that sign-off judged:
   at SS and FF within 15 ps and stops beyond, and splits trunk nets whose
   pins span over 108 um (runs 043 and 047); an SRAM clock still off after
   the rounds is tried on its six best-ranked ways, each measured (run 048);
+  a clock gate whose registers stand over 50 ps late after the gate moves
+  is tried on six taps within 120 um, each measured (run 049);
 - the global-route stage routes the whole block again after its first two
   repairs and incrementally after the last, derates M6 and M7 by 10%
   instead of 25%, and repairs slew before setup in its later repairs
   (run 048);
 - the dictionary output stage stands in three columns 4, 11 and 18 um west
-  of the partition-buffer macros instead of 2, 5.5 and 9 um (run 048);
+  of the partition-buffer macros (run 048);
 - the clock trunks are routed first and fixed, and after detailed routing
   the signal nets that touch a trunk in a marker of the router's own checker
-  are routed again (run 042).
+  are routed again (run 042);
+- scan stitching pairs each chain with the scan ports nearest its ends, and
+  the flow's constraints give the scan ports func mode's 100 ps (run 049).
 
-The testbench now measures the record latency (run 044), the shift
-constraints and the views stop where they were silent (run 045), and
-check-floorplan, clock-layers and `make bad-inputs` follow these changes.
+The testbench measures the record latency (run 044) and checks the line
+hold-back (run 049); the shift constraints and the views stop where they
+were silent (run 045); the floorplan check that CI runs on the placed
+design traces the 12 scan chains (run 049); the timing report gives the
+paths at the macros apart, marked as estimates (run 049).
 
-Run 048 took this flow from placement through global route in trials R1
-to R6. The tree stage ends at -7.7 ps with every SRAM clock in its band,
-the domain gap within 15 ps and the utilization at 56.77% without hold
-buffers, inside its band. With the dictionary output stage packed into the
-10 um column beside the partition-buffer macros (83% of its area in cells
-after global route), the global-route stage of R3 to R5 ended 113 to 175
-ps short on the `m_dict_data` outputs, whose repeaters zigzagged and whose
-wires detoured there, and R3's detailed routing did not converge in that
-strip. Main now spreads the stage over three columns (af072f8); with that,
-trial R6 ends the global-route stage at +0.2 ps, TNS 0, hold +23.1 and
-+9.6 ps, no overflow, utilization inside its band, and its detailed
-routing converged to 0 violations in iteration 8 (R3's stood at 152 after
-24). Its final stage, on the flow's own extraction, gives setup -8.7 ps,
-hold +5.6 ps at SS and +0.1 ps at FF, and a worst clock slew of 54.1 ps;
-no ECO stage or sign-off group has run on it yet. Release 1.1 has not been
-built: a release run takes about 5.5 hours from a fresh clone, and the
-flow's tree, global-route and placement stages changed five times during
-run 048 (9bbf57d, 05bf694, 569043f, a235882, af072f8).
+Layout B is a new run of the flow from placement, not an ECO: no ECO
+script, patch or metal change was made for run 049's changes, so none
+stands outside the build. The ECO stage and the clock-driver stage that
+layout B ran are the flow's own (`make eco`, `make eco-vt`).
 
 ## Targets and measured results
 
-Figures are from the release run 036, whose `make signoff` built the layout,
-the views and every own check from a fresh clone of f8f0efb and ran the
-sign-off command on them, unless the row names another run. Runs 030 and
-032 gave the same figures on the same layout (run records 030 and 032).
+Figures are from run 049's layout B (run record 049, section 6): the
+sign-off command's report of its `--record` run and the own checks'
+reports, at 589d8b9 on the layout that the flow of 955c528 built, unless
+the row names another run. Rows marked estimate rest on the SRAM macros'
+single typical timing view.
 
 | Target | Limit | Measured | Met | Run | Commit |
 |---|---|---|---|---|---|
-| Setup at SS, end-of-life derate, func | >= 0 ps | worst +1.6 ps, outputs included (run 025 before the ECO stage: -43.7 ps) | yes | 036 | f8f0efb |
-| Setup at SS, end-of-life derate, shift | >= 0 ps | met | yes | 036 | f8f0efb |
-| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF, worst +2.0 ps | yes | 036 | f8f0efb |
-| Data slew at SS | <= 75 ps | 194 pins over, worst 129.4 ps at `load_slew87996/A`; 31 pins at TT (worst 102.8 ps), 20 at FF (98.0 ps); no scan output over | no | 036 | f8f0efb |
-| Clock slew at TT (sign-off) | <= 50 ps | 41.2 ps, 0 of 12,192 clock pins over | yes | 036 | f8f0efb |
-| Clock slew at SS and FF (own check) | <= 50 ps | 54.2 ps on 7 pins at SS, 52.9 ps on 3 at FF | no | 036 | f8f0efb |
-| Port registers near the mean arrival | <= 50 ps | 49.0 ps at SS, 38.7 at TT, 33.5 at FF, 0 of 3,097 `core_clk` port registers over | yes | 036 | f8f0efb |
-| Clock trunk layers | M6, M7 | 11,756 um on M6 and M7, 2,174 um of pin access, 589 um on M2 to M5 away from pins (159 segments) | no | 036 | f8f0efb |
-| Netlist structure (sign-off) | no fighting drivers | structure group passed | yes | 036 | f8f0efb |
-| Scan chains (own scan-sim) | 12, every scan flop | 12 chains of 1,015 and 1,016 flops on the final netlist | yes | 036 | f8f0efb |
-| Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 036 | f8f0efb |
-| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.4 ps | yes | 036 | f8f0efb |
-| SLVT share | <= 35% | 6.4% (5,281 of 82,184 standard cells, 11 RVT) | yes | 036 | f8f0efb |
-| Outline | <= 73,058 um2 (the frozen outline) | 73,057 um2 | yes | 036 | f8f0efb |
-| Aspect | 1.295 to 1.305 | 1.300 | yes | 036 | f8f0efb |
-| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.42% (final 57.48% with 553 um2 of hold buffers, 56.71% without) | yes | 036 | f8f0efb |
-| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed, all seven sections | yes | 036 | f8f0efb |
-| Signal layers | M1 to M7, supply M9 | routing group passed, 0 nets above M7 | yes | 036 | f8f0efb |
-| IR drop, each rail | <= 2% | VDD 1.85% (13.0 mV), VSS 1.74% (12.2 mV) | yes | 036 | f8f0efb |
-| DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 124,172 markers in 17 rules that stock blocks break too are not judged | partial | 036 | f8f0efb |
-| LVS | every pin on its net | partial: the kit has no LVS deck, so metal and vias were traced to the cells' pins (0 shorts, 0 opens) and no device was extracted | partial | 036 | f8f0efb |
-| Throughput excess | <= 0 cycles | -2 cycles (12,506 cycles for 11,601 rows and 907 new keys) | yes | 036 | f8f0efb |
-| Record latency | 9 cycles without a hold (specification, section 5.1), 13 behind table-write cycles (section 5.2) | 8 cycles for each of the 87,242 rows admitted without a hold and 9 to 13 for the 7,806 rows behind table-write cycles, each judged row at its derived figure, measured at the partition buffer write in the 12 runs of `make bench`; 8,268 rows under contention counted apart and not judged | yes | 044 | 305de0c |
-| Coverage, mutants | 90%, 85% / 70% | coverage and mutants groups passed; survivors 7 and 104 (see Mutant survivors) | yes | 036 | f8f0efb |
-| Power, typical, workload | stated | 141.8 mW by the command: the instances' 93.8 mW (leakage 2.25 mW, clock 9.79 mW) and the stated macro powers (48.0 mW), an estimate; power by unit passed (specification, section 12) | - | 036 | f8f0efb |
+| Setup at SS, end-of-life derate, func | >= 0 ps | worst +0.5 ps (`s_row_tdata[113]` to `ingest.head[113]`), outputs included; paths from a macro +87.7 ps and into a macro +82.7 ps, estimates | yes | 049 | 955c528 |
+| Setup at SS, end-of-life derate, shift | >= 0 ps | worst 4,468 ps | yes | 049 | 955c528 |
+| Hold at SS and FF, func and shift | >= 0 ps | met at SS, TT and FF, worst +1.3 ps at FF (`scan_in[9]`); paths into a macro +8.6 ps at FF and +65.7 ps at SS, from a macro +146.1 and +112.2 ps, estimates | yes | 049 | 955c528 |
+| Data slew at SS | <= 75 ps | 4 pins over, worst 81.4 ps at `place60409/A`; none at TT (worst 66.8 ps) or FF (66.7 ps) | no | 049 | 955c528 |
+| Clock slew at TT (sign-off) | <= 50 ps | 36.6 ps, 0 of 12,224 clock pins over | yes | 049 | 955c528 |
+| Clock slew at SS and FF (own check) | <= 50 ps | 48.3 ps at SS, 46.1 ps at FF, 0 pins over | yes | 049 | 955c528 |
+| Port registers near the mean arrival | <= 50 ps | 44.6 ps at SS, 34.2 at TT, 28.4 at FF, 0 of 3,099 `core_clk` port registers over | yes | 049 | 955c528 |
+| Clock trunk layers | M6, M7 | 13,737 um of trunk on M6 and M7, 1,520 um of pin access, 110.8 um on M2 to M5 away from pins (48 segments) | no | 049 | 955c528 |
+| Netlist structure (sign-off) | no fighting drivers | structure group passed | yes | 049 | 955c528 |
+| Scan chains (own scan-sim, CI trace) | 12, every scan flop | 12 chains of 1,018 and 1,019 flops on the final netlist; the trace of the placed design finds the same, 12,219 of 12,223 flops (4 reset synchronizer stages out) | yes | 049 | 955c528 |
+| Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 049 | 955c528 |
+| Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.7 ps | yes | 049 | 955c528 |
+| SLVT share | <= 35% | 6.3% (5,302 of 84,005 standard cells, 2 RVT) | yes | 049 | 955c528 |
+| Outline | <= 73,058 um2 (the frozen outline) | 73,057 um2 | yes | 049 | 955c528 |
+| Aspect | 1.295 to 1.305 | 1.300 | yes | 049 | 955c528 |
+| Utilization at the tree stage, no hold buffers | 56% +- 1 | 56.87% (57.69% with 594 um2 of hold buffers; final 56.92% without, 57.81% with 638 um2) | yes | 049 | 955c528 |
+| Pin sides | rows west, lines and dictionary east, rest south | check-outline passed, all sections | yes | 049 | 955c528 |
+| Signal layers | M1 to M7, supply M9 | routing group passed, 0 nets above M7 | yes | 049 | 955c528 |
+| IR drop, each rail | <= 2% | VDD 1.89% (13.2 mV), VSS 1.55% (10.9 mV) | yes | 049 | 955c528 |
+| DRC | no class beyond a stock block's | partial: 0 violations on the 149 of 744 windows that the deck ran on; 120,307 markers in 16 rules that stock blocks break too are not judged | partial | 049 | 955c528 |
+| LVS | every pin on its net | partial: the kit has no LVS deck, so metal and vias were traced to the cells' pins (0 shorts, 0 opens of 86,936 nets) and no device was extracted | partial | 049 | 955c528 |
+| Throughput excess | <= 0 cycles | -2 cycles (12,506 cycles for 11,601 rows and 907 new keys) | yes | 049 | 955c528 |
+| Record latency | 9 cycles without a hold (specification, section 5.1), 13 behind table-write cycles (section 5.2) | 8 cycles for each of the 87,265 rows admitted without a hold and 9 to 13 for the 7,819 rows behind table-write cycles, each judged row at its derived figure, measured at the partition buffer write in the 12 runs of `make bench`; 8,227 rows under contention counted apart and not judged | yes | 049 (`make bench`, 31 s) | 1e2d944 |
+| Coverage, mutants | 90%, 85% / 70% | lines 731 of 731, branches 307 of 307; mutants 29 of 30 and 19 of 20 caught, survivors 7 and 104 (see Mutant survivors) | yes | 049 | 955c528 |
+| Power, typical, workload | stated | 141.9 mW by the command, with the stated macro powers (48.0 mW), an estimate; power by unit passed (specification, section 12) | - | 049 | 955c528 |
 
 ## Closed and open
 
-Closed on the judged layout by the sign-off run of the release run 036:
-setup and hold in both modes at every corner, port skew and the rest of the
-clocks group, the testbench (12 runs), coverage, gate-level simulation,
-equivalence, crossings, size, placement, macros, grid, routing, IR drop,
-power, corners, parasitics, constraints (sdc, constrained, exceptions),
-netlist structure, mutants, RTL against netlist, goals, the record and the
-lock. DRC and LVS passed as the command judges them, which is partial (see
-the table). Passed by the own checks on the same layout: lint,
-x-propagation, scan simulation, SLVT, outline and pins, utilization, the
-model check and power by unit. The own timing report (timing-report) checks that the reports are complete and
-extracted; it does not judge slack, which sign-off does.
+Closed on layout B by its sign-off run: setup and hold in both modes at
+every corner, port skew and the rest of the clocks group, the testbench (12
+runs), coverage, gate-level simulation, equivalence, crossings, size,
+placement, macros, grid, routing, IR drop, power, corners, parasitics,
+constraints (sdc, constrained, exceptions), netlist structure, mutants, RTL
+against netlist, goals and the lock. DRC and LVS passed as the command
+judges them, which is partial (see the table). The record was written by
+the `--record` run (`runs/signoff.csv`). Passed by the own checks on the
+same layout: lint, x-propagation, scan simulation, SLVT, outline and pins
+(with the scan trace), utilization, clock slew at SS and FF, the timing
+report, the model check, feed points, extraction and power by unit. The
+own timing report checks that the reports are complete and extracted and
+splits the macro paths; it does not judge slack, which sign-off does.
 
-Not applied in run 036: frozen (the configuration freezes nothing),
-antenna (the kit has no antenna rules), rebuilt (no rebuilt view is
-listed), levels (no hardened block) and faults (no fault run is listed,
-so fault coverage is not measured).
+Not applied: frozen (the configuration freezes nothing), antenna (the kit
+has no antenna rules), rebuilt (no rebuilt view is listed), levels (no
+hardened block) and faults (no fault run is listed, so fault coverage is
+not measured).
 
 Open (`signoff/pending`, each row with its cause and attempts):
 
-- Data slew on 194 pins at SS, worst 129.4 ps. Run 039 classes them: 72
-  on nets across the abutted key pairs, 50 on SDFHx1 scan flops and HB4xp67
-  hold buffers, 45 that the repair at global route passed on its estimate
-  and 27 that it left over the limit. Run 040 finds the flow's layer model
-  within 4% of sign-off's extraction in the median, so the 45 are the
-  coupling tail that no layer model sees. Runs 041 and 046 put the fixes
-  for the other classes into the flow (repeater sites, scan flop sizing, a
-  last slew repair), which have not reached a routed layout yet.
-- The own checks on clock slew at SS (54.2 ps on 7 pins) and clock wire
-  below M6 (589.1 um). Run 038 routed the trunks first (43.5 um below M6,
-  clock slew 52.5 ps on one pin) but failed routing and DRC on two
-  corner-spacing violations. Run 042 removes those with a check and reroute
-  after detailed routing (sign-off's routing and drc groups passed on run
-  038's route) and traces the 43.5 um to two runs from pins under power
-  straps and to track steps on M6-only guides, which remain. Run 043 adds a
-  trunk-segment rule to the tree stage for clock slew.
+- Data slew on 4 pins at SS, worst 81.4 ps (release 1.0: 194, worst
+  129.4 ps). They lie on three nets, each driven by an SLVT OR gate of
+  size 1 or 2 over 18 to 38 um, which the repair at global route passed on
+  its estimate; the ECO stage swaps flavours only.
+- The own check on clock wire below M6: 110.8 um (release 1.0: 589.1 um),
+  from pins under power straps and steps between M6 tracks that the
+  trunk-first route leaves (run 042).
+- Release 1.1, the release run from one fresh clone, has not been built.
 
 Known weaknesses, none of which fails a check today:
 
@@ -197,8 +196,27 @@ Known weaknesses, none of which fails a check today:
   (run record 044), the shift constraints and the views' arc kinds (run
   record 045) there too. `make bad-inputs` ran in full once, all 22 rows
   as expected, on main's placement with release 1.0's tree stage, views
-  and judged layout (run record 048). It is not part of CI, since it needs
-  a tree stage, the views and a routed layout.
+  and judged layout (run record 048). The two scan rows that run 049
+  added (a chain cut, a flop bypassed) ran on fe28cc6's placement only
+  (run record 049, section 4), and the full target was not run on run
+  049's layout. It is not part of CI, since it needs a tree stage, the
+  views and a routed layout.
+- Hold at FF is met by +1.3 ps, on the input path from `scan_in[9]` to
+  `ingest.spare[128]`; the worst hold paths of the block start at input
+  ports. Timing of this block inside a flat top may read hold a few ps
+  worse than the block's own timing, and no margin is kept for that.
+- The tree stage's rescue of a late clock gate (run record 049, section 3)
+  chooses among six measured taps on the placement at hand. On run 049's
+  placement it brought the `ingest.spare` gate from +85.5 to +0.4 ps; on
+  another placement a gate may find no tap that serves, which the stage
+  reports (FLW-0743) but does not stop on, and the clocks group of
+  sign-off then judges port skew. The `core_clk` register arrivals spread
+  over 75.9 ps at the tree stage.
+- The tree stage balances `cfg_clk` against `core_clk` within 15 ps on its
+  own estimate (+9.3 ps at SS, -12.9 ps at FF on layout B), but after
+  routing sign-off's mean arrivals put `cfg_clk` 34.6 ps after `core_clk`
+  at SS and 13.3 ps after it at FF. The crossings between the clocks are
+  timed and met; the cause of the shift at SS was not traced.
 - The line hold-back check of the bench (specification, section 6.4; run
   record 049) judges only lines freed while no other freed line waits and
   both outputs are ready, with a tolerance of 8 cycles (13 without the
@@ -218,7 +236,7 @@ Known weaknesses, none of which fails a check today:
   (run record 044). The sign-off bench may not reach inside the block, so
   sign-off, gate-level simulation and the mutants run the bench without it.
 
-The causes, the attempts and the next steps are in run records 013 to 048.
+The causes, the attempts and the next steps are in run records 013 to 049.
 
 ### Mutant survivors
 
@@ -239,9 +257,10 @@ the command's proof. The table gives the reason no test catches them.
 and the clock-driver stage included, runs the sign-off command in full,
 builds the hand-off views (`make views`) and runs the own checks. It fails
 unless the command's verdict is SIGNOFF PASS and every own check passes.
-In the release run 036 the flow to the clock-driver stage took 14,213 s at
-4 threads (8 in detailed routing), the sign-off command 2,963 s at six
-jobs, and the whole target 17,245 s. Once the flow and the own extraction
+In run 049 (layout A, a fresh clone of 962e109) the whole target took
+12,126 s at 4 threads (8 in detailed routing); in the release run 036 the
+flow to the clock-driver stage took 14,213 s, the sign-off command 2,963 s
+at six jobs, and the whole target 17,245 s. Once the flow and the own extraction
 are done, the command, the views with their model check, and the own checks run side by side, and
 each view in a session of its own; power by unit comes last, as it reads
 the command's table and the views' netlist. In runs 032 and 036 its step
@@ -255,7 +274,7 @@ writes it.
 (layout exit 0, sign-off exit 0), and CI passed on 84d0e86 in 1,938 s.
 `.ci/run` passed on clean clones with `env -i` and an empty HOME, of
 73f2aef in 22 min 30 s, of fb3b505 in 1,402 s, of c1d3328 in 1,366 s and
-of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), of 3f84e13 in 1,369 s, of 2365249 in 887 s (the wire limit left empty), of 9bbf57d in 846 s and of 569043f in 974 s.
+of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), of 3f84e13 in 1,369 s, of 2365249 in 887 s (the wire limit left empty), of 9bbf57d in 846 s, of 569043f in 974 s, of fe28cc6 in 958 s and of 962e109 in 1,034 s, and CI passed on the landing of 589d8b9 in 766 s.
 
 ## Tools
 
@@ -284,8 +303,7 @@ every other own check, the views, the model check and power by unit passed.
 Release 1.0 is therefore handed over not signed off, with data slew, clock
 slew at SS and the clock trunk layers open.
 
-The commits after f8f0efb change only checks and documents: the own checks
-that run record 037 tightened (x-propagation outputs, feed points, pin
-layers) and the testbench's one-row page latency bound, now 13 cycles. They
-passed on a placed database and in CI, and the release run did not run
-them.
+The commits after f8f0efb change the RTL (8e1291f, the repacker's line
+hold-back), the testbench, the flow and the checks, so release 1.0's
+figures are not those of main's layout; main's layout and its figures are
+in Status and in the table above.
