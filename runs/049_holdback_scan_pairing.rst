@@ -172,9 +172,9 @@ and the tree stage onward run with 955c528's tree stage in a worktree of
 962e109 whose ``flow/scripts/post_cts.tcl`` is 955c528's, file for file.
 Its sign-off steps (the command, the views with their model check, the own
 checks and power by unit) ran in a fresh clone of 589d8b9, whose flow is
-955c528's, on that build. So layout B was not made by one ``make signoff``
-from a fresh clone; a fresh clone of this flow rebuilds it stage by stage
-from committed files, which was not run in one go.
+955c528's, on that build. ``make signoff`` from a fresh clone of 562cb98
+with build/ empty then rebuilt layout B in one go (11,900 s, end of this
+section).
 
 Stage figures are setup at SS on the flow's own estimate (placement,
 tree, global route) or extraction (final), and the ECO stage's figure on
@@ -249,3 +249,21 @@ hold figures and setup of 834.2 ps (SS) and 906.1 ps (FF) on the rest.
 
 The layout picture ``runs/049_final.png`` is layout B's final picture
 (``ecovt/6_final.png``), scaled with ``convert -resize 700x -colors 256``.
+
+``make signoff`` from a fresh clone of 562cb98 (the flow of 955c528 with
+this round's documents), build/ empty, 4 threads (8 in detailed routing),
+ran 11,900 s and ended in exit 2. Its stages gave the same figures as
+layout B's build (tree stage with the same FLW-0743 lines and 1,191 hold
+buffers, global route +0.9 ps and hold +26.9/+10.0 ps). Its sign-off run
+gave the same 99 figures as layout B's ``--record`` run, the RTL
+simulation time (2.0 against 2.8 s) aside, and the record group passed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN denc (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: flow 0, command 1, views 0, own checks 1, power by unit 0
+
+The own checks gave the same figures (clock-layers FAIL at 110.8 um in
+48 segments, clock slew 48.3 and 46.1 ps, the same timing split, model
+check 28 rows within 10 ps); every other own check, the views and power by
+unit passed.

@@ -511,7 +511,8 @@ the stage does not give.
        tree-stage gate rescue; layout A (962e109, make signoff) failed
        port skew (91.5 ps); layout B (955c528 flow) sign-off OPEN, 27
        groups passed, electrical open on 4 pins at SS (worst 81.4 ps),
-       clock-layers 110.8 um
+       clock-layers 110.8 um; rebuilt the same by make signoff from a
+       fresh clone of 562cb98 (11,900 s)
      - 955c528
      - +0.5 (B, sign-off)
      - 0 (B, sign-off)

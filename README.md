@@ -26,9 +26,11 @@ The layout of record is run 049's layout B (run record 049, section 6):
 the flow of 955c528, the flow of this commit, from placement to the
 clock-driver stage, judged by the sign-off command, the views and the own
 checks at 589d8b9 (which changes documents only). It is **not signed off**.
-The sign-off command ended in SIGNOFF OPEN with 27 groups passed and
-electrical open: 4 pins over the 75 ps data slew at SS (worst 81.4 ps at
-`place60409/A`), none at TT or FF. Of the own checks only clock-layers
+The sign-off command ended in SIGNOFF OPEN with electrical open (28
+groups passed in the fresh-clone run of 562cb98 below, 27 in the
+`--record` run, which writes the record instead of comparing it): 4 pins
+over the 75 ps data slew at SS (worst 81.4 ps at `place60409/A`), none at
+TT or FF. Of the own checks only clock-layers
 fails, with 110.8 um of trunk wire on M2 to M5 away from pins. Setup and
 hold are met at every corner in both modes (+0.5 ps and +1.3 ps), port
 skew is 44.6 ps at SS, and clock slew is 48.3 ps at SS and 46.1 ps at FF.
@@ -36,11 +38,15 @@ Slacks of paths that start or end at an SRAM macro are estimates
 (specification, section 9.1) and are given apart in the table. The misses
 stand in `signoff/pending` with their figures, causes and attempts.
 
-Layout B was not made by one `make signoff` from a fresh clone: its
-placement is that of a fresh clone of 962e109 (the same as 955c528's,
-whose change is in the tree stage), its tree stage onward ran in a
-worktree with 955c528's tree stage, and its sign-off steps in a fresh
-clone of 589d8b9 on that build. Run 049's layout A, one `make signoff`
+Layout B was first assembled from a fresh clone's placement, a worktree
+with 955c528's tree stage and a fresh clone of 589d8b9 for its sign-off
+steps. `make signoff` from a fresh clone of 562cb98, with build/ empty,
+then rebuilt it in 11,900 s: every one of the sign-off command's 99
+figures equal to the first build's (the RTL simulation time aside), the
+same four slew pins, the same own-check figures, and SIGNOFF OPEN with 28
+groups passed (the record now among them) and electrical open; the target
+ended in exit 2, since the verdict is not SIGNOFF PASS and clock-layers
+fails (run record 049, section 6). Run 049's layout A, one `make signoff`
 from a fresh clone of 962e109, failed port skew (91.5 ps at SS on the
 `ingest.spare` registers), which 955c528's tree stage mends.
 
@@ -48,8 +54,8 @@ Release 1.0 (run 036, f8f0efb) is still the last release, handed over not
 signed off with 194 slew pins, clock slew of 54.2 ps at SS and 589.1 um of
 trunk below M6. Release 1.1 has not been built: its release run is `make
 signoff` from a fresh clone of one commit and `signoff run
-signoff/denc.toml --release`, about 3.5 to 5.5 hours, and the electrical
-and clock-layer misses would fail it.
+signoff/denc.toml --release` (run 049's `make signoff` took 11,900 s),
+and the electrical miss would fail it.
 
 Since release 1.0 the flow has changed at the causes that runs 039 to 049
 found:
@@ -139,7 +145,8 @@ placement, macros, grid, routing, IR drop, power, corners, parasitics,
 constraints (sdc, constrained, exceptions), netlist structure, mutants, RTL
 against netlist, goals and the lock. DRC and LVS passed as the command
 judges them, which is partial (see the table). The record was written by
-the `--record` run (`runs/signoff.csv`). Passed by the own checks on the
+the `--record` run (`runs/signoff.csv`) and passed in the fresh-clone run
+of 562cb98. Passed by the own checks on the
 same layout: lint, x-propagation, scan simulation, SLVT, outline and pins
 (with the scan trace), utilization, clock slew at SS and FF, the timing
 report, the model check, feed points, extraction and power by unit. The
@@ -257,8 +264,9 @@ the command's proof. The table gives the reason no test catches them.
 and the clock-driver stage included, runs the sign-off command in full,
 builds the hand-off views (`make views`) and runs the own checks. It fails
 unless the command's verdict is SIGNOFF PASS and every own check passes.
-In run 049 (layout A, a fresh clone of 962e109) the whole target took
-12,126 s at 4 threads (8 in detailed routing); in the release run 036 the
+In run 049 the whole target took 12,126 s (layout A, a fresh clone of
+962e109) and 11,900 s (layout B, a fresh clone of 562cb98) at 4 threads
+(8 in detailed routing); in the release run 036 the
 flow to the clock-driver stage took 14,213 s, the sign-off command 2,963 s
 at six jobs, and the whole target 17,245 s. Once the flow and the own extraction
 are done, the command, the views with their model check, and the own checks run side by side, and
