@@ -169,7 +169,7 @@ Layout A is ``make signoff`` from a fresh clone of 962e109 (12,126 s, exit
 2). Layout B is the layout of record: the same placement (a fresh clone of
 955c528 builds the same one, since 955c528 changes only the tree stage),
 and the tree stage onward run with 955c528's tree stage in a worktree of
-962e109 whose ``flow/scripts/post_cts.tcl`` is 955c528's, file for file.
+962e109 whose ``flow/lib/post_cts.tcl`` is 955c528's, file for file.
 Its sign-off steps (the command, the views with their model check, the own
 checks and power by unit) ran in a fresh clone of 589d8b9, whose flow is
 955c528's, on that build. ``make signoff`` from a fresh clone of 562cb98
@@ -245,7 +245,9 @@ clock-layers failed at 110.8 um (48 segments: M2 0.2, M3 46.6, M4 17.1, M5
 The worst setup and hold of the block are on the rest, which rests on the
 corners' own Liberty; the closest macro path is the FF hold of a
 partition-buffer write at +8.6 ps, an estimate. Shift mode gives the same
-hold figures and setup of 834.2 ps (SS) and 906.1 ps (FF) on the rest.
+hold figures; its worst setup row of the rest is the reset recovery path
+from ``core_rst_n`` to ``core_reset_sync.stage1/SETN``, 834.2 ps (SS) and
+906.1 ps (FF), and sign-off's worst shift setup is 4,468 ps at SS.
 
 The layout picture ``runs/049_final.png`` is layout B's final picture
 (``ecovt/6_final.png``), scaled with ``convert -resize 700x -colors 256``.

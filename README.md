@@ -119,7 +119,7 @@ single typical timing view.
 | Port registers near the mean arrival | <= 50 ps | 44.6 ps at SS, 34.2 at TT, 28.4 at FF, 0 of 3,099 `core_clk` port registers over | yes | 049 | 955c528 |
 | Clock trunk layers | M6, M7 | 13,737 um of trunk on M6 and M7, 1,520 um of pin access, 110.8 um on M2 to M5 away from pins (48 segments) | no | 049 | 955c528 |
 | Netlist structure (sign-off) | no fighting drivers | structure group passed | yes | 049 | 955c528 |
-| Scan chains (own scan-sim, CI trace) | 12, every scan flop | 12 chains of 1,018 and 1,019 flops on the final netlist; the trace of the placed design finds the same, 12,219 of 12,223 flops (4 reset synchronizer stages out) | yes | 049 | 955c528 |
+| Scan chains (own scan-sim, CI trace) | 12, every scan flop | 12 chains of 1,018 and 1,019 flops on the final netlist; the floorplan check's scan trace, which CI runs on the placed design, finds the same on the final layout, 12,219 of 12,223 flops (4 reset synchronizer stages out) | yes | 049 | 955c528 |
 | Port budgets (sdc check) | DENC specification, section 10 | sdc group passed | yes | 049 | 955c528 |
 | Liberty models against the flat block (own check) | 10 ps, 14 ports, both corners | 28 of 28 rows within 0.7 ps | yes | 049 | 955c528 |
 | SLVT share | <= 35% | 6.3% (5,302 of 84,005 standard cells, 2 RVT) | yes | 049 | 955c528 |
@@ -282,7 +282,7 @@ writes it.
 (layout exit 0, sign-off exit 0), and CI passed on 84d0e86 in 1,938 s.
 `.ci/run` passed on clean clones with `env -i` and an empty HOME, of
 73f2aef in 22 min 30 s, of fb3b505 in 1,402 s, of c1d3328 in 1,366 s and
-of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), of 3f84e13 in 1,369 s, of 2365249 in 887 s (the wire limit left empty), of 9bbf57d in 846 s, of 569043f in 974 s, of fe28cc6 in 958 s and of 962e109 in 1,034 s, and CI passed on the landing of 589d8b9 in 766 s.
+of 01aa4f3 in 1,242 s, of 44c953c in 1,322 s (the flow with the changes of runs 040 to 046, whose `ci-signoff` now runs `make bench` first), of 3f84e13 in 1,369 s, of 2365249 in 887 s (the wire limit left empty), of 9bbf57d in 846 s, of 569043f in 974 s, of fe28cc6 in 958 s and of 962e109 in 1,034 s, and CI passed on the landing of 589d8b9 in 766 s, on 562cb98 in 937 s and on 1d851a9 in 955 s.
 
 ## Tools
 
