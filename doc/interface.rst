@@ -528,10 +528,10 @@ line that ends its page with a nonzero ``m_line_tuser``. Each takes place on
 the edge that completes the transfer. For NEW_KEYS and UNCODED an event takes
 place on the edge that ends the row's RESOLVE cycle, and for PAGES on the edge
 that ends the admission cycle of the page's last row. STATUS.CODES counts on
-the NEW_KEYS edge. CLEAR_PAGES is read as a counter, and changes on the edge
-that ends the cycle in which the sweep starts. A read of STATUS or CTRL
-returns the core state of the ``core_clk`` cycle that ends on the edge that
-accepts the read address.
+the NEW_KEYS edge. A read of STATUS, CTRL or CLEAR_PAGES returns the core
+state of the ``core_clk`` cycle that ends on the edge that accepts the read
+address. CLEAR_PAGES holds its new value from the first cycle in which
+CLEAR_BUSY is set.
 
 Writing 1 to CTRL bit 0 with ``wstrb[0]`` high requests a clear. Writing 0
 has no effect. The bit reads 1 from the request until the clear sweep has
