@@ -54,8 +54,9 @@ Release 1.0 (run 036, f8f0efb) is still the last release, handed over not
 signed off with 194 slew pins, clock slew of 54.2 ps at SS and 589.1 um of
 trunk below M6. Release 1.1 has not been built: its release run is `make
 signoff` from a fresh clone of one commit and `signoff run
-signoff/denc.toml --release` (run 049's `make signoff` took 11,900 s),
-and the electrical miss would fail it.
+signoff/denc.toml --release` (run 049's `make signoff` took 11,900 s).
+The electrical miss would fail the command's verdict, and the clock-layers
+miss would fail `make signoff` as well.
 
 Since release 1.0 the flow has changed at the causes that runs 039 to 049
 found:
